@@ -27,3 +27,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at the specification's 52% starting utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 18100

@@ -81,3 +81,8 @@ max = 12000
 [[goal]]
 figure = "bench_probe_latency_cycles"
 max = 22
+
+# Outline of eight partitions, channels of at most 12 um, the spine and the north strip, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 187300
