@@ -17,6 +17,7 @@ module fakeram_256x64 (
   // Find the faults aimed at this instance
   // The plusarg lists faults as P,B,A,BIT separated by colons, because a semicolon would end a shell command that
   // repeats the run. Match on the generate block names, which both simulators print in %m as g_partition[P] and g_bank[B].
+  // A bank of a partition simulated without the top has no g_partition in its name, and takes the faults of partition 0.
   initial begin
     string setting;
     string fault;
@@ -35,7 +36,8 @@ module fakeram_256x64 (
           fault = setting.substr(start, index - 1);
           start = index + 1;
           if ($sscanf(fault, "%d,%d,%d,%d", partition, bank, address, bit_index) == 4 &&
-              contains(path, $sformatf("g_partition[%0d]", partition)) && contains(path, $sformatf("g_bank[%0d]", bank))) begin
+              (contains(path, $sformatf("g_partition[%0d]", partition)) || (partition == 0 && !contains(path, "g_partition["))) &&
+              contains(path, $sformatf("g_bank[%0d]", bank))) begin
             fault_address.push_back(address);
             fault_bit.push_back(bit_index);
             $display("bank model: %s reads bit %0d of address %0d stuck at 1", path, bit_index, address);
