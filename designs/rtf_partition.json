@@ -29,35 +29,24 @@
     "sync": true
   },
   "bench": {
-    "top": "rtf_tb",
+    "top": "rtf_partition_tb",
     "files": [
-      "rtl/rtf_top.sv",
-      "rtl/rtf_reset_pipeline.sv",
-      "rtl/rtf_axil_registers.sv",
-      "rtl/rtf_command_receiver.sv",
-      "rtl/rtf_core_control.sv",
-      "rtl/rtf_build_ingress.sv",
-      "rtl/rtf_probe_ingress.sv",
-      "rtl/rtf_spine.sv",
-      "rtl/rtf_mask_collector.sv",
-      "tb/rtf_tb.sv"
+      "tb/rtf_partition_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 5,
-    "instance": "dut.g_partition[0].u_partition",
     "plusargs": [
       "+test=workload",
-      "+test=rebuild",
+      "+test=builds",
       "+test=fences",
-      "+test=backpressure",
+      "+test=credits",
       "+test=resets",
       "+test=bist",
-      "+test=bist +bank_fault=3,5,77,13",
-      "+test=bist +mode=bist +bank_fault=6,2,200,63",
-      "+test=bist +bank_fault=2,6,77,13:2,1,77,13:5,0,3,40",
-      "+test=registers",
-      "+test=collide"
+      "+test=bist +bank_fault=0,5,77,13",
+      "+test=bist +mode=bist +bank_fault=0,2,200,63",
+      "+test=bist +bank_fault=0,6,77,13:0,1,77,13:0,3,200,40",
+      "+test=bist +bank_fault=0,7,9,0:0,4,9,1:0,2,9,2"
     ]
   },
   "spec": "doc/plan.rst",
