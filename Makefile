@@ -76,7 +76,7 @@ floorplan-check-fault: partition-place
 	grep -q "FAIL  bank 1 orientation" build/checks/turned_bank.log
 	@echo "floorplan check failed on the turned bank, as it must"
 
-.PHONY: signoff signoff-partition signoff-top checks handoff
+.PHONY: signoff signoff-partition signoff-top checks handoff handoff-fault
 
 # Rebuild both levels to GDS, then run the whole sign-off of each level and the project's own checks
 # Give RECORD=--record to write a passing run's figures to runs/signoff.csv.
@@ -94,16 +94,45 @@ signoff-top: signoff-partition top-views
 checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat-timing-fault targets targets-fault \
   ir-map ir-map-fault
 
-# Collect the hand-off views of each level: GDS, abstract, timing views, netlist, parasitics and constraints
+# Collect the hand-off views of each level: GDS, abstract, timing views, netlist, parasitics and each mode's constraints
+# The partition's views are the ones that the top's sign-off read, and each view that a sign-off run read must still
+# have its bytes. Give the runs' names and commit when the build came from another checkout.
 HANDOFF = build/handoff
+HANDOFF_PARTITION_RUN ?= partition-3
+HANDOFF_TOP_RUN ?= top-5
+HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
+HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json \
+  --judged $(HANDOFF_TOP_RUN)=build/signoff/rtf_top/report.json
+handoff_level = python3 scripts/handoff.py --level $(1) --run $(2) --commit $(HANDOFF_COMMIT) --build $(3) \
+  --constraints constraints --out $(4) $(HANDOFF_REPORTS) $(5)
+
 handoff: partition-views top-views
 	@echo "== hand-off views"
-	for level in rtf_partition rtf_top; do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp build/$$level/views/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib \
-	    $(HANDOFF)/$$level/ && \
-	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp build/$$level/results/6_final.sdc $(HANDOFF)/$$level/$$level.sdc || exit 1; \
-	done
-	@ls -l $(HANDOFF)/*
+	$(call handoff_level,rtf_partition,$(HANDOFF_PARTITION_RUN),build,$(HANDOFF)/rtf_partition)
+	$(call handoff_level,rtf_top,$(HANDOFF_TOP_RUN),build,$(HANDOFF)/rtf_top, \
+	  --table flow/rtf_top/pin_order.csv --table flow/rtf_top/bump_plan.csv)
+
+# Show that the hand-off fails on a missing Liberty view and on an abstract that the top's sign-off did not read
+HANDOFF_FAULT ?= $(HANDOFF)_fault
+handoff-fault:
+	@echo "== hand-off without the typical view, then with a changed abstract, each of which must fail"
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/build/rtf_partition/views $(HANDOFF_FAULT)/build/rtf_partition/results
+	for file in build/rtf_partition/views/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT)/build/rtf_partition/views/; done
+	ln -s $$(realpath build/rtf_partition/final.v) $(HANDOFF_FAULT)/build/rtf_partition/final.v
+	ln -s $$(realpath build/rtf_partition/results/6_final.spef) $(HANDOFF_FAULT)/build/rtf_partition/results/6_final.spef
+	rm $(HANDOFF_FAULT)/build/rtf_partition/views/rtf_partition_typical.lib
+	{ $(call handoff_level,rtf_partition,$(HANDOFF_PARTITION_RUN),$(HANDOFF_FAULT)/build,$(HANDOFF_FAULT)/missing); \
+	  echo $$? > $(HANDOFF_FAULT)/missing.status; } | tee $(HANDOFF_FAULT)/missing.log
+	test "$$(cat $(HANDOFF_FAULT)/missing.status)" -eq 1
+	grep -q "^handoff: FAIL rtf_partition: 1 views missing: .*rtf_partition_typical.lib" $(HANDOFF_FAULT)/missing.log
+	ln -s $$(realpath build/rtf_partition/views/rtf_partition_typical.lib) $(HANDOFF_FAULT)/build/rtf_partition/views/
+	rm $(HANDOFF_FAULT)/build/rtf_partition/views/rtf_partition.lef
+	sed 's/^END LIBRARY/# changed after sign-off\nEND LIBRARY/' build/rtf_partition/views/rtf_partition.lef \
+	  > $(HANDOFF_FAULT)/build/rtf_partition/views/rtf_partition.lef
+	! cmp -s build/rtf_partition/views/rtf_partition.lef $(HANDOFF_FAULT)/build/rtf_partition/views/rtf_partition.lef
+	{ $(call handoff_level,rtf_partition,$(HANDOFF_PARTITION_RUN),$(HANDOFF_FAULT)/build,$(HANDOFF_FAULT)/changed); \
+	  echo $$? > $(HANDOFF_FAULT)/changed.status; } | tee $(HANDOFF_FAULT)/changed.log
+	test "$$(cat $(HANDOFF_FAULT)/changed.status)" -eq 1
+	grep -q "^handoff: FAIL rtf_partition: rtf_partition.lef differs from build/rtf_partition/views/rtf_partition.lef" \
+	  $(HANDOFF_FAULT)/changed.log
+	@echo "hand-off failed on the missing view and on the changed abstract, as it must"
