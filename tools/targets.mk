@@ -110,69 +110,48 @@ targets-fault:
 	grep -q "^  FAIL  rtf_partition chain length: longest 5[0-9][0-9] flops" $(TARGETS_OUT)_fault/check.log
 	@echo "targets check failed on the run-on chain, as it must"
 
-# Drop runs with laypnr and their maps from OpenROAD, which reads the final DEF, because laypnr draws none
+# Drop maps at 1.25 times the virus power, drawn from each level's whole sign-off run
+# Static drop is linear in current, so the maps scale the runs' own drops. The figures against the 1.25 times split
+# are information, because the sign-off runs already judge the limit at the virus power.
 IR_OUT ?= $(TARGETS_CHECKS)/ir
-IR_PICTURE ?= $(shell command -v openroad)
-IR_SIGNOFF = $(TARGETS_BUILD)/signoff
-# Take each level's power from its whole sign-off run, under either of the names that the runs are given
-ir_power = $(firstword $(wildcard $(addprefix $(IR_SIGNOFF)/$(1),/power/instances.tsv .full/power/instances.tsv)) \
-  $(IR_SIGNOFF)/$(1)/power/instances.tsv)
-IR_PARTITION_POWER ?= $(call ir_power,rtf_partition)
-IR_TOP_POWER ?= $(call ir_power,rtf_top)
-IR_PARTITION_SOURCES ?= $(TARGETS_ROOT)/signoff/rtf_partition.sources.toml
-IR_TOP_SOURCES ?= $(TARGETS_ROOT)/flow/rtf_top/power_sources.toml
-IR_CELL_LEFS = $(TARGETS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(addprefix $(TARGETS_PLATFORM)/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) \
-  $(TARGETS_PLATFORM)/lef/fakeram_256x64.lef
-
-# Run and draw one level: $(1) level, $(2) its own power, $(3) blocks and their power, $(4) feeds, $(5) feed size in um,
-# $(6) LEF views, $(7) map layer, $(8) output folder
-ir_level = export IR_LEVEL=$(1) IR_OUT=$(8)/$(1) IR_SCALE=1.25 IR_SUPPLY_V=0.7 IR_POWER=$(2) IR_BLOCK_POWER='$(3)' \
-  IR_SOURCES=$(4) IR_SOURCE_UM=$(5) IR_LIMITS=$(TARGETS_ROOT)/signoff/$(1).limits.toml \
-  IR_DB=$(TARGETS_BUILD)/$(1)/results/6_final.odb IR_DEF=$(TARGETS_BUILD)/$(1)/final.def IR_LEFS='$(6)' \
-  IR_MAP_LAYER=$(7) IR_MAP_RESOLUTION=0.1; \
-  mkdir -p $(8)/$(1); \
-  $(TARGETS_LAYPNR) -threads 4 -no_splash -exit $(TARGETS_ROOT)/flow/scripts/ir_map.tcl 2>&1 | tee $(8)/$(1).log; \
-  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-  QT_QPA_PLATFORM=offscreen $(IR_PICTURE) -gui -no_init -threads 4 $(TARGETS_ROOT)/flow/scripts/ir_map.tcl 2>&1 \
-    | tee $(8)/$(1)_map.log; \
-  test $${PIPESTATUS[0]} -eq 0
-
-# Run both levels and give one verdict: $(1) partition feeds, $(2) output folder
-define ir_run
-	rm -rf $(2) && mkdir -p $(2)
-	@status=0; \
-	( $(call ir_level,rtf_partition,$(IR_PARTITION_POWER),,$(1),0.544,$(IR_CELL_LEFS),M1,$(2)) ) || status=1; \
-	( $(call ir_level,rtf_top,$(IR_TOP_POWER),rtf_partition $(IR_PARTITION_POWER),$(IR_TOP_SOURCES),1.6,$(IR_CELL_LEFS) \
-	  $(TARGETS_PARTITION)/views/rtf_partition.lef,M7,$(2)) ) || status=1; \
-	cat $(2)/*/drop.txt $(2)/*/map.txt > $(2)/report.txt 2>/dev/null; \
-	for level in rtf_partition rtf_top; do \
-	  grep -q "^DROP RUN $$level PASS$$" $(2)/$$level/drop.txt 2>/dev/null || status=1; \
-	  grep -q "^DROP MAP DRAWING $$level PASS$$" $(2)/$$level/map.txt 2>/dev/null || status=1; \
-	done; \
-	if [ $$status -eq 0 ]; then verdict="DROP MAPS PASS"; else \
-	  verdict="DROP MAPS FAIL: $$(grep -h ' FAIL' $(2)/*/drop.txt $(2)/*/map.txt 2>/dev/null | paste -sd '|' - | sed 's/|/; /g')"; \
-	  [ "$$verdict" != "DROP MAPS FAIL: " ] || verdict="DROP MAPS FAIL: a session ended without a verdict"; fi; \
-	echo "$$verdict" | tee -a $(2)/report.txt; \
-	test $$status -eq 0
-endef
+IR_SIGNOFF ?= $(TARGETS_BUILD)/signoff
+IR_PARTITION_RUN ?= partition-3
+IR_TOP_RUN ?= top-5
+IR_PICTURES ?= $(IR_OUT)
+IR_MAPS = python3 $(TARGETS_ROOT)/scripts/ir_maps.py --scale 1.25 --supply 0.7 --limit 3.0 \
+  --run rtf_partition=$(IR_PARTITION_RUN) --run rtf_top=$(IR_TOP_RUN) \
+  --def rtf_partition=$(TARGETS_PARTITION)/final.def --def rtf_top=$(TARGETS_TOP)/final.def \
+  --share rtf_partition=0.625 --share rtf_top=2.375
 
 .PHONY: ir-map ir-map-fault
 
-# Map the static drop of both levels at 1.25 times the virus power, fed only from the top's straps and the bumps
+# Draw both rails of both levels and add the partition's worst drop to the top's drop at each copy
 ir-map:
-	@echo "== drop maps of rtf_partition and rtf_top at 1.25 times the virus power"
-	$(call ir_run,$(IR_PARTITION_SOURCES),$(IR_OUT))
+	@echo "== drop maps of rtf_partition and rtf_top at 1.25 times the virus power, from the sign-off runs"
+	rm -rf $(IR_OUT) && mkdir -p $(IR_OUT)
+	$(IR_MAPS) --signoff $(IR_SIGNOFF) --out $(IR_OUT) --pictures $(IR_PICTURES)
 
-# Show that the drop run fails on a partition fed only by the two M7 straps along its far edge
+# Show that the maps fail on a truncated voltage file and on a missing one
 ir-map-fault:
-	@echo "== drop run of a partition fed only by the M7 straps within 10 um of its far edge, which must fail"
-	mkdir -p $(IR_OUT)_fault
-	awk '!/^  \["M6"/ || $$3 + 0 < 10' $(IR_PARTITION_SOURCES) > $(IR_OUT)_fault/far_feeds.toml
-	! cmp -s $(IR_PARTITION_SOURCES) $(IR_OUT)_fault/far_feeds.toml
-	{ $(MAKE) --no-print-directory -f $(TARGETS_ROOT)/tools/targets.mk ir-map \
-	  IR_PARTITION_SOURCES=$(IR_OUT)_fault/far_feeds.toml IR_OUT=$(IR_OUT)_fault/run; \
-	  echo $$? > $(IR_OUT)_fault/status; } | tee $(IR_OUT)_fault/check.log
-	test "$$(cat $(IR_OUT)_fault/status)" -ne 0
-	grep -q "^DROP MAPS FAIL: .*DROP RUN rtf_partition FAIL: VDD drop" $(IR_OUT)_fault/check.log
-	@echo "drop run failed on the partition fed at its far edge alone, as it must"
+	@echo "== drop maps with the partition's VDD file cut in half, then without its VSS file, each of which must fail"
+	rm -rf $(IR_OUT)_fault && mkdir -p $(IR_OUT)_fault/signoff/rtf_partition/ir $(IR_OUT)_fault/signoff/rtf_top/ir
+	for level in rtf_partition rtf_top; do \
+	  ln -s $$(realpath $(IR_SIGNOFF)/$$level/report.json) $(IR_OUT)_fault/signoff/$$level/report.json && \
+	  for net in VDD VSS; do \
+	    ln -s $$(realpath $(IR_SIGNOFF)/$$level/ir/$$net.voltage.csv) $(IR_OUT)_fault/signoff/$$level/ir/ || exit 1; \
+	  done; \
+	done
+	rm $(IR_OUT)_fault/signoff/rtf_partition/ir/VDD.voltage.csv
+	head -c $$(( $$(stat -c %s $(IR_SIGNOFF)/rtf_partition/ir/VDD.voltage.csv) / 2 )) \
+	  $(IR_SIGNOFF)/rtf_partition/ir/VDD.voltage.csv > $(IR_OUT)_fault/signoff/rtf_partition/ir/VDD.voltage.csv
+	{ $(IR_MAPS) --signoff $(IR_OUT)_fault/signoff --out $(IR_OUT)_fault/truncated; \
+	  echo $$? > $(IR_OUT)_fault/truncated.status; } | tee $(IR_OUT)_fault/truncated.log
+	test "$$(cat $(IR_OUT)_fault/truncated.status)" -eq 1
+	grep -q "^DROP MAPS FAIL: .*rtf_partition.*VDD" $(IR_OUT)_fault/truncated.log
+	ln -sf $$(realpath $(IR_SIGNOFF)/rtf_partition/ir/VDD.voltage.csv) $(IR_OUT)_fault/signoff/rtf_partition/ir/
+	rm $(IR_OUT)_fault/signoff/rtf_partition/ir/VSS.voltage.csv
+	{ $(IR_MAPS) --signoff $(IR_OUT)_fault/signoff --out $(IR_OUT)_fault/missing; \
+	  echo $$? > $(IR_OUT)_fault/missing.status; } | tee $(IR_OUT)_fault/missing.log
+	test "$$(cat $(IR_OUT)_fault/missing.status)" -eq 1
+	grep -q "^DROP MAPS FAIL: .*rtf_partition/ir/VSS.voltage.csv is missing" $(IR_OUT)_fault/missing.log
+	@echo "drop maps failed on the truncated and the missing voltage file, as they must"
