@@ -1,9 +1,9 @@
 name,figure,value
-rtf_partition,bench_build_cycles,8534
-rtf_partition,bench_probe_latency_cycles,21
+rtf_partition,bench_build_cycles,8524
+rtf_partition,bench_probe_latency_cycles,14
 rtf_partition,bench_probe_rate,1
-rtf_partition,bench_virus_end_ns,10172.4
-rtf_partition,bench_virus_start_ns,9658.54
+rtf_partition,bench_virus_end_ns,10145.7
+rtf_partition,bench_virus_start_ns,9625.65
 rtf_partition,cell_area_um2,3678.36
 rtf_partition,core_area_um2,17342
 rtf_partition,die_area_um2,17915.9
