@@ -27,13 +27,16 @@ top-5         rtf_top          GDS, ECO, sign-off  -13.9       -22.3     +2.1   
 Bench runs
 ==========
 
-========  ===============================  ===========  ============================================
-run       RTL                              result       figures (workload run)
-========  ===============================  ===========  ============================================
-bench-1   first complete RTL               7 of 10      build 8,533 cycles, rate 1.000, latency 21
-bench-2   with the 32-beat port limit      10 of 10     build 8,534 cycles, rate 1.000, latency 21
-bench-3   three banks faulty at once       11 of 11     build 8,534 cycles, rate 1.000, latency 21
-========  ===============================  ===========  ============================================
+==========  ===============================  ===========  ============================================
+run         RTL                              result       figures (workload run)
+==========  ===============================  ===========  ============================================
+bench-1     first complete RTL               7 of 10      build 8,533 cycles, rate 1.000, latency 21
+bench-2     with the 32-beat port limit      10 of 10     build 8,534 cycles, rate 1.000, latency 21
+bench-3     three banks faulty at once       11 of 11     build 8,534 cycles, rate 1.000, latency 21
+function-2  frozen RTL, own partition bench  10 of 10     build 8,524 cycles, rate 1.000, latency 14
+==========  ===============================  ===========  ============================================
+
+Rows bench-1 to bench-3 are measured at the top's pins, and function-2 at the partition's pins.
 
 Records
 =======
@@ -47,5 +50,6 @@ Records
 * ``top_4.rst``: the top's first whole sign-off runs, the hold ECO and the drop of the north strip.
 * ``bench_1.rst``: the probe port that took 33 beats.
 * ``mutants_1.rst``: the nine surviving mutants of both levels and why the bench misses them.
+* ``mutants_2.rst``: the partition's own bench, the mutants it catches and the five left open.
 * ``signoff.csv``: the figures of each passing whole sign-off run, written by the sign-off
   command's ``--record``.
