@@ -3,78 +3,307 @@ Barmouth-RTF integration
 =========================
 
 Barmouth-RTF is placed beside the column engine of each query pipeline, with its north edge
-abutting the engine. This note lists what you must provide around the block and what the block
-expects of its neighbours. The ports and registers are specified in *Barmouth-RTF ports and
-registers*, and the design in *Barmouth-RTF specification*.
+abutting the engine. You get the block as one hard macro, ``rtf_top``, which holds eight copies
+of the hardened partition ``rtf_partition``. This guide gives what you must provide around the
+block and what it expects of its neighbours. The ports and registers are specified in
+*Barmouth-RTF ports and registers*, and the design in *Barmouth-RTF specification*.
+
+The figures below come from run partition-3 (the partition) and run top-5 (the top), each named
+where it is used. The power and drop figures, and every slow and fast corner figure through a
+bank, rest on the bank Liberty of the kit, which is typical only. They are estimates.
+
+Hand-off views
+==============
+
+``make handoff`` writes one folder a level under ``build/handoff/``. Each folder holds a
+``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names the sign-off
+runs that read the same bytes. The partition's views are the ones that the top's sign-off
+(run top-5) read.
+
+==========================  =============================================================
+file                        contents
+==========================  =============================================================
+``LEVEL.gds``               layout, with its date stamps cleared
+``LEVEL.lef``               abstract
+``LEVEL_CORNER.lib``        timing view at ``slow``, ``typical`` and ``fast``
+``LEVEL.v``                 final netlist
+``LEVEL.spef``              parasitics extracted by the flow
+``LEVEL_MODE.sdc``          constraints of mode ``func``, ``shift`` or ``bist``
+``pin_order.csv``           pin order of ``rtf_top``, described below
+``bump_plan.csv``           bump plan of ``rtf_top``, described below
+==========================  =============================================================
+
+Each mode's SDC is the level's constraints with ``timing_mode`` set, as sign-off times that
+mode. It sources the sign-off command's ``sdc.tcl``, whose ``at_mean_arrival`` names the
+register nearest the mean clock arrival as the reference of every port budget. In a timer
+without it, give the budgets on the clock alone and add the latencies under Clocks.
 
 Clocks
 ======
 
 ``clk_core`` runs at 1.125 GHz (888.9 ps). ``clk_cfg`` must be ``clk_core`` divided by 2, with
 its rising edges on rising edges of ``clk_core``. The block times every path between the two
-clocks as synchronous and has no synchronizers, so the divider must keep the two clock ports in
-phase.
+clocks as synchronous and has no synchronizers, so your divider must keep the two clock ports
+in phase.
 
 The phase window between the two clock ports is 80 ps. The rising edge of ``clk_cfg`` may
 arrive up to 80 ps before or after the rising edge of ``clk_core`` on which it lies, measured at
-the west pins of the block. The constraints add the window as uncertainty between the two
-clocks in every mode (105 ps for setup and 88 ps for hold), because the static timing of the
-block cannot see the divider. A divider with a larger phase error breaks hold between the
-domains in silicon even though the block's timing passes.
+the west pins of the block. The constraints add the window to the uncertainty between the two
+clocks in every mode, which gives 105 ps for setup and 88 ps for hold. A divider with a larger
+phase error breaks hold between the domains in silicon even though the block's timing passes.
 
-Both clock pins are on the west edge at the height of the spine. The block balances its own
-clock trees to within 100 ps of skew in each domain, flat across the partitions.
+Both clock pins are on the west edge at the height of the spine (M6). The block balances its
+own trees, and ``clk_cfg`` carries a delay chain that brings it to the ``clk_core`` latency.
+The latency that the block presents at its clock pins, as the mean clock arrival at the top's
+registers, is the same in every mode:
+
+==========  ==========  ==========  ==========
+clock       SS          TT          FF
+==========  ==========  ==========  ==========
+clk_core    496.5 ps    379.8 ps    313.1 ps
+clk_cfg     505.0 ps    369.4 ps    290.2 ps
+==========  ==========  ==========  ==========
+
+These figures are the sign-off figures ``clock_arrival_*`` of run top-5. They will be refreshed
+by the final run. The port budgets below count from this arrival, so your tree must reach the
+registers on the other side of each port at the same latency.
+
+In ``shift`` the tester drives both clock ports at 100 MHz (10 ns) with the divider bypassed.
+Each scan chain holds flops of one clock only.
 
 Resets
 ======
 
-``rst_core_n`` and ``rst_cfg_n`` are active low and synchronous to their own clocks. Each resets
-its own domain alone, and you may assert them in any order. A one-cycle pulse of ``rst_core_n``
-is enough, because the block stretches it. The core reset input has a budget of 320 ps of input
-delay and ``rst_cfg_n`` 890 ps, like the ports of their domains.
+Both resets are active low and synchronous to their own clocks. Each resets its own domain
+alone, so you may assert them in any order and either one alone.
 
-Streams and the column engine
-=============================
+============  ========  =========================  ==============================================
+reset         clock     shortest pulse             first access after release
+============  ========  =========================  ==============================================
+rst_core_n    clk_core  one cycle, sampled low     ``s_probe_tready`` rises at most 16 cycles
+                        at one rising edge         after the first edge that samples the pin
+                                                   high, or ``s_build_tready`` within 2 cycles
+                                                   more if ``s_build_tvalid`` is high
+rst_cfg_n     clk_cfg   one cycle, sampled low     any AXI4-Lite transfer from at most 4
+                        at one rising edge         ``clk_cfg`` cycles after the first edge that
+                                                   samples the pin high
+============  ========  =========================  ==============================================
 
-The north ports have 320 ps of input and output delay, because the column engine abuts the
-block. Every north output comes from a flop, and both TREADY outputs are registered, so no
-combinational path runs from a north input to a north output.
+The block stretches a core reset to at least 8 ``clk_core`` cycles and releases all partitions
+in step. While the core is in reset, its stream readies and valids are low, and AXI4-Lite
+writes to CONTROL and reads of STATUS to PROBE_STALLS complete with SLVERR and have no effect.
+The set is then empty and the top holds 8 credits a partition. A cfg reset stops the AXI4-Lite
+port alone (its readies and valids are low) and clears SCRATCH, while the core keeps working,
+including a running memory test.
 
-The column engine must keep this rule, which the block does not check: the TVALID of a new
-build rises only after the bounds of the previous build have been taken and the last probe beat
-for that set has been accepted. Probes presented after the build's first beat are answered from
-the new set. The pin order of the north edge is generated with the floorplan and delivered as a
-table with the layout views.
+Port timing
+===========
+
+The budgets are input and output delays against the mean clock arrival. Minimum delays are 0.
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
+
+=============================================  ==========  ========  ===========  ============
+ports                                          mode        clock     input delay  output delay
+=============================================  ==========  ========  ===========  ============
+``s_build_*``, ``s_probe_*``                   func, bist  clk_core  320 ps       320 ps
+``m_mask_*``, ``m_bounds_*``                   func, bist  clk_core  320 ps       320 ps
+``rst_core_n``                                 func, bist  clk_core  320 ps
+``s_axil_*``, ``rst_cfg_n``                    func, bist  clk_cfg   890 ps       890 ps
+``scan_in``, ``scan_out`` 0 to 146             func, bist  clk_core  320 ps       320 ps
+``scan_in``, ``scan_out`` 147                  func, bist  clk_cfg   320 ps       320 ps
+``test_mode``, ``scan_en``                     every mode  clk_core  3.0 ns
+all data ports                                 shift       own       3.0 ns       3.0 ns
+=============================================  ==========  ========  ===========  ============
+
+In ``func`` and ``bist`` only hold is timed on the scan ports, because no scan flop takes its
+scan input while ``scan_en`` is 0. No path runs from a north input to a north output, because
+every north output comes straight from a flop and both TREADY outputs are registered.
+
+If you time a partition on its own, its spine-edge ports have 40% of the period (355.6 ps at
+speed) of input and output delay and its test ports 60% (533.3 ps), with the same driver and
+load.
+
+Abutment and pins
+=================
+
+The north edge abuts the column engine. Its 945 pins are on M5 on the die edge (y = 302.400 um),
+ordered west to east as in ``pin_order.csv``. That file is written by the top floorplan script
+from the partition's abstract and the top's settings. Each row gives the order, the pin, its
+direction, edge, interface group, partition column, layer and the centre of the pin in um.
+Pins of one group are spread evenly and set on the 0.048 um tracks, so neighbours are 0.192 or
+0.240 um apart (about 0.23 um on average) except in the probe lanes.
+
+=============================  =====  ===================  ==============================  =========
+north interface                pins   x (um)               order, west to east             pitch
+=============================  =====  ===================  ==============================  =========
+``s_build``                    259    2.124 to 61.116      tvalid, tready, tlast,          0.23 um
+                                                           tdata[0] to tdata[255]
+``s_probe`` control            18     61.356 to 65.244     tvalid, tready, tuser[0] to     0.23 um
+                                                           tuser[15]
+probe lanes 0 and 4            128    65.580 to 114.348    tdata[0] to [63], then          0.384 um
+                                                           tdata[256] to [319]
+probe lanes 1 and 5            128    215.340 to 264.108   lane 1, then lane 5             0.384 um
+probe lanes 2 and 6            128    365.100 to 413.868   lane 2, then lane 6             0.384 um
+probe lanes 3 and 7            128    514.860 to 563.628   lane 3, then lane 7             0.384 um
+``m_mask``                     26     563.916 to 569.532   tvalid, tready, tuser[0] to     0.22 um
+                                                           [15], tdata[0] to [7]
+``m_bounds``                   130    569.724 to 598.668   tvalid, tready, tdata[0] to     0.22 um
+                                                           tdata[127]
+=============================  =====  ===================  ==============================  =========
+
+Probe lanes c and c + 4 sit over partition column c, centred on the ``probe_key`` pins of its
+partitions. Key k of a probe beat is ``s_probe_tdata[64k+63:64k]``.
+
+The west edge (x = 0) holds 400 pins, ordered north to south in ``pin_order.csv``:
+
+=============================  =====  =================  ==============================  =========
+west interface                 pins   y (um)             order, north to south           pitch
+=============================  =====  =================  ==============================  =========
+``s_axil`` on M4               98     300.060 to         aw, w, b, ar, r channels,       0.624 um
+                                      238.572            valid and ready first
+``rst_cfg_n``, ``test_mode``,  3      237.948 to         as listed                       0.624 um
+``scan_en`` on M4                     236.700
+``scan_in`` on M4              148    236.076 to         scan_in[147] to scan_in[0]      0.624 um
+                                      142.860
+``rst_core_n``, ``clk_core``,  3      137.616 to         as listed, at the spine         1 um
+``clk_cfg`` on M6                     135.632
+``scan_out`` on M4             148    130.236 to 2.412   scan_out[0] to scan_out[147]    0.864 um
+=============================  =====  =================  ==============================  =========
+
+A few neighbours on the west edge are 0.048 um further apart than the pitch, where the even
+spread rounds to the next track.
+
+Streams
+=======
+
+The four streams follow AXI4-Stream, without TKEEP. Each port can take or give one beat a
+cycle.
+
+* A build is a sequence of beats of four keys that ends with ``s_build_tlast``. To end a build
+  whose key count is not a multiple of four, you repeat one of its keys in the last beat. The
+  block keeps the first 1,024 keys and sets the overflow flag for the rest.
+* ``s_build_tready`` rises only after ``s_build_tvalid`` has been seen high, and
+  ``s_build_tready`` and ``s_probe_tready`` are never high in the same cycle.
+* Each accepted probe beat of eight keys and a row tag gets one mask beat, in acceptance order
+  and with the same tag. The probe port refuses beats while 32 beats wait for their masks.
+* Each build gives one bounds beat, {max, min} over all its keys, which stays offered until you
+  take it. Holding ``m_mask_tready`` or ``m_bounds_tready`` low loses nothing.
+* The next build's ``s_build_tvalid`` may rise only after you have taken the bounds of the
+  current build and the set's last probe beat has been accepted. The block does not check this
+  rule. Without it a build queued behind waiting probes would replace the set before those
+  probes were answered, and a build waiting for untaken bounds would stall the port.
 
 Control
 =======
 
-AXI4-Lite runs on ``clk_cfg`` with 890 ps of input and output delay. Accesses to core-side
-registers answer SLVERR while the core domain is in reset.
+AXI4-Lite runs on ``clk_cfg``. The registers are listed in *Barmouth-RTF ports and registers*,
+section Registers. Accesses to core-side registers answer SLVERR while the core is in reset.
 
 Test
 ====
 
-Drive ``test_mode`` and ``scan_en`` as follows:
+Drive ``test_mode`` and ``scan_en`` as follows. The constraints hold them by case analysis.
 
-==============  ===========  =========  ===========================================
-mode            test_mode    scan_en    clocks
-==============  ===========  =========  ===========================================
-functional      0            0          ``clk_core`` at speed, ``clk_cfg`` divided
-scan shift      1            1          both clock ports at 100 MHz, divider bypassed
-memory test     1            0          ``clk_core`` at speed, ``clk_cfg`` divided
-==============  ===========  =========  ===========================================
+==========  ===========  =========  ==============================================
+mode        test_mode    scan_en    clocks and use
+==========  ===========  =========  ==============================================
+func        0            0          ``clk_core`` at speed, ``clk_cfg`` divided
+shift       1            1          both clock ports at 100 MHz, divider bypassed
+bist        1            0          at speed, banks held on the memory test engines
+==========  ===========  =========  ==============================================
 
-The scan chains enter on ``scan_in`` and leave on ``scan_out`` on the west edge. Each chain
-holds flops of one clock. Chains 0 to 127 run through the partitions and chains 128 to 147
-through the top, and chain 147 holds the ``clk_cfg`` flops. Because the scan flops of the kit
-have only an inverted output, a chain may invert its data, so the pattern generator must trace
+The design has full scan, with 148 chains between ``scan_in`` and ``scan_out`` on the west edge.
+
+==========  ========  =============================  ==========  ==================
+chains      clock     flops                          each        run
+==========  ========  =============================  ==========  ==================
+0 to 127    clk_core  chain j of partition i is      295 or 296  partition-3
+                      chain 16i + j
+128 to 146  clk_core  the top                        334 or 335  top-5
+147         clk_cfg   the top's AXI4-Lite block      128         top-5
+==========  ========  =============================  ==========  ==================
+
+The scan flops of the kit have an inverted output only, so a chain may invert its data. Trace
 each chain's polarity from the netlist.
+
+The memory test runs March C- with a solid and a checkerboard background on all 64 banks, the
+eight banks of each partition in parallel, in 5,120 ``clk_core`` cycles. You reach it over
+AXI4-Lite in ``func`` or ``bist``: write 1 to CONTROL bit 0 (BIST_START), poll bist_busy and
+bist_done in STATUS, and read the failing partitions, the first failing bank and its address in
+BIST_RESULT. A start is accepted only while the core is idle, and the test leaves the set empty.
 
 Power
 =====
 
-The block takes its supply from bumps at a 50 um pitch over its whole area, alternating VDD and
-VSS. M8 and M9 above the block carry power only. The static drop limit of 3% of VDD at 1.25
-times the power-virus power is shared between the top's grid and the partitions' grid, so the
-bump plan delivered with the layout must be kept.
+Bumps
+-----
+
+The block takes its supply from 72 bumps, 36 VDD and 36 VSS, on M9 at a 50 um pitch in both
+directions, 12 columns by 6 rows. The nets alternate in a checkerboard, VDD where row plus
+column is even. Each pad is 16 um square and feeds the grid at the 9 to 12 crossings of its
+own net's M9 and M8 straps beneath it. ``bump_plan.csv``, written by the bump script from the
+top floorplan and the top's settings, gives each bump's name, net, row, column, centre and pad
+size. The centres are in um from the die's lower left corner, and the array is centred on the
+600.768 x 302.400 um die, from (25.384, 26.200) to (575.384, 276.200). Keep the plan, because
+the drop figures below rest on it.
+
+.. image:: images/bumps.png
+   :width: 640
+   :alt: 72 bumps in a checkerboard over the eight partitions, the north strip and the spine
+
+The picture is drawn by ``scripts/bump_picture.py`` from the plan, the pin order and the top
+floorplan of run top-5.
+
+Grid
+----
+
+================  ==============================  ==============================
+layer             top (run top-5)                 partition (run partition-3)
+================  ==============================  ==============================
+M9, M8            straps 1.6 um, pairs at 5.2 um  none
+M7                straps 0.544 um, pairs at       none, fed from the top
+                  9.984 um, down to the
+                  partitions' M6
+M6                straps at 5.4 um                straps at 5.4 um, its supply pins
+M5                straps at 5.4 um                straps at 2.7 um
+M1, M2            rails at 0.54 um                rails at 0.54 um
+================  ==============================  ==============================
+
+Drop
+----
+
+The static drop limit is 3% of VDD (0.7 V) at 1.25 times the power-virus power, which is 2.4% at
+the virus power itself. It is split between the levels:
+
+=========  ===============  ==========================
+level      at virus power   at 1.25 times virus power
+=========  ===============  ==========================
+top        1.9%             2.375%
+partition  0.5%             0.625%
+=========  ===============  ==========================
+
+================================  ==================  ==================  ===========
+figure                            VDD                 VSS                 run
+================================  ==================  ==================  ===========
+virus power, one partition        41.5 mW                                 partition-3
+virus power, whole block          351.2 mW                                top-5
+partition drop, virus power       0.349% (2.44 mV)    0.249% (1.74 mV)    partition-3
+top drop, virus power             1.973% (13.81 mV)   1.860% (13.02 mV)   top-5
+partition drop, 1.25 times        0.436%              0.311%              partition-3
+top drop, 1.25 times              2.467%              2.325%              top-5
+sum at a partition, 1.25 times    2.648% (copy 6)     2.636% (copy 5)     both
+================================  ==================  ==================  ===========
+
+The top's VDD drop misses its share by 0.07% at the east end of the north strip, so the block is
+not yet signed off. The last row adds the partition's worst drop to the top's drop at the
+supply pins of each copy, and stays under the 3% limit. The figures at 1.25 times scale the
+sign-off runs' own voltages, because static drop is linear in current. They are drawn by
+``scripts/ir_maps.py`` (``make ir-map``), which also lists the ten worst points of each rail.
+
+.. image:: images/ir_rtf_top.png
+   :width: 600
+   :alt: drop of rtf_top at 1.25 times the virus power, highest along the north strip
+
+.. image:: images/ir_rtf_partition.png
+   :width: 600
+   :alt: drop of rtf_partition at 1.25 times the virus power, highest in the pin channels
