@@ -79,3 +79,34 @@ sim-partitions:
 			> $(SIM_BUILD)/partitions$$count/run.log 2>&1; \
 		echo "verilator $$count partitions: $$(grep -oE 'BENCH (PASS|FAIL).*' $(SIM_BUILD)/partitions$$count/run.log | head -1)"; \
 	done
+
+# Partition bench at the partition's own ports
+SIM_PARTITION_DESIGN = $(SIM_ROOT)/designs/rtf_partition.json
+SIM_PARTITION_RTL = $(addprefix $(SIM_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_PARTITION_DESIGN)))
+SIM_PARTITION_SOURCES = $(SIM_PARTITION_RTL) $(SIM_MODELS) $(SIM_ROOT)/tb/rtf_partition_tb.sv $(SIM_CELLS)
+SIM_PARTITION_RUN_LIST = python3 -c 'import json, sys; [print(entry) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(SIM_PARTITION_DESIGN)
+
+.PHONY: sim-partition-verilator-all sim-partition-poppy-all
+
+$(SIM_BUILD)/partition/bench: $(SIM_PARTITION_SOURCES)
+	mkdir -p $(SIM_BUILD)/partition
+	verilator $(subst rtf_tb,rtf_partition_tb,$(VERILATOR_FLAGS)) --Mdir $(SIM_BUILD)/partition -o bench $(SIM_PARTITION_SOURCES) \
+		> $(SIM_BUILD)/partition/build.log 2>&1 || { tail -20 $(SIM_BUILD)/partition/build.log; exit 1; }
+
+sim-partition-verilator-all: $(SIM_BUILD)/partition/bench
+	cd $(SIM_ROOT) && $(SIM_PARTITION_RUN_LIST) | while read -r run; do \
+		name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+		$(SIM_BUILD)/partition/bench $$run +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/partition/run.$$name.log 2>&1; \
+		echo "verilator partition $$name: $$(grep -oE 'BENCH (PASS|FAIL).*' $(SIM_BUILD)/partition/run.$$name.log | head -1)"; \
+		grep -h '^FIGURE' $(SIM_BUILD)/partition/run.$$name.log | sed 's/^/    /'; \
+	done
+
+sim-partition-poppy-all:
+	mkdir -p $(SIM_BUILD)/partition_poppy
+	cd $(SIM_ROOT) && $(SIM_PARTITION_RUN_LIST) | while read -r run; do \
+		name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+		poppy sim $(subst rtf_tb,rtf_partition_tb,$(POPPY_FLAGS)) --seed $(SEED) $(SIM_PARTITION_SOURCES) $$run +period_ns=$(PERIOD_NS) \
+			> $(SIM_BUILD)/partition_poppy/run.$$name.log 2>&1; \
+		status=$$?; \
+		echo "poppy partition $$name: $$(grep -oE 'BENCH (PASS|FAIL).*' $(SIM_BUILD)/partition_poppy/run.$$name.log | head -1), exit $$status"; \
+	done
