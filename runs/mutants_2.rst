@@ -71,6 +71,10 @@ stall path (``hold``, ``hold_ahead``, the probe FIFO's spare entries) or on the 
 ``default`` phase, which the search layout and the phase encoding never reach. The bench
 figures were written to the record with ``--only lock,design,bench --record``.
 
+The ten runs also pass in the four-state simulator, with the same figures. The top's bench still
+passes its eleven runs with the changed bank model, with build 8,534 cycles, latency 21 and the
+same virus window (``signoff run signoff/rtf_top.toml --only lock,design,bench``).
+
 Mutants
 =======
 
