@@ -143,11 +143,13 @@ function-2 reports. The workload run also failed with a stuck bank bit planted
 Lane fields
 ===========
 
-With 8 partitions the top drives ``probe_lane`` of partition p with the constant p, so
-``result_lane`` always carries the partition's own number, and the mask collector does not read
-it. A sentence for the specification: "With 8 partitions, partition p answers only lane p, so
-``probe_lane`` and ``result_lane`` always carry p, and the top reads ``result_lane`` only with
-6 or 7 partitions."
+With 8 partitions the top drives ``probe_lane`` of partition p with the constant p, and the mask
+collector does not read ``result_lane``. The partition's ``result_lane`` therefore reads p from
+its first result on, and 0 after a reset before it. The partition still carries the lane through
+its FIFO, index, stages and result register, about 63 flops. A sentence for the specification:
+"With 8 partitions, partition p answers only lane p, so ``probe_lane`` carries p and
+``result_lane`` reads p once a result has left, and the top reads ``result_lane`` only with 6 or
+7 partitions."
 
 Open
 ====
