@@ -306,4 +306,4 @@ sign-off runs' own voltages, because static drop is linear in current. They are 
 
 .. image:: images/ir_rtf_partition.png
    :width: 600
-   :alt: drop of rtf_partition at 1.25 times the virus power, highest in the pin channels
+   :alt: drop of rtf_partition at 1.25 times the virus power, highest at rail ends beside the banks
