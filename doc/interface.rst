@@ -315,12 +315,18 @@ scan_out               out   16     clk_core  chain outputs
 The top keeps to these rules at each partition:
 
 * It sends the first run of a build only while ``status_idle`` is high and no probe is inside
-  the partition, and the following runs at up to one a cycle.
+  the partition, and the following runs at up to one a cycle. ``status_idle`` falls 2 cycles
+  after the partition takes a first run or a ``bist_start``, so the top counts the partition
+  busy from the cycle in which it sends either until it has seen ``status_idle`` low.
 * It sends a probe only while ``status_idle`` is high and it holds a credit. It starts with 8
   credits after a core reset, spends one for each probe and gets one back for each
   ``probe_credit`` pulse.
 * It pulses ``bist_start`` only while the partition is idle and holds no probe.
 * It sends nothing until 2 cycles after ``rst_core_n`` has risen at the partition.
+
+With 8 partitions, partition p answers only lane p, so ``probe_lane`` carries p and
+``result_lane`` reads p once a result has left. The top reads ``result_lane`` only with 6 or
+7 partitions.
 
 After a core reset the set is empty, the probe FIFO is empty, ``status_idle`` is 1 and the
 other outputs are 0. Results leave in probe order, and the top takes each result when it
