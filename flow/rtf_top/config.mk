@@ -43,7 +43,7 @@ export TOP_SCAN_PORTS = 148
 
 # Power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_grid_check.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_strip_grid.tcl
 export TOP_M7_WIDTH_UM = 0.544
 export TOP_M7_TARGET_PITCH_UM = 10
 export TOP_M7_OFFSET_UM = 1.728
@@ -57,6 +57,10 @@ export TOP_M9_PITCH_UM = 5.2
 export TOP_M9_OFFSET_UM = 0.6
 export TOP_V6_CUT_PITCH_UM = 0.08
 export TOP_V8_CUT_PITCH_UM = 0.114
+
+# North strip straps, doubled within this width over each column's middle, where the bus drops
+export TOP_STRIP_STRAP_SHIFT_UM = 2.7
+export TOP_STRIP_DENSE_UM = 40
 
 # Bumps
 export TOP_BUMP_PITCH_UM = 50
