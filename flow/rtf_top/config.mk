@@ -149,7 +149,9 @@ export VIEW_CORNERS = fast typical slow
 
 # Hold ECO on the routed top
 # Endpoints under the hold margin in ps get a delay cell where setup keeps the room in ps, about the slow-corner
-# delay of the largest cell. Each takes the first cell of the list that meets the margin.
+# delay of the smallest cell. Each takes the first cell of the list that meets the margin, or the largest that keeps
+# the setup floor in ps.
 export ECO_HOLD_MARGIN_PS = 5
-export ECO_SETUP_ROOM_PS = 100
+export ECO_SETUP_ROOM_PS = 36
+export ECO_SETUP_FLOOR_PS = 5
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

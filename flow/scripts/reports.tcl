@@ -23,6 +23,12 @@ switch $::env(REPORT_PARASITICS) {
   }
 }
 
+# Read the level's constraints again where port budgets must count from the tree as it stands
+if { [info exists ::env(REPORT_FRESH_SDC)] && $::env(REPORT_FRESH_SDC) ne "" } {
+  set ::clock_tree_built 1
+  source $::env(REPORT_FRESH_SDC)
+}
+
 # Count cells by kind and threshold voltage, taps, fill and macros apart
 set cells 0
 set flops 0

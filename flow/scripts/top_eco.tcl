@@ -18,6 +18,10 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
+# Read the constraints again on the extracted layout, so that port budgets count from the routed tree
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+
 # Print setup and hold at both corners
 proc report_slack { label } {
   foreach name { slow fast } {
@@ -64,9 +68,9 @@ remove_fillers
 global_route -start_incremental
 
 # Pad each endpoint with a delay cell beside its register
-# Pad an endpoint only where setup keeps ECO_SETUP_ROOM_PS at both corners, about what the largest delay cell takes
-# at the slow corner, so that no padded path can miss setup. The cell grows along ECO_DELAY_CELLS until the estimate
-# meets the margin; the new wires are not extracted yet.
+# Pad an endpoint only where setup keeps ECO_SETUP_ROOM_PS at both corners, about what the smallest delay cell takes
+# at the slow corner. The cell grows along ECO_DELAY_CELLS until the estimate meets the margin, and never so far that
+# setup falls under ECO_SETUP_FLOOR_PS; the new wires are not extracted yet.
 set setup_room $::env(ECO_SETUP_ROOM_PS)
 set dbu [$block getDbUnitsPerMicron]
 set touched_nets {}
@@ -92,7 +96,12 @@ foreach pin $endpoints {
     if { [pin_slack $pin min] >= $margin } {
       break
     }
+    set previous [$inst getMaster]
     $inst swapMaster [[ord::get_db] findMaster $cell]
+    if { [pin_slack $pin max] < $::env(ECO_SETUP_FLOOR_PS) } {
+      $inst swapMaster $previous
+      break
+    }
   }
   puts [format "eco: %s padded with %s, hold %.1f ps, setup %.1f ps" $pin [[$inst getMaster] getName] \
     [pin_slack $pin min] [pin_slack $pin max]]
