@@ -178,7 +178,7 @@ $$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.stamp
 	$$(call flow_orfs,$(2),$(3)) do-gds
 	python3 $(FLOW_ROOT)/flow/gds_dates.py $$($(1)_RESULTS)/6_final.gds
 	$$(call flow_orfs,$(2),$(3)) stage-reports REPORT_STAGE=6_final REPORT_SDC=6_final.sdc REPORT_TIMING=1 REPORT_CLOCKS=1 \
-	  REPORT_PARASITICS=spef REPORT_LAYOUT=0
+	  REPORT_PARASITICS=spef REPORT_LAYOUT=0 REPORT_FRESH_SDC=$(3)
 	cp $$($(1)_RESULTS)/6_final.def $(BUILD_ROOT)/$(2)/final.def
 	cp $$($(1)_RESULTS)/6_final.v $(BUILD_ROOT)/$(2)/final.v
 	cp $$($(1)_RESULTS)/6_final.gds $(BUILD_ROOT)/$(2)/final.gds

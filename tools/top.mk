@@ -13,10 +13,11 @@ TOP_SYNTH_VIEWS_DONE = $(BUILD_ROOT)/rtf_partition/stamps/placed_views.done
 TOP_PLAN = $(TOP_BUILD)/plan/rtf_top
 TOP_PLANNERS = $(FLOW_ROOT)/flow/top_floorplan.py $(FLOW_ROOT)/flow/bumps.py
 TOP_FLOORPLAN_SCRIPTS = $(TOP_PLANNERS) \
-  $(addprefix $(FLOW_ROOT)/flow/scripts/,top_floorplan.tcl top_pdn.tcl top_grid_check.tcl reports.tcl)
+  $(addprefix $(FLOW_ROOT)/flow/scripts/,top_floorplan.tcl top_pdn.tcl top_strip_grid.tcl top_grid_check.tcl reports.tcl)
 TOP_PLACEMENT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_global_place.tcl scan_stitch.tcl wire_rc.tcl top_wire_rc.tcl \
   reports.tcl picture.tcl)
-TOP_CLOCK_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_clock_tree_finish.tcl reports.tcl picture.tcl) $(TOP_SDC)
+TOP_CLOCK_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_clock_trunk.tcl top_clock_tree_finish.tcl reports.tcl picture.tcl) \
+  $(TOP_SDC)
 TOP_ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_global_route.tcl reports.tcl congestion.tcl)
 TOP_FINAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_final_report.tcl reports.tcl picture.tcl)
 TOP_VIEW_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,timing_view.tcl abstract_view.tcl) \
@@ -138,7 +139,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.stamp $(TOP_ECO)/before.odb
 	$(top_orfs) do-gds
 	python3 $(FLOW_ROOT)/flow/gds_dates.py $(TOP_RESULTS)/6_final.gds
 	$(top_orfs) stage-reports REPORT_STAGE=6_final REPORT_SDC=6_final.sdc REPORT_TIMING=1 REPORT_CLOCKS=1 \
-	  REPORT_PARASITICS=spef REPORT_LAYOUT=0
+	  REPORT_PARASITICS=spef REPORT_LAYOUT=0 REPORT_FRESH_SDC=$(TOP_SDC)
 	for kind in def v gds spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_ECO)/final.$$kind; done
 	for kind in def v gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_BUILD)/final.$$kind; done
 	$(top_orfs) layout-picture PICTURE_STAGE=6_final
