@@ -96,13 +96,6 @@ export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_wire_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
-# Clock trunk along the spine, with the trees below its taps
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
-export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export CLOCK_TRUNK_SPAN_UM = 150
-export CLOCK_TRUNK_LAYERS = M6-M7
-export CLOCK_TREE_ARGS = -max_skew 30
-
 # Timing repair after the tree, with the constraints read again
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -25,12 +25,8 @@ proc delay_clock_port { block master port index } {
   set net [odb::dbNet_create $block ${port}_delay_$index]
   $net setSigType CLOCK
   foreach load $loads {
-    set inst [$load getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
     $load disconnect
     $load connect $net
-    $inst setDoNotTouch $kept
   }
   set buffer [odb::dbInst_create $block $master ${port}_delay_buffer_$index]
   [$buffer findITerm A] connect $port_net
