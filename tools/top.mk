@@ -16,7 +16,7 @@ TOP_FLOORPLAN_SCRIPTS = $(TOP_PLANNERS) \
   $(addprefix $(FLOW_ROOT)/flow/scripts/,top_floorplan.tcl top_pdn.tcl top_strip_grid.tcl top_grid_check.tcl reports.tcl)
 TOP_PLACEMENT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_global_place.tcl scan_stitch.tcl wire_rc.tcl top_wire_rc.tcl \
   reports.tcl picture.tcl)
-TOP_CLOCK_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_clock_trunk.tcl top_clock_tree_finish.tcl reports.tcl picture.tcl) \
+TOP_CLOCK_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_clock_tree_finish.tcl reports.tcl picture.tcl) \
   $(TOP_SDC)
 TOP_ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_global_route.tcl reports.tcl congestion.tcl)
 TOP_FINAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_final_report.tcl reports.tcl picture.tcl)
