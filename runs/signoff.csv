@@ -11,7 +11,7 @@ rtf_partition,excepted_endpoints,0
 rtf_partition,exceptions,6
 rtf_partition,hold_slack_ns,0.005792
 rtf_partition,period_ns,0.8889
-rtf_partition,power_mw,41.5306
+rtf_partition,power_mw,41.6927
 rtf_partition,setup_slack_ns,0.040101
 rtf_partition,synth_cells,20614
 rtf_partition,timed_endpoints,30396
