@@ -147,4 +147,7 @@ export VIEW_CORNERS = fast typical slow
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_SETUP_ROOM_PS = 36
 export ECO_SETUP_FLOOR_PS = 5
+
+# Hold cells ahead of a setup miss go where hold keeps the margin and this guard in ps
+export ECO_HOLD_GUARD_PS = 10
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

@@ -45,6 +45,83 @@ proc pin_slack { pin check } {
   return $slack
 }
 
+# Open the routing for edits
+remove_fillers
+global_route -start_incremental
+
+# Return the delay of a cell on the worst path to a pin at a corner, and the slack of that path
+proc cell_delay { pin check corner cell } {
+  set path [lindex [find_timing_paths -to $pin -path_delay $check -corner $corner] 0]
+  set arrivals [dict create]
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    dict set arrivals [get_full_name $point_pin] [get_property $point arrival]
+  }
+  set delay [expr { [dict get $arrivals $cell/Y] - [dict get $arrivals $cell/A] }]
+  return [list $delay [get_property $path slack]]
+}
+
+# Take back hold cells that a setup miss does not need for hold
+# Hold repair before routing pads some clk_cfg to clk_core crossings for clock arrivals that the routed tree no
+# longer has, and their setup then misses at the slow corner. A chain of hold cells just ahead of such an endpoint, with
+# only registers behind each, loses cells, nearest the endpoint first, while hold at both corners keeps the margin and
+# a guard at every register.
+set margin $::env(ECO_HOLD_MARGIN_PS)
+set guard $::env(ECO_HOLD_GUARD_PS)
+set touched_nets {}
+set removed 0
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 \
+  -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $path endpoint]]
+  set net [[$block findITerm $pin] getNet]
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set cell [$driver getInst]
+    if { ![string match hold* [$cell getName]] || ![regexp {^(HB|BUF)} [[$cell getMaster] getName]] } {
+      break
+    }
+    set name [$cell getName]
+
+    # Take a cell back only where every load of its net is a register that keeps its hold
+    set keeps 1
+    foreach load [$net getITerms] {
+      if { [$load getInst] eq $cell } {
+        continue
+      }
+      if { ![string match SDF* [[[$load getInst] getMaster] getName]] } {
+        set keeps 0
+        break
+      }
+      set load_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      foreach corner { slow fast } {
+        lassign [cell_delay $load_pin min $corner $name] delay slack
+        if { $slack - $delay < $margin + $guard } {
+          set keeps 0
+        }
+      }
+    }
+    if { !$keeps } {
+      break
+    }
+    set input_net [[$cell findITerm A] getNet]
+    foreach load [$net getITerms] {
+      if { [$load getInst] ne $cell } {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    lappend touched_nets [$input_net getName]
+    incr removed
+    set net $input_net
+  }
+}
+puts "eco: $removed hold cells taken back ahead of setup misses"
+
 # Collect the hold endpoints under the margin at either corner
 set margin $::env(ECO_HOLD_MARGIN_PS)
 set endpoints {}
@@ -63,9 +140,6 @@ puts "eco: [llength $endpoints] endpoints under $margin ps of hold at the slow o
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set delay_cells $::env(ECO_DELAY_CELLS)
 
-# Open the routing for edits
-remove_fillers
-global_route -start_incremental
 
 # Pad each endpoint with a delay cell beside its register
 # Pad an endpoint only where setup keeps ECO_SETUP_ROOM_PS at both corners, about what the smallest delay cell takes
@@ -73,7 +147,6 @@ global_route -start_incremental
 # setup falls under ECO_SETUP_FLOOR_PS; the new wires are not extracted yet.
 set setup_room $::env(ECO_SETUP_ROOM_PS)
 set dbu [$block getDbUnitsPerMicron]
-set touched_nets {}
 set new_insts {}
 set skipped {}
 foreach pin $endpoints {
@@ -123,8 +196,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # Route the touched nets again
+# A net that went with a taken-back cell is gone.
 foreach name [lsort -unique $touched_nets] {
   set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
