@@ -9,7 +9,8 @@ for pruning. It then answers probe beats of eight keys with an exact pass mask, 
 in probe order and with the row tag of each beat. The block is built in ASAP7 at 1.125 GHz as
 one top level, ``rtf_top``, over eight copies of one hardened partition, ``rtf_partition``.
 Each partition keeps a sorted copy of the set in eight ``fakeram_256x64`` banks and answers
-one key of each probe beat. The block has about 205,000 placed instances and 64 SRAM macros.
+one key of each probe beat. The block has about 244,100 placed instances (205,000 in the first
+plan, see Sizes and margins) and 64 SRAM macros.
 Its ports and registers are specified in *Barmouth-RTF ports and registers*.
 
 Function
@@ -359,9 +360,28 @@ Cells and flops
 ---------------
 
 The placed-instance count covers standard cells (taps, buffers and clock buffers included, fill
-and decap excluded) and macros. Eight partitions of about 24,000 cells and a top of about 13,000
-give 8 x 24,000 + 13,000 = 205,000, with 64 SRAM macros. The flops of a partition are estimated
-as follows and are replaced by the first synthesis report:
+and decap excluded) and macros. The first plan took eight partitions of about 24,000 cells and a
+top of about 13,000, which gives 8 x 24,000 + 13,000 = 205,000 with 64 SRAM macros. The routed
+levels (runs partition-3 and top-8) count 26,138 and 35,270, so the plan is now 8 x 26,100 +
+35,300 = 244,100, 19% over the first estimate. The function is unchanged; the difference is what
+the first estimate left out:
+
+=====================  =========  =======  ===================================================
+kind                   partition  top      cause
+=====================  =========  =======  ===================================================
+logic, banks           15,795     10,927   top logic of 17,455 synthesized cells with its flops
+flops                  4,735      6,491
+taps                   2,611      3,742    the kit's tap rule over every row, left out at first
+hold cells             964        7,251    80 ps phase window on 128 crossings and 5% derates on
+                                           a 480 ps tree, at the north inputs and the crossings
+repair buffers         1,326      4,811    768 north bits over up to 300 um to the south row
+bus drop buffers       0          1,033    one a column register, to keep the bus off the spine
+clock cells            312        746      trees and clock gates
+port buffers           395        269      one a switching port, scan ports included
+total                  26,138     35,270
+=====================  =========  =======  ===================================================
+
+The flops of a partition are estimated as follows and are replaced by the first synthesis report:
 
 =============================================================  ======
 group                                                          flops

@@ -11,8 +11,9 @@ from check_floorplan import (CHAIN_MAX_FLOPS, CHAIN_SPREAD_MAX, CHANNEL_MAX_UM, 
                              SCAN_CHAINS, Failures, instance_box, read_lef_sizes, unescape)
 
 PARTITIONS = 8
-PLAN_PARTITION_INSTANCES = 24000
-PLAN_TOP_INSTANCES = 13000
+# Planned sizes as the specification corrects them from the routed levels, taps, hold and repair cells counted
+PLAN_PARTITION_INSTANCES = 26100
+PLAN_TOP_INSTANCES = 35300
 PLAN_INSTANCES = PARTITIONS * PLAN_PARTITION_INSTANCES + PLAN_TOP_INSTANCES
 INSTANCE_TOLERANCE = 0.10
 SLVT_SHARE_MAX = 0.35
@@ -281,7 +282,7 @@ def check_instances(findings, args, figures):
         if figures[level]["unplaced"]:
             findings.check(False, f"{level} placement", f"{figures[level]['unplaced']} instances unplaced")
 
-    # Hold the whole design to about 205,000, read as within 10%
+    # Hold the whole design to the planned 244,100, read as within 10%
     total = PARTITIONS * figures["rtf_partition"]["placed"] + figures["rtf_top"]["placed"]
     deviation = total / PLAN_INSTANCES - 1
     findings.check(abs(deviation) <= INSTANCE_TOLERANCE, "placed instances of the whole design",
