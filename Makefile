@@ -98,8 +98,8 @@ checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat
 # The partition's views are the ones that the top's sign-off read, and each view that a sign-off run read must still
 # have its bytes. Give the runs' names and commit when the build came from another checkout.
 HANDOFF = build/handoff
-HANDOFF_PARTITION_RUN ?= partition-3
-HANDOFF_TOP_RUN ?= top-5
+HANDOFF_PARTITION_RUN ?= partition-4
+HANDOFF_TOP_RUN ?= top-8
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
 HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json \
   --judged $(HANDOFF_TOP_RUN)=build/signoff/rtf_top/report.json
