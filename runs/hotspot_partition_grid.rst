@@ -53,3 +53,18 @@ The M5 share is the straps' width (two straps of 0.12 um a pair) over the pair p
 straps are the partition's supply pins and take tracks the partition does not route on. Setup
 came out better, within the run-to-run spread of a rebuilt placement, so the fix cost no slack
 that the runs can show.
+
+The project's earlier drop map
+==============================
+
+The project's own drop run on the same partition layout read 3.12 mV of VDD at the virus power
+against sign-off's 2.44 mV, 29% more (36% on VSS). Runs of both solvers on partition-3 with the
+same inputs showed the cause. Feeds made as sign-off makes them, sign-off's instance powers and
+sign-off's layer resistances each moved the router's figure by 0.03 mV or less, and OpenROAD's
+solver, which sign-off uses, gave 2.44 mV with sign-off's recipe. With the metal made nearly
+lossless the two solvers agree to the microvolt, so the vias are not the cause. With only M1
+resistive the router reads 0.40 mV and OpenROAD 0.03 mV: the router's solver builds the grid with
+139,963 resistors where OpenROAD's builds 367,338, puts its M1 nodes 0.6 to 0.74 um apart
+against 0.216 um on the worst row, and joins M1 to M2 only at those nodes, so cell current runs
+further along the 18 nm M1 rail. The maps at 1.25 times are therefore now drawn from the sign-off
+run's own voltages (``scripts/ir_maps.py``), scaled by 1.25.

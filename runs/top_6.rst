@@ -1,6 +1,6 @@
-===============================
+=================================
 top-6: a clock trunk on the spine
-===============================
+=================================
 
 Run top-6 rebuilt ``rtf_top`` with a clock structure drawn from the floorplan in place of the
 tree builder's own tree, and with the north strip's denser straps (``hotspot_north_strip.rst``).
