@@ -61,6 +61,25 @@ TASKS = (
     ("free", "bounded check without the rules, must find a counterexample"),
 )
 
+# Survivors with a miter but no proof yet: only their covers run, and they stay open
+OPEN = {
+    "last_shift": {
+        "mutant": "top 90: stream b queue_last[2] keeps its value on a pop",
+        "edits": {
+            ENGINE: [RENAME_ENGINE, STREAM_B],
+            STREAM: [
+                RENAME_STREAM,
+                (
+                    "        queue_key[i] <= shifted_key[i];\n        queue_last[i] <= shifted_last[i];\n",
+                    "        queue_key[i] <= shifted_key[i];\n        if (i != 2) begin\n"
+                    "          queue_last[i] <= shifted_last[i];\n        end\n",
+                ),
+            ],
+        },
+        "tasks": (("event", "cover of a pop from a full stream b with differing last flags"),),
+    },
+}
+
 
 def mutate(name, spec):
     """Write the mutated copies of one proof and return their folder."""
@@ -94,7 +113,7 @@ def run_task(name, task, folder):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove surviving mutants unobservable under the port rules")
-    parser.add_argument("proofs", nargs="*", default=list(PROOFS), help="proofs to run (default: all)")
+    parser.add_argument("proofs", nargs="*", default=list(PROOFS), help="proofs to run (default: all that have a proof)")
     args = parser.parse_args()
 
     if shutil.which("sby") is None:
@@ -102,13 +121,17 @@ def main():
         return 1
 
     failed = []
+    still_open = []
     for name in args.proofs:
-        if name not in PROOFS:
+        spec = PROOFS.get(name) or OPEN.get(name)
+        if spec is None:
             print(f"PROOF FAIL: unknown proof {name}")
             return 1
-        print(f"== {name}: {PROOFS[name]['mutant']}", flush=True)
-        folder = mutate(name, PROOFS[name])
-        for task, meaning in TASKS:
+        print(f"== {name}: {spec['mutant']}", flush=True)
+        folder = mutate(name, spec)
+        if name in OPEN:
+            still_open.append(name)
+        for task, meaning in spec.get("tasks", TASKS):
             done, code, lines = run_task(name, task, folder)
             verdict = "pass" if code == 0 else "FAIL"
             print(f"{name} {task} ({meaning}): {verdict}, {done}", flush=True)
@@ -119,6 +142,9 @@ def main():
 
     if failed:
         print("PROOF FAIL: " + ", ".join(failed))
+        return 1
+    if still_open:
+        print("PROOF OPEN: no proof for " + ", ".join(still_open))
         return 1
     print("PROOF PASS")
     return 0

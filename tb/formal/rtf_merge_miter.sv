@@ -202,6 +202,14 @@ module rtf_merge_miter (
     cover (u_gold.phase == 3'd2 && u_gold.u_stream_a.queue_count != 3'd0 && u_gold.u_stream_b.queue_count != 3'd0);
   end
 
+`ifdef LAST_SHIFT_COVER
+  // Show a pop from a full stream b whose last two flags differ, where the copy keeps a stale flag
+  always_comb begin
+    cover (u_gold.u_stream_b.queue_count == 3'd4 && u_gold.take_b
+           && u_gold.u_stream_b.queue_last[2] != u_gold.u_stream_b.queue_last[3]);
+  end
+`endif
+
   // Compare every output of the engines
   // A bank takes write data only with its write enable, and a fence takes the key only with fence_write.
   always_comb begin
