@@ -100,11 +100,12 @@ three runs one or two cycles after the last run of a one-run build, the unchange
 ended with 4 keys and the mutant with 8, and the build had 12. Sent later, both ended with 4.
 The port rules forbid that stimulus, except that ``status_idle`` still reads 1 at the pins in
 the cycle after a first run is taken, so a second build could start there by the rule's words.
-The top waits to see every partition busy first. No run within the rules can catch 109, and it
-stays open.
+The top waits to see every partition busy first, and the rules now say so. No run within the
+rules can catch 109, and it is proved unobservable under them (see Proofs).
 
 The surviving top mutants were read against the top's bench again. None of them can be caught
-by a new run of that bench, so none was added, and all four stay open:
+by a new run of that bench, so none was added. Survivor 4 is now proved unobservable, and 10, 12
+and 90 stay open:
 
 ======  ============================================  =================================================
 mutant  mutation                                      why no run at the top's ports sees it
@@ -127,7 +128,47 @@ mutant  mutation                                      why no run at the top's po
 For 90, the partition bench was run outside sign-off on a copy of the RTL with this change in
 stream b: all ten runs passed. Instrumented, stream b popped with 4 entries 11 times in the
 builds run and 7 times in the fences run, each time in the last run of a pass. The arguments for
-4, 10 and 12 are reasoning, with no proof.
+10 and 12 are reasoning, with no proof.
+
+Proofs
+======
+
+Survivors 109 and 4 lie in the merge engine, and each is proved unobservable by k-induction on a
+miter. ``scripts/prove_mutants.py`` writes a copy of the engine with the mutation applied to the
+RTL text and runs SymbiYosys on the miter, in which the partition's input registers and control
+drive the original engine and the copy with the same inputs. The bank read data and the memory
+test's busy and finish flags are free inputs. That allows more than the partition does, so a
+proof on the miter holds for the partition. The miter starts from zeros in reset, takes the
+top's side of the rules in section Partition ports as assumptions, and asserts that every
+engine output agrees. Write data is compared only where a bank writes, and the fence key only
+with ``fence_write``, because neither is taken otherwise. Assertions that both engines hold the
+same state, and for 109 that the original engine leaves idle only while the partition counts as
+building, let the induction close.
+
+Each proof comes with a cover showing that the assumptions still reach a merge with both streams
+queued, and with a bounded check of depth 24 that drops the rule the proof rests on and must
+fail. The script ran all six tasks in 47 s with Yosys 0.69, SymbiYosys 0.68 and Yices 2.7.0:
+
+=========  =================================  ==============================  ==========================
+mutant     assumptions                        proof and cover                 without the rule
+=========  =================================  ==============================  ==========================
+part. 109  port rules, the partition counted  k-induction, depth 12, passed   ``chip_enable`` and
+           busy until ``status_idle`` is      in 14 s, cover reached at       ``address`` differ at
+           seen low                           step 10                         step 10
+top 4      port rules, every reset held 8     k-induction, depth 12, passed   ``chip_enable`` and
+           cycles as the top's reset          in 21 s, cover reached at       ``write_enable`` differ
+           pipeline does                      step 17                         at step 12 after a
+                                                                              1-cycle reset
+=========  =================================  ==============================  ==========================
+
+Survivor 90 has no proof. On the same miter, a cover reaches a pop from a full stream b whose last
+two flags differ at step 26, which is where the copy keeps a stale flag. Whether the flag is
+always that of the pass's final key depends on the ranks queued in both streams, and no invariant
+for that was written. The property checker (``abc pdr``) ran 20 minutes on the miter without a
+result, and a bounded check (``abc bmc3``) reached depth 20 in 10 minutes, short of step 26, so
+neither counts. Survivors 10 and 12 sit in the top's status relay and in a fence's clock gate,
+where a miter would need most of the top or the whole partition with its probe pipeline, and no
+proof was tried.
 
 Checks seen to fail
 ===================
@@ -154,11 +195,7 @@ its FIFO, index, stages and result register, about 63 flops. A sentence for the 
 Open
 ====
 
-* Survivor 109 of the partition, and top survivors 4, 10, 12 and 90, as above.
-* The partition's rule lets a build or a memory test start while ``status_idle`` still shows 1
-  after the previous one was taken. A sentence for the specification: "``status_idle`` falls 2
-  cycles after the partition takes a first run or a ``bist_start``, so the top counts the
-  partition busy from the cycle in which it sends either until it has seen ``status_idle`` low."
+* Top survivors 10, 12 and 90, as above. Survivors 109 and 4 are proved unobservable.
 * Run gatesim-2 (``--only gatesim``) passed all 20 items: the ten runs on the synthesised and on
   the final netlist, from three random starts and from all ones. The partition's whole run on
   the new bench, which the top's levels check needs, is still to be made.
