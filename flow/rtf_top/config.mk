@@ -143,8 +143,9 @@ export VIEW_CORNERS = fast typical slow
 # Hold ECO on the routed top
 # Endpoints under the hold margin in ps get a delay cell where setup keeps the room in ps, about the slow-corner
 # delay of the smallest cell. Each takes the first cell of the list that meets the margin, or the largest that keeps
-# the setup floor in ps.
-export ECO_HOLD_MARGIN_PS = 5
+# the setup floor in ps. The margin covers the 5 to 10 ps by which flat timing on sign-off's parasitics reads hold
+# at the north inputs below the flow's reading (run top-8: -4.9 ps at FF against +0.6 ps).
+export ECO_HOLD_MARGIN_PS = 12
 export ECO_SETUP_ROOM_PS = 36
 export ECO_SETUP_FLOOR_PS = 5
 
