@@ -116,7 +116,7 @@ foreach scale $::env(TOP_VIRUS_SCALES) {
 }
 
 # Draw the drop maps of the last scale
-# laypnr draws no pictures, so the maps come from a run of this script in OpenROAD on the floorplan's DEF.
+# The router draws no pictures, so the maps come from a run of this script in OpenROAD on the floorplan's DEF.
 if {[info commands gui::enabled] ne "" && [gui::enabled]} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/Macro" visible true
