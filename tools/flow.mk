@@ -36,13 +36,13 @@ $(1)_STAMPS = $(BUILD_ROOT)/$(2)/stamps
 $(1)_RESULTS = $(BUILD_ROOT)/$(2)/results
 $(1)_CONFIG = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$(2)/config.mk
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-eqcheck
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-equivalence
 $(1)-synth: $$($(1)_STAMPS)/synth.done
 $(1)-floorplan: $$($(1)_STAMPS)/floorplan.done
 $(1)-global-place: $$($(1)_STAMPS)/global_place.done
 $(1)-place: $$($(1)_STAMPS)/place.done
 
-$(1)-eqcheck: $$($(1)_STAMPS)/global_place.done
+$(1)-equivalence: $$($(1)_STAMPS)/global_place.done
 	$$(call flow_orfs,$(2),$(3)) eqcheck-netlist EQCHECK_STAGE=3_3_place_gp EQCHECK_DIR=$$$$(realpath $(BUILD_ROOT)/$(2))/eqcheck
 
 $$($(1)_STAMPS)/synth.stamp: flow-force
@@ -99,7 +99,7 @@ endef
 # Stage rules from the clock tree to the views of a hardened level: $(1) target prefix, $(2) level, $(3) constraints,
 # $(4) clock tree scripts, $(5) routing scripts, $(6) final scripts, $(7) view scripts and constraints
 define flow_closing
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-views $(1)-final-eqcheck $(1)-placed-views
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-views $(1)-final-equivalence $(1)-placed-views
 $(1)-placed-views: $$($(1)_STAMPS)/placed_views.done
 $(1)-cts: $$($(1)_STAMPS)/cts.done
 $(1)-global-route: $$($(1)_STAMPS)/global_route.done
@@ -107,7 +107,7 @@ $(1)-route: $$($(1)_STAMPS)/route.done
 $(1)-final: $$($(1)_STAMPS)/final.done
 $(1)-views: $$($(1)_STAMPS)/views.done
 
-$(1)-final-eqcheck: $$($(1)_STAMPS)/final.done
+$(1)-final-equivalence: $$($(1)_STAMPS)/final.done
 	$$(call flow_orfs,$(2),$(3)) eqcheck-netlist EQCHECK_STAGE=6_final EQCHECK_DIR=$$$$(realpath $(BUILD_ROOT)/$(2))/eqcheck_final
 
 # Views of the globally placed level, with estimated wires and ideal clocks, for the synthesis and early checks above it
