@@ -19,7 +19,7 @@ CHECK_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p
   floorplan-check floorplan-check-fault lock
 
 # Run the integration tests
-test: model-test lock function partition-global-place partition-eqcheck early partition-place floorplan-check \
+test: model-test lock function partition-global-place partition-equivalence early partition-place floorplan-check \
   floorplan-check-fault
 	@echo "make test: every step passed"
 
