@@ -22,6 +22,11 @@ top-2         rtf_top          detailed placement  -34.6       not kept  not tim
 top-3         rtf_top          GDS                 -17.6       -159      -17.2       0 edges short        0      not kept
 top-4         rtf_top          GDS, sign-off       +2.2        0         -7.8        0 edges short        0      4,655
 top-5         rtf_top          GDS, ECO, sign-off  -13.9       -22.3     +2.1        0 edges short        0      4,556
+partition-4   rtf_partition    sign-off pass       +26.9       0         +4.8        0 edges short        0      3,755
+top-6         rtf_top          GDS, ECO, part      -14.7       -40.7     +5.3        0 edges short        0      4,576
+top-7         rtf_top          GDS, ECO            -41.8       -849      +5.1        0 edges short        0      not kept
+top-8         rtf_top          GDS, sign-off pass  +69.7       0         +5.7        0 edges short        0      4,592
+top-9         rtf_top          GDS, sign-off       +57.1       0         +12.0       0 edges short        0      4,595
 ============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
 
 Bench runs
@@ -37,6 +42,8 @@ function-2  frozen RTL, own partition bench  10 of 10     build 8,524 cycles, ra
 ==========  ===============================  ===========  ============================================
 
 Rows bench-1 to bench-3 are measured at the top's pins, and function-2 at the partition's pins.
+Partition-4 is the layout of partition-3, signed off again with the partition's own bench. Top-6
+had a partial sign-off run (slack, clocks, electrical, power, ir, placement and grid).
 
 Records
 =======
@@ -48,6 +55,12 @@ Records
 * ``top_1.rst``: the top's first two placements and the three paths that they shortened.
 * ``top_3.rst``: the top's clock tree, routing and GDS.
 * ``top_4.rst``: the top's first whole sign-off runs, the hold ECO and the drop of the north strip.
+* ``top_6.rst``: a clock trunk along the spine, built and signed off in part, and not taken.
+* ``top_8.rst``: runs top-7 to top-9, the crossing's sample register, the ECO's take-back of hold
+  cells, and the top's first passing sign-off.
+* ``flat_timing_1.rst``: why flat timing read worse than sign-off, and its closing.
+* ``hotspot_partition_grid.rst`` and ``hotspot_north_strip.rst``: each hot-spot fix with its
+  drop per rail, maps and cost.
 * ``bench_1.rst``: the probe port that took 33 beats.
 * ``mutants_1.rst``: the nine surviving mutants of both levels and why the bench misses them.
 * ``mutants_2.rst``: the partition's own bench, the mutants it catches and the five left open.
