@@ -99,7 +99,7 @@ checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat
 # have its bytes. Give the runs' names and commit when the build came from another checkout.
 HANDOFF = build/handoff
 HANDOFF_PARTITION_RUN ?= partition-4
-HANDOFF_TOP_RUN ?= top-8
+HANDOFF_TOP_RUN ?= top-9
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
 HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json \
   --judged $(HANDOFF_TOP_RUN)=build/signoff/rtf_top/report.json
