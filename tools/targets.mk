@@ -116,7 +116,7 @@ targets-fault:
 IR_OUT ?= $(TARGETS_CHECKS)/ir
 IR_SIGNOFF ?= $(TARGETS_BUILD)/signoff
 IR_PARTITION_RUN ?= partition-4
-IR_TOP_RUN ?= top-8
+IR_TOP_RUN ?= top-9
 IR_PICTURES ?= $(IR_OUT)
 IR_MAPS = python3 $(TARGETS_ROOT)/scripts/ir_maps.py --scale 1.25 --supply 0.7 --limit 3.0 \
   --run rtf_partition=$(IR_PARTITION_RUN) --run rtf_top=$(IR_TOP_RUN) \
