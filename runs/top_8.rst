@@ -1,11 +1,12 @@
-=========================================================
-top-7 and top-8: strip grid, crossing sample and sign-off
-=========================================================
+========================================================
+top-7 to top-9: strip grid, crossing sample and sign-off
+========================================================
 
 Run top-7 rebuilt ``rtf_top`` with the tree builder's own clock tree again (after top-6, see
 ``top_6.rst``), the north strip's denser straps (``hotspot_north_strip.rst``) and the
 constraints read again on the extracted layout. Run top-8 took a change to the command
-receivers and a new step of the hold ECO, and is the layout of the top's whole sign-off run.
+receivers and a new step of the hold ECO, and passed its whole sign-off run. Run top-9 raised
+the ECO's hold margin and is the signed-off layout of the top.
 Both read the partition of run partition-3 through its views, signed off again as run
 partition-4 with the partition's own bench.
 
@@ -95,3 +96,30 @@ bank Liberty and are estimates. The five top mutants that survived this draw (4,
 101) are discussed in ``mutants_2.rst``. The project's own checks on top-8 passed: flat timing
 (``flat_timing_1.rst``), the layout targets against the corrected plan, scan shift through all
 164 chains and four-state after reset.
+
+top-9
+=====
+
+Flat timing of top-8 with sign-off's parasitics read hold at FF 4.9 ps short at a north input
+(``flat_timing_1.rst``), where the flow's parasitics gave +0.6 ps. Run top-9 is top-8 with the
+hold ECO's margin raised from 5 to 12 ps, which padded 66 endpoints with delay cells. Its whole
+sign-off run (35 minutes at ``-j 8``) passed::
+
+    SIGNOFF PASS rtf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ================  ================
+figure                         top-8             top-9
+=============================  ================  ================
+setup at SS, sign-off          +72.4 ps          +52.0 ps
+hold at FF, sign-off           +3.3 ps           +10.3 ps
+hold at SS, sign-off           +11.9 ps          +16.6 ps
+setup at SS, flow              +69.7 ps          +57.1 ps
+hold at FF / SS, flow          +5.7 / +7.4 ps    +12.0 / +13.5 ps
+flat hold at FF, flow's /      +0.6 / -4.9 ps    +6.4 / +4.5 ps
+sign-off's parasitics
+static IR drop, VDD / VSS      1.777% / 1.867%   1.777% / 1.867%
+placed instances of the top    35,278            35,339
+=============================  ================  ================
+
+The clock arrivals, power and drop of top-9 equal those of top-8 to the figures given above, and
+its figures are recorded in ``signoff.csv``.
