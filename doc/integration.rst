@@ -8,8 +8,9 @@ of the hardened partition ``rtf_partition``. This guide gives what you must prov
 block and what it expects of its neighbours. The ports and registers are specified in
 *Barmouth-RTF ports and registers*, and the design in *Barmouth-RTF specification*.
 
-The figures below come from run partition-3 (the partition) and run top-5 (the top), each named
-where it is used. The power and drop figures, and every slow and fast corner figure through a
+The figures below come from run partition-4 (the partition, the layout of run partition-3
+signed off again with its own bench) and run top-9 (the top), each named where it is used. Both
+levels passed their whole sign-off runs. The power and drop figures, and every slow and fast corner figure through a
 bank, rest on the bank Liberty of the kit, which is typical only. They are estimates.
 
 Hand-off views
@@ -18,7 +19,7 @@ Hand-off views
 ``make handoff`` writes one folder a level under ``build/handoff/``. Each folder holds a
 ``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names the sign-off
 runs that read the same bytes. The partition's views are the ones that the top's sign-off
-(run top-5) read.
+(run top-9) read.
 
 ==========================  =============================================================
 file                        contents
@@ -60,12 +61,11 @@ registers, is the same in every mode:
 ==========  ==========  ==========  ==========
 clock       SS          TT          FF
 ==========  ==========  ==========  ==========
-clk_core    496.5 ps    379.8 ps    313.1 ps
-clk_cfg     505.0 ps    369.4 ps    290.2 ps
+clk_core    478.3 ps    362.8 ps    297.1 ps
+clk_cfg     471.4 ps    343.3 ps    268.5 ps
 ==========  ==========  ==========  ==========
 
-These figures are the sign-off figures ``clock_arrival_*`` of run top-5. They will be refreshed
-by the final run. The port budgets below count from this arrival, so your tree must reach the
+These figures are the sign-off figures ``clock_arrival_*`` of run top-9. The port budgets below count from this arrival, so your tree must reach the
 registers on the other side of each port at the same latency.
 
 In ``shift`` the tester drives both clock ports at 100 MHz (10 ns) with the divider bypassed.
@@ -217,10 +217,10 @@ The design has full scan, with 148 chains between ``scan_in`` and ``scan_out`` o
 ==========  ========  =============================  ==========  ==================
 chains      clock     flops                          each        run
 ==========  ========  =============================  ==========  ==================
-0 to 127    clk_core  chain j of partition i is      295 or 296  partition-3
+0 to 127    clk_core  chain j of partition i is      295 or 296  partition-4
                       chain 16i + j
-128 to 146  clk_core  the top                        334 or 335  top-5
-147         clk_cfg   the top's AXI4-Lite block      128         top-5
+128 to 146  clk_core  the top                        334 or 335  top-9
+147         clk_cfg   the top's AXI4-Lite block      128         top-9
 ==========  ========  =============================  ==========  ==================
 
 The scan flops of the kit have an inverted output only, so a chain may invert its data. Trace
@@ -252,20 +252,23 @@ the drop figures below rest on it.
    :alt: 72 bumps in a checkerboard over the eight partitions, the north strip and the spine
 
 The picture is drawn by ``scripts/bump_picture.py`` from the plan, the pin order and the top
-floorplan of run top-5.
+floorplan, which is the same in runs top-5 to top-9.
 
 Grid
 ----
 
 ================  ==============================  ==============================
-layer             top (run top-5)                 partition (run partition-3)
+layer             top (run top-9)                 partition (run partition-4)
 ================  ==============================  ==============================
 M9, M8            straps 1.6 um, pairs at 5.2 um  none
 M7                straps 0.544 um, pairs at       none, fed from the top
                   9.984 um, down to the
                   partitions' M6
 M6                straps at 5.4 um                straps at 5.4 um, its supply pins
-M5                straps at 5.4 um                straps at 2.7 um
+M5                straps at 5.4 um, and at 2.7    straps at 2.7 um
+                  um within 20 um of each
+                  column's middle in the north
+                  strip
 M1, M2            rails at 0.54 um                rails at 0.54 um
 ================  ==============================  ==============================
 
@@ -285,24 +288,27 @@ partition  0.5%             0.625%
 ================================  ==================  ==================  ===========
 figure                            VDD                 VSS                 run
 ================================  ==================  ==================  ===========
-virus power, one partition        41.5 mW                                 partition-3
-virus power, whole block          351.2 mW                                top-5
-partition drop, virus power       0.349% (2.44 mV)    0.249% (1.74 mV)    partition-3
-top drop, virus power             1.973% (13.81 mV)   1.860% (13.02 mV)   top-5
-partition drop, 1.25 times        0.436%              0.311%              partition-3
-top drop, 1.25 times              2.467%              2.325%              top-5
-sum at a partition, 1.25 times    2.648% (copy 6)     2.636% (copy 5)     both
+virus power, one partition        41.7 mW                                 partition-4
+virus power, whole block          352.3 mW                                top-9
+partition drop, virus power       0.349% (2.44 mV)    0.249% (1.74 mV)    partition-4
+top drop, virus power             1.777% (12.44 mV)   1.867% (13.07 mV)   top-9
+partition drop, 1.25 times        0.436%              0.311%              partition-4
+top drop, 1.25 times              2.222%              2.334%              top-9
+sum at a partition, 1.25 times    2.658% (copy 6)     2.645% (copy 5)     both
 ================================  ==================  ==================  ===========
 
-The top's VDD drop misses its share by 0.07% at the east end of the north strip, so the block is
-not yet signed off. The last row adds the partition's worst drop to the top's drop at the
+Both levels meet their shares. The top's worst points lie at the partitions' supply pins,
+whose current crosses the top's M7 to M9 grid to the bumps. The hot spot that run top-5 had
+along the north strip was cleared by denser M5 straps there. Each hot-spot fix has a record with
+its drop per rail, maps and cost: the partition's grid in ``runs/hotspot_partition_grid.rst``
+and the north strip in ``runs/hotspot_north_strip.rst``. The last row adds the partition's worst drop to the top's drop at the
 supply pins of each copy, and stays under the 3% limit. The figures at 1.25 times scale the
 sign-off runs' own voltages, because static drop is linear in current. They are drawn by
 ``scripts/ir_maps.py`` (``make ir-map``), which also lists the ten worst points of each rail.
 
 .. image:: images/ir_rtf_top.png
    :width: 600
-   :alt: drop of rtf_top at 1.25 times the virus power, highest along the north strip
+   :alt: drop of rtf_top at 1.25 times the virus power, highest at the partitions' supply pins
 
 .. image:: images/ir_rtf_partition.png
    :width: 600
