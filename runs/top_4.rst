@@ -59,7 +59,7 @@ router violations              0                      0
 The top-4 drop figure leaves out the partitions' current, because the level check did not find
 their run. In top-5 each partition counts with the 41.5 mW of its own run, and the VDD drop
 misses the top's 1.9% by 0.07%. The worst points lie along the bottom of the north strip, at its
-east end (539.4, 274.6 um), among the bus and repair buffers that fill the strip at 82% use. The
+east end (539.4, 274.6 um), among the bus and repair buffers that sit at each column's middle. The
 drop along the strip's lower edge grows from 7 mV at the west to 17 mV at the east at 1.25 times
 the virus power, while the top 2 um of the strip stay under 5 mV. The strip's M5 and M6 straps
 keep the top grid's 5.4 um pitch, which the partition had to halve for the same reason
@@ -77,3 +77,8 @@ at the clock tree and a fresh read takes from the routed tree. They are listed a
 
 The top-5 run's DRC and mutant results are in its report (``build/signoff/rtf_top``). Nine
 mutants survive, as recorded in ``mutants_1.rst``.
+
+Correction: an earlier version of this record gave the north strip "82% use". That figure is the
+utilization of the whole top with the partitions counted as macros (82.4% in the sign-off run).
+The strip's own cells of run top-5, 12,758 of them with 2,341 um2 including taps, fill 13.4% of
+its 17,455 um2, counted from the final DEF. The strip is crowded in its routing, not its rows.
