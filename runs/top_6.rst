@@ -47,6 +47,10 @@ clk_core registers, mean           484 ps (top-3)           491.2 ps
 register spread, flow              44.2 ps (top-3)          88.0 ps
 partition pins                     303 to 330 ps (top-3)    313 to 352 ps
 clk_cfg registers, mean            505.0 ps (sign-off)      482.1 ps
+clk_core registers, mean, FF       313.1 ps (sign-off)      319.8 ps
+register spread, FF                not kept                 88.5 ps
+partition pins, FF                 not kept                 209 to 233 ps
+clk_cfg registers, mean, FF        290.2 ps (sign-off)      319.5 ps
 clk_cfg delay buffers              20                       4
 hold cells                         8,381                    5,959
 repair buffers                     5,022                    4,498
@@ -59,7 +63,8 @@ hold at FF, sign-off               +1.4 ps                  -0.1 ps
 clock skew figure, sign-off        42.4 ps                  101.4 ps, clocks passed
 =================================  =======================  =======================
 
-Counts of hold cells and repair buffers are by instance name in the final DEF. The sign-off
+Figures without a source are the flow's, with its own extraction. Counts of hold cells and
+repair buffers are by instance name in the final DEF. The sign-off
 setup miss is on ``clear_toggle`` into the ``core_control`` counters, 7 endpoints::
 
     fail setup/func/SS: -0.017781 ns (at least 0), u_axil_registers.clear_toggle$_DFFE_PP_/QN
