@@ -284,16 +284,33 @@ sits next to the spine edge, and the search stages run from there toward the far
 Clocks
 ======
 
-``clk_core`` enters on the west edge at the height of the spine. A trunk along the spine feeds
-the clock pin at the centre of the spine edge of each partition, with matched latency, and a
-branch feeds the north strip. Inside a partition the tree is balanced to the flops and the bank
+``clk_core`` enters on the west edge at the height of the spine. The top's tree is built by the
+tree builder from that pin, with each partition's clock pin (at the centre of its spine edge) as
+a sink whose insertion delay is the 173 ps that the partition's own tree takes at SS (run
+partition-4). The tree builder balances the partition pins against the top's registers, so the
+partition pins come about 170 ps ahead of the top registers, at 281 to 323 ps against 469 ps at
+SS (runs top-8 and top-9). Inside a partition the tree is balanced to the flops and the bank
 clock pins, and the clock buffers near the banks are spread along the pin channels to avoid a
-hot spot. Skew is at most 100 ps in each domain, measured flat across the hierarchy. The
-uncertainty is 25 ps for setup and 8 ps for hold.
+hot spot. Skew is at most 100 ps in each domain, measured flat across the hierarchy (65 ps at
+SS in run top-9). The uncertainty is 25 ps for setup and 8 ps for hold.
+
+The latency floor is set by the floorplan. A west pin is about 530 um from the east column, and
+on ASAP7 at SS a stage of a large buffer driving 150 um of double-width M6 takes 45 to 65 ps, so
+the far partition pins cannot come much before 280 ps, and the top registers must then wait
+for the partitions' own 173 ps. A balanced trunk along the spine, drawn from the floorplan with
+clock gates split by column, was built and signed off in part (run top-6). It saved 2,840 cells
+but reached the registers no earlier (491 ps), doubled the register spread and read worse on
+the crossings between the two clocks, so the tree builder's tree was kept.
 
 ``clk_cfg`` is ``clk_core`` divided by 2 outside the block, and its rising edges line up with
-every other rising edge of ``clk_core``. It has a small tree, balanced to the latency of
-``clk_core``. The phase window allowed between the two clock ports is given in *Barmouth-RTF
+every other rising edge of ``clk_core``. Its 128 registers get a small tree of their own, about
+150 ps long, and a chain of buffers at the ``clk_cfg`` pin brings them to the ``clk_core``
+registers' latency less 30 ps (471 ps against 478 ps at SS in sign-off, runs top-8 and top-9).
+
+Each command from ``clk_cfg`` to the core, and the ``clk_cfg`` reset flag beside it, is sampled
+by a ``clk_core`` register before the command's pulse is formed. Only these registers take a
+path between the clocks, so the phase window and the hold cells that it needs stay off the
+pulse's fanout, and a command acts one core cycle after its sample. The phase window allowed between the two clock ports is given in *Barmouth-RTF
 ports and registers*, section Clocks, and the constraints add it as uncertainty between the two
 clocks in every mode. In ``shift`` the tester drives both clock ports at 100 MHz with the
 divider bypassed, and each scan chain holds flops of one clock only.
