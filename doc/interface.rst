@@ -178,8 +178,11 @@ Other STATUS bits read 0. The state is building from the first accepted build be
 set is searchable, and searchable while probes are answered from a built set. A memory
 test clears overflow and key_count when it starts, and the state is empty when it ends. Overflow
 is also cleared when the first beat of the next build is accepted. bist_done, bist_fail and
-BIST_RESULT are cleared when a start is accepted and are set when the test ends. bist_rejected
-is set when a start is dropped and cleared when a start is accepted.
+BIST_RESULT are set when the test ends. bist_done and bist_fail are cleared when a start is
+accepted. BIST_RESULT is cleared when the partitions start the test, and a read whose address
+transfer comes four or more ``clk_cfg`` cycles after the write edge sees it cleared, while an
+earlier read may still return the previous test's result. Read BIST_RESULT once bist_done is
+set. bist_rejected is set when a start is dropped and cleared when a start is accepted.
 
 =======  =======================================================================
 bits     BIST_RESULT field
