@@ -3,7 +3,11 @@ Barmouth-RTF design review
 ==========================
 
 This table records the faults found by reading the requirements and the specification, first
-as written (R1 to R15) and again after those fixes (R16 to R19), each with its fix.
+as written (R1 to R15) and again after those fixes (R16 to R19), each with its fix. R20 comes
+from a reading of the change after the RTL freeze that samples each command toggle in the core
+domain. It worked 331 reset and command cases through the register block, the reset pipeline,
+the core control and the old and new receivers side by side, and found the new receiver equal
+to the old one a core cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +169,11 @@ as written (R1 to R15) and again after those fixes (R16 to R19), each with its f
      - The kit has no other bank Liberty. Every figure that rests on it is marked as an
        estimate.
      - signoff timing, figures through a bank reported as estimates
+   * - R20
+     - A read of BIST_RESULT up to three ``clk_cfg`` cycles after a memory test start returns
+       the previous test's result, while STATUS already shows the test busy. The register
+       returns over the spine from the partitions and is not cleared at acceptance.
+     - minor
+     - The ports and registers document now states when the register clears and that it is
+       read once bist_done is set. The RTL is unchanged.
+     - no project test yet; the review's sweep ran outside the repository
