@@ -380,7 +380,7 @@ The placed-instance count covers standard cells (taps, buffers and clock buffers
 and decap excluded) and macros. The first plan took eight partitions of about 24,000 cells and a
 top of about 13,000, which gives 8 x 24,000 + 13,000 = 205,000 with 64 SRAM macros. The routed
 levels (runs partition-3 and top-8) count 26,138 and 35,270, so the plan is now 8 x 26,100 +
-35,300 = 244,100, 19% over the first estimate. The function is unchanged; the difference is what
+35,300 = 244,100, 19% over the first estimate. The function is unchanged, and the difference is what
 the first estimate left out:
 
 =====================  =========  =======  ===================================================

@@ -17,7 +17,7 @@ in the partition's grid. ``flow/scripts/top_strip_grid.tcl`` adds them after the
 from the partitions' places, and the band width is ``TOP_STRIP_DENSE_UM``. On the top-5 layout
 with its own virus power, the router's drop solver gave the same worst drop for bands of 40, 80
 and 120 um, so the narrowest was taken. The trial of top-4 with 2.7 um straps over the whole die
-(``top_4.rst``) had cost 8,500 cells and 40 ps; this fix is 4 bands of 40 um.
+(``top_4.rst``) had cost 8,500 cells and 40 ps, and this fix covers 4 bands of 40 um.
 
 Drop per rail
 =============
@@ -66,7 +66,7 @@ setup at SS, sign-off              +7.1 ps             see ``top_8.rst``
 
 The strip fix and the changes of runs top-7 and top-8 went in together, so the cell and slack
 figures do not separate its cost. Run top-7, the first with the fix and before the crossing's
-change, routed with no edge short and 263 cells more than top-5; its setup miss lay on the
+change, routed with no edge short and 263 cells more than top-5, and its setup miss lay on the
 command toggles, away from the bands. The router's own solver had predicted a larger gain (VDD
 1.214% on the top-5 layout) than sign-off found, for the reason given in
 ``hotspot_partition_grid.rst``.

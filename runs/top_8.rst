@@ -30,7 +30,7 @@ Fix
 * Each receiver now samples the toggle, and the ``clk_cfg`` reset flag beside it, in a register
   of its own, and forms the pulse from that sample. Only the sampling registers take a path from
   ``clk_cfg``, and commands act one core cycle later. The top bench passes all 15 runs. This is
-  the only RTL change since the freeze; its reason is the report above.
+  the only RTL change since the freeze, and its reason is the report above.
 * The first layout with the change still missed by 23.4 ps in the flow (10.1 ps in a sign-off
   run of slack alone), now on the sample registers themselves: hold repair before routing had put
   nine hold cells (600 ps at SS) on ``cfg_in_reset`` into both samples for clock arrivals that the
