@@ -54,8 +54,29 @@ export CLOCK_TREE_SDC = $(SDC_FILE)
 # Bank clock buffer, the size that brings the banks nearest the registers' mean arrival
 export BANK_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
-# Hold margin in ps, for the gap between estimated and extracted wires and for the top's flat timing
+# Hold margin in ps, for the gap between estimated and extracted wires and for the top's flat timing, where hold is
+# repaired before routing
 export HOLD_SLACK_MARGIN = 10
+
+# Repair hold only in the ECO on the routed layout, where the clock arrivals are those of the routed tree
+# Run partition-4 repaired hold after the tree and at global route as well, and carried 964 hold buffers where 185
+# endpoints need one (runs/hold_census_1.rst). Global route repairs setup alone, with the stock step's design repair.
+export HOLD_REPAIR_BEFORE_ROUTE = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
+export GLOBAL_ROUTE_REPAIR_DESIGN = 1
+
+# Hold ECO on the routed partition
+# Endpoints under the hold margin in ps get a delay cell where setup keeps the room in ps. Each takes the first cell
+# of the list that meets the margin, or the largest that keeps the setup floor in ps, and up to ECO_PAD_CELLS in a
+# row. The margin covers the 4 to 6 ps by which hold inside the top's flat timing can read below the partition's own.
+export ECO_HOLD_MARGIN_PS = 10
+export ECO_HOLD_GUARD_PS = 10
+export ECO_SETUP_ROOM_PS = 36
+export ECO_SETUP_FLOOR_PS = 5
+export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export ECO_PAD_CELLS = 3
+export ECO_ROUNDS = 2
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -109,8 +109,13 @@ export CLOCK_DELAY_LEAD_PS = 30
 export PORT_DELAY_BUFFER = HB4xp67_ASAP7_75t_R
 export PORT_DELAY_SETUP_PS = 150
 
-# Hold margin in ps, for the gap between estimated and extracted wires
+# Hold margin in ps, for the gap between estimated and extracted wires, where hold is repaired before routing
 export HOLD_SLACK_MARGIN = 5
+
+# Repair hold only in the ECO on the routed layout, where the clock arrivals are those of the routed tree
+# Run top-9 repaired hold after the tree and at global route as well, on estimated arrivals, and carried 7,312 delay
+# cells where about 1,500 endpoints need one (runs/hold_census_1.rst).
+export HOLD_REPAIR_BEFORE_ROUTE = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -119,9 +124,10 @@ export MAX_ROUTING_LAYER = M7
 
 # Global route with timing repair alone
 # The stock repair at global route read 1,500 long wires and 400 hold misses and added 11,000 buffers, against the
-# top's cell limit. The hook repairs setup and hold, with the delay cells for hold.
+# top's cell limit. The hook repairs setup, and hold where HOLD_REPAIR_BEFORE_ROUTE asks.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
+export GLOBAL_ROUTE_REPAIR_DESIGN = 0
 
 # Route in detail only while setup at global route misses by 2% of the period at most, in ps
 export ROUTE_SLACK_FLOOR = -18
@@ -152,3 +158,8 @@ export ECO_SETUP_FLOOR_PS = 5
 # Hold cells ahead of a setup miss go where hold keeps the margin and this guard in ps
 export ECO_HOLD_GUARD_PS = 10
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Delay cells in a row that the ECO may put before one endpoint that hold repair left under the margin
+export ECO_PAD_CELLS = 3
+
+# Rounds of padding, routing and extraction
+export ECO_ROUNDS = 2

@@ -80,8 +80,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "clock: constraints read again with the tree built"
 
-# Repair setup and hold on the built tree
-repair_timing_helper
+# Repair setup on the built tree, and hold too unless the hold ECO on the routed layout repairs it alone
+# Hold repaired here pads for the estimated tree, whose arrivals differ from the routed tree's.
+if { $::env(HOLD_REPAIR_BEFORE_ROUTE) } {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# Top hold ECO
+# Hold ECO on a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_dir $::env(ECO_DIR)
@@ -61,37 +61,55 @@ proc cell_delay { pin check corner cell } {
   return [list $delay [get_property $path slack]]
 }
 
-# Take back hold cells that a setup miss does not need for hold
-# Hold repair before routing pads some clk_cfg to clk_core crossings for clock arrivals that the routed tree no
-# longer has, and their setup then misses at the slow corner. A chain of hold cells just ahead of such an endpoint, with
-# only registers behind each, loses cells, nearest the endpoint first, while hold at both corners keeps the margin and
-# a guard at every register.
+# Tell whether a cell was put in for hold, by hold repair or by this ECO
+proc hold_cell { inst } {
+  return [expr { [regexp {^(hold|eco_hold)} [$inst getName]] && [regexp {^(HB|BUF)} [[$inst getMaster] getName]] }]
+}
+
+# Take back the hold cells that hold does not need
+# Hold repaired before routing pads for estimated clock arrivals that the routed tree no longer has. Each chain of hold
+# cells with only registers and partition pins behind it loses cells, nearest those loads first, while hold at both
+# corners keeps the margin and a guard at every load. Every chain is tried, not only those ahead of a setup miss.
 set margin $::env(ECO_HOLD_MARGIN_PS)
 set guard $::env(ECO_HOLD_GUARD_PS)
 set touched_nets {}
 set removed 0
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 \
-  -endpoint_path_count 1] {
-  set pin [get_full_name [get_property $path endpoint]]
-  set net [[$block findITerm $pin] getNet]
+set tails {}
+foreach inst [$block getInsts] {
+  if { ![hold_cell $inst] } {
+    continue
+  }
+  set tail 1
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$load getInst] ne $inst && [hold_cell [$load getInst]] } {
+      set tail 0
+    }
+  }
+  if { $tail } {
+    lappend tails [$inst getName]
+  }
+}
+foreach name $tails {
+  set net [[[$block findInst $name] findITerm Y] getNet]
   while { 1 } {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
       break
     }
     set cell [$driver getInst]
-    if { ![string match hold* [$cell getName]] || ![regexp {^(HB|BUF)} [[$cell getMaster] getName]] } {
+    if { ![hold_cell $cell] } {
       break
     }
     set name [$cell getName]
 
-    # Take a cell back only where every load of its net is a register that keeps its hold
+    # Take a cell back only where every load of its net is a register or a partition pin that keeps its hold
     set keeps 1
     foreach load [$net getITerms] {
       if { [$load getInst] eq $cell } {
         continue
       }
-      if { ![string match SDF* [[[$load getInst] getMaster] getName]] } {
+      set master [[$load getInst] getMaster]
+      if { ![string match SDF* [$master getName]] && ![$master isBlock] } {
         set keeps 0
         break
       }
@@ -120,111 +138,184 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
     set net $input_net
   }
 }
-puts "eco: $removed hold cells taken back ahead of setup misses"
-
-# Collect the hold endpoints under the margin at either corner
-set margin $::env(ECO_HOLD_MARGIN_PS)
-set endpoints {}
-foreach corner { slow fast } {
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
-    -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_full_name [get_property $path endpoint]]
-    if { [lsearch -exact $endpoints $pin] < 0 } {
-      lappend endpoints $pin
-    }
-  }
-}
-puts "eco: [llength $endpoints] endpoints under $margin ps of hold at the slow or fast corner"
+puts "eco: $removed hold cells taken back where hold keeps $margin ps and a guard of $guard ps without them"
+report_slack "after the take-back"
 
 # Free the delay cells, which the platform bars with every xp cell
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set delay_cells $::env(ECO_DELAY_CELLS)
 
-
-# Pad each endpoint with a delay cell beside its register
-# Pad an endpoint only where setup keeps ECO_SETUP_ROOM_PS at both corners, about what the smallest delay cell takes
-# at the slow corner. The cell grows along ECO_DELAY_CELLS until the estimate meets the margin, and never so far that
-# setup falls under ECO_SETUP_FLOOR_PS; the new wires are not extracted yet.
-set setup_room $::env(ECO_SETUP_ROOM_PS)
-set dbu [$block getDbUnitsPerMicron]
-set new_insts {}
-set skipped {}
-foreach pin $endpoints {
-  set setup [pin_slack $pin max]
-  if { $setup < $setup_room } {
-    lappend skipped $pin
-    puts [format "eco: %s keeps its hold miss, setup slack %.1f ps" $pin $setup]
-    continue
+# Return the worst slack over a group of pins at both corners
+proc group_slack { pins check } {
+  set slack 1e30
+  foreach pin $pins {
+    set slack [expr { min($slack, [pin_slack $pin $check]) }]
   }
-  set iterm [$block findITerm $pin]
-  lappend touched_nets [[$iterm getNet] getName]
-  set location [[$iterm getInst] getLocation]
-  set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin] \
-    -location [list [expr { double([lindex $location 0]) / $dbu }] [expr { double([lindex $location 1]) / $dbu }]] \
-    -buffer_name eco_hold -net_name eco_hold]
-  set inst [$block findInst [get_full_name $buffer]]
-  lappend new_insts $inst
-  lappend touched_nets [[$iterm getNet] getName]
-  foreach cell [lrange $delay_cells 1 end] {
-    if { [pin_slack $pin min] >= $margin } {
-      break
-    }
-    set previous [$inst getMaster]
-    $inst swapMaster [[ord::get_db] findMaster $cell]
-    if { [pin_slack $pin max] < $::env(ECO_SETUP_FLOOR_PS) } {
-      $inst swapMaster $previous
-      break
+  return $slack
+}
+
+# Pad and route in rounds
+# Each round pads the endpoints under the margin on the extraction of the round before, routes the new cells and
+# extracts again, since the estimates of the new wires leave some endpoints a few ps short.
+set padded 0
+set violations 0
+for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+  # Collect the hold endpoints under the margin at either corner
+  set endpoints {}
+  set under [dict create]
+  foreach corner { slow fast } {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path endpoint]]
+      if { ![dict exists $under $pin] } {
+        lappend endpoints $pin
+        dict set under $pin 1
+      }
     }
   }
-  puts [format "eco: %s padded with %s, hold %.1f ps, setup %.1f ps" $pin [[$inst getMaster] getName] \
-    [pin_slack $pin min] [pin_slack $pin max]]
-}
-puts "eco: [llength $new_insts] delay cells added, [llength $skipped] endpoints left without setup room"
+  puts "eco: round $round, [llength $endpoints] endpoints under $margin ps of hold at the slow or fast corner"
 
-# Legalise the new cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0 } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Open the routing again after the first round, which opened it before the take-back
+  if { $round > 1 } {
+    if { ![llength $endpoints] } {
+      break
+    }
+    remove_fillers
+    global_route -start_incremental
+    set touched_nets {}
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Route the touched nets again
-# A net that went with a taken-back cell is gone.
-foreach name [lsort -unique $touched_nets] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    continue
+  # Pad the endpoints with delay cells, on the extracted layout
+  # Where several loads of a net are endpoints under the margin, one cell before them serves the group, and the others
+  # keep the net; else each endpoint gets its own, beside its register. A group is padded only where setup keeps ECO_SETUP_ROOM_PS at
+  # both corners, about what the smallest delay cell takes at the slow corner. The cell grows along ECO_DELAY_CELLS
+  # until the group meets the margin, and never so far that setup falls under ECO_SETUP_FLOOR_PS, so that a larger cell
+  # takes the place of a chain. A group that the largest leaves short gets another, up to ECO_PAD_CELLS. The stock
+  # hold repair, tried here first (run top-10), put 5,766 buffers before 1,690 such endpoints.
+  set setup_room $::env(ECO_SETUP_ROOM_PS)
+  set dbu [$block getDbUnitsPerMicron]
+  set new_insts {}
+  set skipped {}
+  set grouped 0
+  set done [dict create]
+  foreach pin $endpoints {
+    if { [dict exists $done $pin] } {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" } {
+      # An output port's hold is left to the report below
+      lappend skipped $pin
+      continue
+    }
+    set group [list $pin]
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    }
+    set sharing {}
+    foreach load $loads {
+      if { [dict exists $under $load] && ![dict exists $done $load] } {
+        lappend sharing $load
+      }
+    }
+    if { [llength $sharing] > 1 } {
+      set group $sharing
+      incr grouped
+    }
+    foreach member $group {
+      dict set done $member 1
+    }
+    for { set cell_index 0 } { $cell_index < $::env(ECO_PAD_CELLS) } { incr cell_index } {
+      if { [group_slack $group min] >= $margin } {
+        break
+      }
+      set setup [group_slack $group max]
+      if { $setup < $setup_room } {
+        lappend skipped $pin
+        puts [format "eco: %s keeps its hold miss, setup slack %.1f ps" $pin $setup]
+        break
+      }
+      set box [[$block findITerm $pin] getBBox]
+      set location [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      lappend touched_nets [[[$block findITerm $pin] getNet] getName]
+      set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $group] \
+        -location [list [expr { double([lindex $location 0]) / $dbu }] [expr { double([lindex $location 1]) / $dbu }]] \
+        -buffer_name eco_hold -net_name eco_hold]
+      set inst [$block findInst [get_full_name $buffer]]
+      lappend new_insts $inst
+      incr padded
+      lappend touched_nets [[[$block findITerm $pin] getNet] getName]
+      foreach cell [lrange $delay_cells 1 end] {
+        if { [group_slack $group min] >= $margin } {
+          break
+        }
+        set previous [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        if { [group_slack $group max] < $::env(ECO_SETUP_FLOOR_PS) } {
+          $inst swapMaster $previous
+          break
+        }
+      }
+      puts [format "eco: %s%s padded with %s, hold %.1f ps, setup %.1f ps" $pin \
+        [expr { [llength $group] > 1 ? " and [expr { [llength $group] - 1 }] more" : "" }] \
+        [[$inst getMaster] getName] [group_slack $group min] [group_slack $group max]]
+    }
   }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  puts "eco: $padded delay cells padded, $grouped groups shared a cell, [llength [lsort -unique $skipped]] endpoints\
+    left without setup room"
+
+  # Legalise the new cells alone
+  set moving [dict create]
+  foreach inst $new_insts {
+    dict set moving [$inst getName] 1
   }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
-close $report
-puts "eco: violations left by detailed routing: $violations"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# Fill the rows and connect the supplies of the new cells
-filler_placement $::env(FILL_CELLS)
-global_connect
+  # Route the touched nets again
+  # A net that went with a taken-back cell is gone.
+  foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
+  close $report
+  puts "eco: violations left by detailed routing in round $round: $violations"
 
-# Extract the new wires and time them at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  # Fill the rows and connect the supplies of the new cells
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  # Extract the new wires and time them at both corners
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_final.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  report_slack "after round $round"
 }
-report_slack "after"
 
 # Write the layout and netlist under the final stage's names
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb
@@ -237,4 +328,4 @@ puts "eco: wrote 6_final.odb, .def, .v and .spef"
 if { $violations > 0 } {
   utl::error FLW 961 "The hold ECO left $violations routing violations."
 }
-puts "eco: finished with [llength $new_insts] delay cells"
+puts "eco: finished with $padded delay cells padded and $removed taken back"

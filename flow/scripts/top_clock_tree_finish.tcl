@@ -67,10 +67,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "clock: constraints read again with the tree built"
 
-# Let hold repair take the delay cells
+# Let hold repair take the delay cells, where it runs here
 # The platform bars every cell with xp in its name, the delay cells too. Each of these holds a north input as long
-# as two or three of the smallest buffers, and the north inputs need about 40 ps at the fast corner.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# as two or three of the smallest buffers, and the north inputs need about 40 ps at the fast corner. Setup repair
+# alone keeps them barred, or it takes the smallest as buffers (793 of run top-9's setup buffers were HB1xp67).
+if { $::env(HOLD_REPAIR_BEFORE_ROUTE) } {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
 
 # Hold the north inputs in their port buffers
 # A north input reaches its registers through the port buffer and one gate, some 30 ps at the fast corner, and
@@ -100,8 +103,13 @@ foreach port [get_ports -filter "direction == input" {s_build_* s_probe_*}] {
 estimate_parasitics -placement
 puts "clock: $swapped north inputs held in a [$delay_master getName] port buffer"
 
-# Repair setup and hold on the built tree
-repair_timing_helper
+# Repair setup on the built tree, and hold too unless the hold ECO on the routed layout repairs it alone
+# Hold repaired here pads for the estimated tree, whose arrivals differ from the routed tree's by tens of ps.
+if { $::env(HOLD_REPAIR_BEFORE_ROUTE) } {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
