@@ -12,6 +12,10 @@ PARTITION_SDC ?= $(FLOW_ROOT)/constraints/rtf_partition.sdc
 # Bar DFFHQx4 on the command line, because the platform sets DONT_USE_CELLS itself and the cell has no scan twin
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Let laypnr size the top's scan flops after the swap, so that a flop on a long net takes a stronger drive in place of
+# a repair buffer; gatesyn keeps the list above. Run top-13 kept 4,763 repair buffers at global route against 5,633.
+FLOW_DONT_USE_rtf_top = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
 FLOW_TOOLS = $(shell $(GATESYN_EXE) --version; $(LAYPNR_EXE) --version 2>&1 | head -1)
 FLOW_RTL = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 
@@ -21,7 +25,8 @@ flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_
   RESULTS_DIR=$(BUILD_ROOT)/$(1)/results LOG_DIR=$(BUILD_ROOT)/$(1)/logs \
   REPORTS_DIR=$(BUILD_ROOT)/$(1)/reports OBJECTS_DIR=$(BUILD_ROOT)/$(1)/objects \
   OPENROAD_EXE=$(LAYPNR_EXE) GATESYN_EXE=$(GATESYN_EXE) EQCHECK_EXE=$(EQCHECK_EXE) PICTURE_EXE=$(PICTURE_EXE) \
-  LEVEL_SDC=$(2) DONT_USE_CELLS='$(FLOW_DONT_USE)' SHELL=/bin/bash
+  LEVEL_SDC=$(2) SYNTH_DONT_USE_CELLS='$(FLOW_DONT_USE)' DONT_USE_CELLS='$(or $(FLOW_DONT_USE_$(1)),$(FLOW_DONT_USE))' \
+  SHELL=/bin/bash
 
 # Rewrite a stamp only when the content of its inputs changed: $(1) stamp, $(2) files, $(3) settings
 define flow_stamp
@@ -202,6 +207,45 @@ $$($(1)_STAMPS)/views.done: $$($(1)_STAMPS)/views.stamp
 	@touch $$@
 endef
 
+# Hold ECO of a routed level: $(1) target prefix, $(2) level, $(3) constraints, $(4) more settings for the stock flow
+# The ECO writes the final stage's results and copies anew, so the views, the checks and sign-off read it, and the
+# level's final target ends with it. Each run starts from the final stage's own layout, kept as eco/before.*.
+# The stock flow's run rule returns the status of its tee, not of laypnr, so the log's last line decides.
+FLOW_ECO_SCRIPT = $(FLOW_ROOT)/flow/scripts/eco.tcl
+FLOW_ECO_SNAPSHOT = odb def v gds spef sdc
+define flow_eco
+$(1)_ECO = $(BUILD_ROOT)/$(2)/eco
+.PHONY: $(1)-eco
+$(1)-eco: $$($(1)_STAMPS)/eco.done
+$(1)-final: $$($(1)_STAMPS)/eco.done
+$$($(1)_STAMPS)/views.stamp $$($(1)_STAMPS)/views.done: $$($(1)_STAMPS)/eco.done
+
+$$($(1)_ECO)/before.odb: $$($(1)_STAMPS)/final.done
+	mkdir -p $$($(1)_ECO)
+	for kind in $(FLOW_ECO_SNAPSHOT); do cp $$($(1)_RESULTS)/6_final.$$$$kind $$($(1)_ECO)/before.$$$$kind; done
+	cp $(BUILD_ROOT)/$(2)/reports/6_final.summary.txt $$($(1)_ECO)/before.summary.txt
+	cp $(BUILD_ROOT)/$(2)/reports/6_final.hold_paths.txt $$($(1)_ECO)/before.hold_paths.txt
+
+$$($(1)_STAMPS)/eco.stamp: $$($(1)_ECO)/before.odb flow-force
+	$$(call flow_stamp,$$@,$$($(1)_STAMPS)/final.stamp $$($(1)_CONFIG) $(FLOW_ECO_SCRIPT) $(FLOW_ROOT)/flow/gds_dates.py,$$(FLOW_TOOLS))
+
+$$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.stamp $$($(1)_ECO)/before.odb
+	@echo "flow: hold ECO of $(2)"
+	@date +%s > $$@.start
+	$$(call flow_orfs,$(2),$(3)) $(4) run RUN_SCRIPT=$(FLOW_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_2_eco ECO_DIR=$$($(1)_ECO)
+	grep -q '^eco: finished' $(BUILD_ROOT)/$(2)/logs/6_2_eco.log
+	$$(call flow_orfs,$(2),$(3)) $(4) do-gds
+	python3 $(FLOW_ROOT)/flow/gds_dates.py $$($(1)_RESULTS)/6_final.gds
+	$$(call flow_orfs,$(2),$(3)) $(4) stage-reports REPORT_STAGE=6_final REPORT_SDC=6_final.sdc REPORT_TIMING=1 \
+	  REPORT_CLOCKS=1 REPORT_PARASITICS=spef REPORT_LAYOUT=0 REPORT_FRESH_SDC=$(3)
+	for kind in def v gds spef; do cp $$($(1)_RESULTS)/6_final.$$$$kind $$($(1)_ECO)/final.$$$$kind; done
+	for kind in def v gds; do cp $$($(1)_RESULTS)/6_final.$$$$kind $(BUILD_ROOT)/$(2)/final.$$$$kind; done
+	$$(call flow_orfs,$(2),$(3)) $(4) layout-picture PICTURE_STAGE=6_final
+	$$(call flow_orfs,$(2),$(3)) $(4) layout-picture PICTURE_STAGE=6_final PICTURE_CLOCK=1 PICTURE_NAME=6_final.clock
+	@echo "flow: hold ECO of $(2) took $$$$(( $$$$(date +%s) - $$$$(cat $$@.start) )) s"
+	@touch $$@
+endef
+
 .PHONY: flow-force
 flow-force:
 
@@ -210,9 +254,10 @@ PARTITION_FLOORPLAN_SCRIPTS = $(FLOW_ROOT)/flow/floorplan.py \
 PARTITION_PLACEMENT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl reports.tcl picture.tcl)
 PARTITION_CLOCK_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_tree_start.tcl clock_tree_finish.tcl reports.tcl \
   picture.tcl)
-PARTITION_ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,reports.tcl congestion.tcl)
+PARTITION_ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,global_route_repair.tcl reports.tcl congestion.tcl)
 PARTITION_FINAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,reports.tcl picture.tcl)
 PARTITION_VIEW_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,timing_view.tcl abstract_view.tcl) \
   $(FLOW_ROOT)/constraints/rtf_partition_views.sdc $(PARTITION_SDC)
 $(eval $(call flow_level,partition,rtf_partition,$(PARTITION_SDC),$(PARTITION_FLOORPLAN_SCRIPTS),$(PARTITION_PLACEMENT_SCRIPTS)))
 $(eval $(call flow_closing,partition,rtf_partition,$(PARTITION_SDC),$(PARTITION_CLOCK_SCRIPTS),$(PARTITION_ROUTE_SCRIPTS),$(PARTITION_FINAL_SCRIPTS),$(PARTITION_VIEW_SCRIPTS)))
+$(eval $(call flow_eco,partition,rtf_partition,$(PARTITION_SDC),))

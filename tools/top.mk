@@ -18,7 +18,7 @@ TOP_PLACEMENT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_global_place.
   reports.tcl picture.tcl)
 TOP_CLOCK_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_clock_tree_finish.tcl reports.tcl picture.tcl) \
   $(TOP_SDC)
-TOP_ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_global_route.tcl reports.tcl congestion.tcl)
+TOP_ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,global_route_repair.tcl reports.tcl congestion.tcl)
 TOP_FINAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_final_report.tcl reports.tcl picture.tcl)
 TOP_VIEW_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,timing_view.tcl abstract_view.tcl) \
   $(FLOW_ROOT)/constraints/rtf_top_views.sdc $(TOP_SDC)
@@ -48,7 +48,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.stamp
 
 # Plan the outline from the partition abstract, then place the partitions and pins and lay the grid
 $(TOP_STAMPS)/floorplan.stamp: $(TOP_STAMPS)/synth.done $(BUILD_ROOT)/rtf_partition/stamps/views.done flow-force
-	$(call flow_stamp,$@,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PARTITION_LEF) $(TOP_CONFIG) $(TOP_FLOORPLAN_SCRIPTS),$(FLOW_TOOLS))
+	$(call flow_stamp,$@,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PARTITION_LEF) $(TOP_CONFIG) $(TOP_FLOORPLAN_SCRIPTS),$(FLOW_TOOLS) $(FLOW_DONT_USE_rtf_top))
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.stamp
 	@echo "flow: floorplan of rtf_top"
@@ -110,39 +110,4 @@ top_CONFIG = $(TOP_CONFIG)
 $(eval $(call flow_closing,top,rtf_top,$(TOP_SDC),$(TOP_CLOCK_SCRIPTS),$(TOP_ROUTE_SCRIPTS),$(TOP_FINAL_SCRIPTS),$(TOP_VIEW_SCRIPTS)))
 
 # Pad the routed top's hold misses with laypnr and take the padded layout as the final one
-# The ECO writes the final stage's results and copies anew, so the views, the checks and sign-off read it, and
-# top-final ends with it. Each run starts from the final stage's own layout, kept as eco/before.*.
-TOP_ECO = $(TOP_BUILD)/eco
-TOP_ECO_SCRIPT = $(FLOW_ROOT)/flow/scripts/top_eco.tcl
-TOP_ECO_SNAPSHOT = odb def v gds spef sdc
-
-.PHONY: top-eco
-top-eco: $(TOP_STAMPS)/eco.done
-top-final: $(TOP_STAMPS)/eco.done
-$(TOP_STAMPS)/views.stamp $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/eco.done
-
-$(TOP_ECO)/before.odb: $(TOP_STAMPS)/final.done
-	mkdir -p $(TOP_ECO)
-	for kind in $(TOP_ECO_SNAPSHOT); do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_ECO)/before.$$kind; done
-	cp $(TOP_BUILD)/reports/6_final.summary.txt $(TOP_ECO)/before.summary.txt
-	cp $(TOP_BUILD)/reports/6_final.hold_paths.txt $(TOP_ECO)/before.hold_paths.txt
-
-$(TOP_STAMPS)/eco.stamp: $(TOP_ECO)/before.odb flow-force
-	$(call flow_stamp,$@,$(TOP_STAMPS)/final.stamp $(TOP_CONFIG) $(TOP_ECO_SCRIPT) $(FLOW_ROOT)/flow/gds_dates.py,$(FLOW_TOOLS))
-
-# The stock flow's run rule returns the status of its tee, not of laypnr, so the log's last line decides
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.stamp $(TOP_ECO)/before.odb
-	@echo "flow: hold ECO of rtf_top"
-	@date +%s > $@.start
-	$(top_orfs) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_2_eco ECO_DIR=$(TOP_ECO)
-	grep -q '^eco: finished' $(TOP_BUILD)/logs/6_2_eco.log
-	$(top_orfs) do-gds
-	python3 $(FLOW_ROOT)/flow/gds_dates.py $(TOP_RESULTS)/6_final.gds
-	$(top_orfs) stage-reports REPORT_STAGE=6_final REPORT_SDC=6_final.sdc REPORT_TIMING=1 REPORT_CLOCKS=1 \
-	  REPORT_PARASITICS=spef REPORT_LAYOUT=0 REPORT_FRESH_SDC=$(TOP_SDC)
-	for kind in def v gds spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_ECO)/final.$$kind; done
-	for kind in def v gds; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_BUILD)/final.$$kind; done
-	$(top_orfs) layout-picture PICTURE_STAGE=6_final
-	$(top_orfs) layout-picture PICTURE_STAGE=6_final PICTURE_CLOCK=1 PICTURE_NAME=6_final.clock
-	@echo "flow: hold ECO of rtf_top took $$(( $$(date +%s) - $$(cat $@.start) )) s"
-	@touch $@
+$(eval $(call flow_eco,top,rtf_top,$(TOP_SDC),PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)))

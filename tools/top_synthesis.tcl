@@ -2,7 +2,7 @@
 
 # Read the slow-corner libraries, the partition's timing view and the layout views
 set_thread_count $::env(NUM_CORES)
-read_liberty -dont_use $::env(DONT_USE_CELLS) {*}$::env(LIB_FILES)
+read_liberty -dont_use $::env(SYNTH_DONT_USE_CELLS) {*}$::env(LIB_FILES)
 read_lef $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)
 flow_source $::env(SET_RC_TCL)
 puts "synthesis: $::env(DESIGN_NAME) from [llength $::env(VERILOG_FILES)] sources, [llength $::env(LIB_FILES)] libraries"
