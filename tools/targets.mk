@@ -19,6 +19,10 @@ FLAT_PARTITION_SPEF ?= $(TARGETS_PARTITION)/results/6_final.spef
 FLAT_SDC ?= $(TARGETS_ROOT)/constraints/rtf_top.sdc
 FLAT_OUT ?= $(TARGETS_CHECKS)/flat_timing
 
+# Sign-off's own extraction of both levels, one file a corner, from the whole sign-off runs
+FLAT_SIGNOFF_PARASITICS = $(TARGETS_BUILD)/signoff/$(1)/parasitics/$(2).spef
+FLAT_SIGNOFF_OUT ?= $(TARGETS_CHECKS)/flat_timing_signoff
+
 # Cell libraries of one corner in all three thresholds, as the platform names them, with the bank: $(1) SS or FF
 FLAT_CELL_LIBRARIES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
   SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
@@ -26,20 +30,21 @@ flat_libraries = $(foreach vt,LVT RVT SLVT,$(addprefix $(TARGETS_PLATFORM)/lib/N
   $(subst %,$(vt)_$(1),$(FLAT_CELL_LIBRARIES)))) $(TARGETS_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
 # Time one corner in a laypnr session of its own: $(1) corner, $(2) library corner, $(3) partition parasitics,
-# $(4) output folder
+# $(4) output folder, $(5) top parasitics
 flat_session = FLAT_CORNER=$(1) FLAT_LIBS='$(call flat_libraries,$(2))' FLAT_OUT=$(4) FLAT_PARTITIONS=8 \
   FLAT_SKEW_LIMIT=100 FLAT_MODES='func shift bist' FLAT_SDC=$(FLAT_SDC) \
-  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(5) \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(3) \
   $(TARGETS_LAYPNR) -threads 4 -no_splash -exit $(TARGETS_ROOT)/flow/scripts/flat_timing.tcl 2>&1 | tee $(4)/$(1).log; \
   test $${PIPESTATUS[0]} -eq 0
 
-# Time both corners and give one verdict: $(1) partition parasitics, $(2) output folder
+# Time both corners and give one verdict: $(1) partition parasitics, $(2) output folder, and where the corners read
+# files of their own, $(3) partition parasitics at FF, $(4) top parasitics at SS, $(5) top parasitics at FF
 define flat_run
 	rm -rf $(2) && mkdir -p $(2)
 	@status=0; \
-	{ $(call flat_session,slow,SS,$(1),$(2)); } || status=1; \
-	{ $(call flat_session,fast,FF,$(1),$(2)); } || status=1; \
+	{ $(call flat_session,slow,SS,$(1),$(2),$(or $(4),$(FLAT_TOP_SPEF))); } || status=1; \
+	{ $(call flat_session,fast,FF,$(or $(3),$(1)),$(2),$(or $(5),$(FLAT_TOP_SPEF))); } || status=1; \
 	cat $(2)/slow.txt $(2)/fast.txt > $(2)/report.txt 2>/dev/null; \
 	for corner in slow fast; do \
 	  grep -q "^FLAT TIMING $$corner PASS$$" $(2)/$$corner.txt 2>/dev/null || status=1; \
@@ -65,12 +70,19 @@ TARGETS_CHECK = python3 $(TARGETS_ROOT)/scripts/check_targets.py \
   --top-def $(TARGETS_TOP_DEF) --top-chains $(TARGETS_TOP)/results/3_3_scan_chains.txt \
   --top-limits $(TARGETS_ROOT)/signoff/rtf_top.limits.toml $(addprefix --lef ,$(TARGETS_LEFS))
 
-.PHONY: flat-timing flat-timing-fault targets targets-fault
+.PHONY: flat-timing flat-timing-signoff flat-timing-fault targets targets-fault
 
 # Time the top and its eight partitions flat at SS and FF in every mode
 flat-timing:
 	@echo "== flat timing of rtf_top with the eight partitions, at SS and FF in func, shift and bist"
 	$(call flat_run,$(FLAT_PARTITION_SPEF),$(FLAT_OUT))
+
+# Time them again on sign-off's extraction of both levels, each corner with its own, after the whole sign-off runs
+flat-timing-signoff:
+	@echo "== flat timing on sign-off's extraction, at SS and FF in func, shift and bist"
+	$(call flat_run,$(call FLAT_SIGNOFF_PARASITICS,rtf_partition,SS),$(FLAT_SIGNOFF_OUT),$(call \
+	  FLAT_SIGNOFF_PARASITICS,rtf_partition,FF),$(call FLAT_SIGNOFF_PARASITICS,rtf_top,SS),$(call \
+	  FLAT_SIGNOFF_PARASITICS,rtf_top,FF))
 
 # Show that flat timing fails when one leaf net of the partition's clock tree carries 40 times its capacitance
 flat-timing-fault:
@@ -109,16 +121,27 @@ targets-fault:
 	test "$$(cat $(TARGETS_OUT)_fault/status)" -eq 1
 	grep -q "^  FAIL  rtf_partition chain length: longest 5[0-9][0-9] flops" $(TARGETS_OUT)_fault/check.log
 	@echo "targets check failed on the run-on chain, as it must"
+	@echo "== layout targets with the top's setup buffers turned into delay cells, which must fail"
+	sed -E 's/^( +- rebuffer[0-9]+) BUF[^ ]+/\1 HB1xp67_ASAP7_75t_R/' $(TARGETS_TOP_DEF) > $(TARGETS_OUT)_fault/top.def
+	! cmp -s $(TARGETS_TOP_DEF) $(TARGETS_OUT)_fault/top.def
+	{ $(TARGETS_CHECK) --top-def $(TARGETS_OUT)_fault/top.def --partition-chains $(TARGETS_PARTITION_CHAINS) \
+	  --report $(TARGETS_OUT)_fault/top_report.txt; echo $$? > $(TARGETS_OUT)_fault/top_status; } \
+	  | tee $(TARGETS_OUT)_fault/top_check.log
+	test "$$(cat $(TARGETS_OUT)_fault/top_status)" -eq 1
+	grep -q "^  FAIL  rtf_top hold cells: [0-9]*, at most 3000 wanted" $(TARGETS_OUT)_fault/top_check.log
+	@echo "targets check failed on the delay cells, as it must"
 
 # Drop maps at 1.25 times the virus power, drawn from each level's whole sign-off run
 # Static drop is linear in current, so the maps scale the runs' own drops. The figures against the 1.25 times split
 # are information, because the sign-off runs already judge the limit at the virus power.
 IR_OUT ?= $(TARGETS_CHECKS)/ir
 IR_SIGNOFF ?= $(TARGETS_BUILD)/signoff
-IR_PARTITION_RUN ?= partition-4
-IR_TOP_RUN ?= top-9
+IR_PARTITION_RUN ?= partition-5
+IR_TOP_RUN ?= top-14
 IR_PICTURES ?= $(IR_OUT)
-IR_MAPS = python3 $(TARGETS_ROOT)/scripts/ir_maps.py --scale 1.25 --supply 0.7 --limit 3.0 \
+# The maps need Matplotlib: give PICTURE_PYTHON a Python 3 that has it where the first python3 on the path has not
+PICTURE_PYTHON ?= python3
+IR_MAPS = $(PICTURE_PYTHON) $(TARGETS_ROOT)/scripts/ir_maps.py --scale 1.25 --supply 0.7 --limit 3.0 \
   --run rtf_partition=$(IR_PARTITION_RUN) --run rtf_top=$(IR_TOP_RUN) \
   --def rtf_partition=$(TARGETS_PARTITION)/final.def --def rtf_top=$(TARGETS_TOP)/final.def \
   --share rtf_partition=0.625 --share rtf_top=2.375
@@ -128,6 +151,9 @@ IR_MAPS = python3 $(TARGETS_ROOT)/scripts/ir_maps.py --scale 1.25 --supply 0.7 -
 # Draw both rails of both levels and add the partition's worst drop to the top's drop at each copy
 ir-map:
 	@echo "== drop maps of rtf_partition and rtf_top at 1.25 times the virus power, from the sign-off runs"
+	@$(PICTURE_PYTHON) -c 'import matplotlib' 2>/dev/null || { echo "ir-map: $(PICTURE_PYTHON) has no Matplotlib;" \
+	  "install it with '$(PICTURE_PYTHON) -m pip install matplotlib' or give PICTURE_PYTHON a Python 3 that has it"; \
+	  exit 1; }
 	rm -rf $(IR_OUT) && mkdir -p $(IR_OUT)
 	$(IR_MAPS) --signoff $(IR_SIGNOFF) --out $(IR_OUT) --pictures $(IR_PICTURES)
 
@@ -155,3 +181,16 @@ ir-map-fault:
 	test "$$(cat $(IR_OUT)_fault/missing.status)" -eq 1
 	grep -q "^DROP MAPS FAIL: .*rtf_partition/ir/VSS.voltage.csv is missing" $(IR_OUT)_fault/missing.log
 	@echo "drop maps failed on the truncated and the missing voltage file, as they must"
+
+# Count each level's hold cells by endpoint class and stage, and the top's repair buffers by net class
+CENSUS_OUT ?= $(TARGETS_CHECKS)/hold_census
+CENSUS_PARTITION_RUN ?= partition-5
+CENSUS_TOP_RUN ?= top-14
+CENSUS_TIMER = $(TARGETS_LAYPNR) -threads 2 -no_splash -exit
+.PHONY: hold-census
+hold-census:
+	@echo "== hold cell census of rtf_partition and rtf_top"
+	python3 $(TARGETS_ROOT)/scripts/hold_census.py --level rtf_partition --run $(CENSUS_PARTITION_RUN) \
+	  --build $(TARGETS_BUILD) --timer '$(CENSUS_TIMER)' --out $(CENSUS_OUT)/rtf_partition
+	python3 $(TARGETS_ROOT)/scripts/hold_census.py --level rtf_top --run $(CENSUS_TOP_RUN) \
+	  --build $(TARGETS_BUILD) --timer '$(CENSUS_TIMER)' --out $(CENSUS_OUT)/rtf_top
