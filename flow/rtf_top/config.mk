@@ -82,6 +82,7 @@ export TOP_VIRUS_SCALES = 1.0 1.25
 export PLACE_DENSITY = 0.50
 export DONT_BUFFER_PORTS = 0
 
+
 # Build bus drops and scan chains, after global placement
 # The clk_core chains take ports 128 to 146 and the clk_cfg chain port 147. Ports 0 to 127 reach the partitions.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place.tcl
@@ -91,6 +92,10 @@ export SCAN_CHAIN_LIMIT = 400
 export SCAN_FIRST_PORT = 128
 export SCAN_CLOCK_ORDER = clk_core clk_cfg
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
+# Keep each clock net's flops together within a chain where this is 1, so that few links cross between clock gates.
+# Left off: in run top-17 it came with the placer's own repairs left out, and the clock tree that followed spread
+# 114.5 ps over the flops of the whole block (runs/top_10.rst).
+export SCAN_GROUP_CLOCK_NETS = 0
 
 # Wires priced on M5 before routing, and a clock tree of low-threshold buffers
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_wire_rc.tcl
@@ -155,11 +160,26 @@ export ECO_HOLD_MARGIN_PS = 12
 export ECO_SETUP_ROOM_PS = 36
 export ECO_SETUP_FLOOR_PS = 5
 
-# Hold cells ahead of a setup miss go where hold keeps the margin and this guard in ps
-export ECO_HOLD_GUARD_PS = 10
+# A hold cell is taken back where hold keeps the margin and this guard in ps without it; the pad pass then restores
+# the margin where one delay cell serves in place of a chain of buffers
+export ECO_HOLD_GUARD_PS = 0
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Delay cells in a row that the ECO may put before one endpoint that hold repair left under the margin
 export ECO_PAD_CELLS = 3
+
+# Input ports padded behind their port buffer, one cell for all the endpoints that they reach, while every path from
+# the port keeps the floor in ps of setup. The north inputs' loads stand beside their port buffers, and scan_en is
+# timed only in shift. rst_core_n stays out: it runs across the top, and in a trial a delay cell behind its port
+# buffer drove that long net and left its path 19 ps of setup.
+export ECO_PORT_GROUPS = s_build_* s_probe_* scan_en
+export ECO_PORT_SETUP_FLOOR_PS = 60
+
+# Partition clock pins brought within the tolerance in ps of the latest one at SS, with up to this many clock buffers
+# each, from the cells listed
+export ECO_CLOCK_PINS = g_partition*/clk_core
+export ECO_CLOCK_PIN_TOLERANCE_PS = 6
+export ECO_CLOCK_PIN_CELLS = 3
+export ECO_CLOCK_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Rounds of padding, routing and extraction
 export ECO_ROUNDS = 2

@@ -48,6 +48,74 @@ proc pin_slack { pin check } {
 # Open the routing for edits
 remove_fillers
 global_route -start_incremental
+set touched_nets {}
+
+# Even out the clock arrival at the pins that ECO_CLOCK_PINS names, the partitions' clock pins at the top
+# The tree builder reaches the partitions' clock pins over a spread of about 44 ps at SS (run top-18: 266 to 310 ps),
+# and the earliest partition's flops then set the least arrival of the whole block. A pin that arrives more than
+# ECO_CLOCK_PIN_TOLERANCE_PS before the latest gets clock buffers before it, each the cell of ECO_CLOCK_CELLS that
+# brings it latest without passing the latest by the tolerance, until it is within the tolerance, at most
+# ECO_CLOCK_PIN_CELLS of them. A buffer that every cell would take past that is taken out again.
+proc mean_clock_arrival { pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
+  if { ![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late] } {
+    utl::error FLW 962 "No rising clock arrival at $pin."
+  }
+  return [expr { ($early + $late) / 2 }]
+}
+set clock_insts {}
+set clock_pin_pattern [expr { [info exists ::env(ECO_CLOCK_PINS)] ? $::env(ECO_CLOCK_PINS) : "" }]
+if { $clock_pin_pattern ne "" } {
+  set clock_pins [lmap pin [get_pins $clock_pin_pattern] { get_full_name $pin }]
+  set latest -1e30
+  foreach pin $clock_pins {
+    set latest [expr { max($latest, [mean_clock_arrival $pin]) }]
+  }
+  set tolerance $::env(ECO_CLOCK_PIN_TOLERANCE_PS)
+  set clock_cells $::env(ECO_CLOCK_CELLS)
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin $clock_pins {
+    set before [mean_clock_arrival $pin]
+    set added 0
+    while { [mean_clock_arrival $pin] < $latest - $tolerance && $added < $::env(ECO_CLOCK_PIN_CELLS) } {
+      set iterm [$block findITerm $pin]
+      set feed [$iterm getNet]
+      set box [$iterm getBBox]
+      set buffer [insert_buffer -buffer_cell [lindex $clock_cells 0] -load_pins [get_pins $pin] \
+        -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]] \
+        -buffer_name eco_clock -net_name eco_clock]
+      set inst [$block findInst [get_full_name $buffer]]
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+
+      # Keep the cell of the list that brings the pin latest without passing the latest by the tolerance
+      set best ""
+      foreach cell $clock_cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set arrival [mean_clock_arrival $pin]
+        if { $arrival <= $latest + $tolerance && ($best eq "" || $arrival > $best_arrival) } {
+          set best $cell
+          set best_arrival $arrival
+        }
+      }
+      if { $best eq "" } {
+        # Every cell passes the latest by more than the tolerance: take the buffer out again
+        set out_net [[$inst findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $feed
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      lappend touched_nets [$feed getName] [[[$inst findITerm Y] getNet] getName]
+      lappend clock_insts $inst
+      incr added
+    }
+    puts [format "eco: clock pin %s at %.1f ps, %d buffers, now %.1f ps against the latest %.1f ps at SS" $pin $before \
+      $added [mean_clock_arrival $pin] $latest]
+  }
+  report_slack "after the clock pins"
+}
 
 # Return the delay of a cell on the worst path to a pin at a corner, and the slack of that path
 proc cell_delay { pin check corner cell } {
@@ -72,7 +140,6 @@ proc hold_cell { inst } {
 # corners keeps the margin and a guard at every load. Every chain is tried, not only those ahead of a setup miss.
 set margin $::env(ECO_HOLD_MARGIN_PS)
 set guard $::env(ECO_HOLD_GUARD_PS)
-set touched_nets {}
 set removed 0
 set tails {}
 foreach inst [$block getInsts] {
@@ -145,6 +212,18 @@ report_slack "after the take-back"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set delay_cells $::env(ECO_DELAY_CELLS)
 
+# Return the worst setup slack over every path from a port at both corners
+proc port_setup { port } {
+  set slack 1e30
+  foreach corner { slow fast } {
+    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -corner $corner] 0]
+    if { $path ne "" } {
+      set slack [expr { min($slack, [get_property $path slack]) }]
+    }
+  }
+  return $slack
+}
+
 # Return the worst slack over a group of pins at both corners
 proc group_slack { pins check } {
   set slack 1e30
@@ -194,10 +273,85 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   # hold repair, tried here first (run top-10), put 5,766 buffers before 1,690 such endpoints.
   set setup_room $::env(ECO_SETUP_ROOM_PS)
   set dbu [$block getDbUnitsPerMicron]
-  set new_insts {}
+  set new_insts [expr { $round == 1 ? $clock_insts : {} }]
   set skipped {}
   set grouped 0
   set done [dict create]
+
+  # Pad the input ports that ECO_PORT_GROUPS names ahead of their port buffer, where two or more of their endpoints
+  # miss: a north input reaches one to three registers through its port buffer and a gate or two, and scan_en
+  # reaches every scan flop, and the endpoints of one port miss hold by about the same amount, since its budget
+  # counts from the registers' mean clock arrival. One cell between the pin and the port buffer serves them all and
+  # drives only the port buffer, which keeps driving the net (a cell behind scan_en's buffer drove its tree at 397 ps
+  # of slew, run top-16). Every path from the port keeps ECO_PORT_SETUP_FLOOR_PS of setup, and the endpoints left
+  # short are padded one by one below.
+  set port_groups [dict create]
+  set port_patterns [expr { [info exists ::env(ECO_PORT_GROUPS)] ? $::env(ECO_PORT_GROUPS) : "" }]
+  foreach pin $endpoints {
+    if { ![llength $port_patterns] || [$block findITerm $pin] eq "NULL" } {
+      continue
+    }
+    set start ""
+    set worst 1e30
+    foreach corner { slow fast } {
+      set path [lindex [find_timing_paths -to [get_pins -quiet $pin] -path_delay min -corner $corner] 0]
+      if { $path ne "" && [get_property $path slack] < $worst } {
+        set worst [get_property $path slack]
+        set start [get_full_name [get_property $path startpoint]]
+      }
+    }
+    if { $start eq "" || [get_ports -quiet $start] eq "" } {
+      continue
+    }
+    foreach pattern $port_patterns {
+      if { [string match $pattern $start] } {
+        dict lappend port_groups $start $pin
+        break
+      }
+    }
+  }
+  set port_padded 0
+  dict for {port members} $port_groups {
+    set loads [[[$block findBTerm $port] getNet] getITerms]
+    if { [llength $loads] != 1 || [llength $members] < 2 } {
+      continue
+    }
+    set port_buffer [[lindex $loads 0] getInst]
+    set net [[$block findBTerm $port] getNet]
+    set location [$port_buffer getLocation]
+    for { set cell_index 0 } { $cell_index < $::env(ECO_PAD_CELLS) } { incr cell_index } {
+      if { [group_slack $members min] >= $margin } {
+        break
+      }
+      if { [port_setup $port] < $::env(ECO_PORT_SETUP_FLOOR_PS) + $setup_room } {
+        break
+      }
+      lappend touched_nets [$net getName]
+      set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets [$net getName]] \
+        -location [list [expr { double([lindex $location 0]) / $dbu }] [expr { double([lindex $location 1]) / $dbu }]] \
+        -buffer_name eco_hold -net_name eco_hold]
+      set inst [$block findInst [get_full_name $buffer]]
+      lappend new_insts $inst
+      incr padded
+      incr port_padded
+      lappend touched_nets [[[$inst findITerm Y] getNet] getName]
+      foreach cell [lrange $delay_cells 1 end] {
+        if { [group_slack $members min] >= $margin } {
+          break
+        }
+        set previous [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        if { [port_setup $port] < $::env(ECO_PORT_SETUP_FLOOR_PS) } {
+          $inst swapMaster $previous
+          break
+        }
+      }
+    }
+    puts [format "eco: port %s with %d endpoints padded behind its buffer, hold %.1f ps, setup %.1f ps" $port \
+      [llength $members] [group_slack $members min] [port_setup $port]]
+  }
+  puts "eco: $port_padded delay cells behind [dict size $port_groups] input ports"
+
   foreach pin $endpoints {
     if { [dict exists $done $pin] } {
       continue

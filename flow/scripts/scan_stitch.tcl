@@ -61,7 +61,8 @@ foreach inst [$block getInsts] {
   if { [string match SDF* [[$inst getMaster] getName]] } {
     set box [$inst getBBox]
     dict lappend groups [clock_port [$inst findITerm CLK]] \
-      [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
+        [[[$inst findITerm CLK] getNet] getName]]
     incr count
   }
 }
@@ -114,6 +115,18 @@ foreach clock $clock_order {
     set order [concat \
       [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr { $half - 1 }]]] \
       [lsort -integer -increasing -index 2 [lrange $strip $half end]]]
+
+    # Where SCAN_GROUP_CLOCK_NETS is 1, keep the flops of one clock net together, in the order in which the run above
+    # first reaches each net. The tree builder balances the registers behind one clock gate or leaf net against each
+    # other more closely than against those behind another gate, so a link between two nets is the one that misses
+    # hold on the clock skew.
+    if { [info exists ::env(SCAN_GROUP_CLOCK_NETS)] && $::env(SCAN_GROUP_CLOCK_NETS) } {
+      set by_net [dict create]
+      foreach entry $order {
+        dict lappend by_net [lindex $entry 3] $entry
+      }
+      set order [concat {*}[dict values $by_net]]
+    }
 
     # Feed the first flop from scan_in through a buffer
     set scan_in [$block findBTerm "scan_in\[$port\]"]
