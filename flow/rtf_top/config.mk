@@ -157,6 +157,10 @@ export VIEW_CORNERS = fast typical slow
 # the setup floor in ps. The margin covers the 5 to 10 ps by which flat timing on sign-off's parasitics reads hold
 # at the north inputs below the flow's reading (run top-8: -4.9 ps at FF against +0.6 ps).
 export ECO_HOLD_MARGIN_PS = 12
+
+# Hold margin in ps at scan inputs: sign-off read a scan link between two clock gates 8.5 ps below the flow (run
+# top-19, +3.4 ps against +11.9 ps or more)
+export ECO_SCAN_HOLD_MARGIN_PS = 16
 export ECO_SETUP_ROOM_PS = 36
 export ECO_SETUP_FLOOR_PS = 5
 

@@ -233,26 +233,47 @@ proc group_slack { pins check } {
   return $slack
 }
 
+# Return the hold margin of an endpoint: ECO_SCAN_HOLD_MARGIN_PS at a scan input, ECO_HOLD_MARGIN_PS elsewhere
+# A scan link often joins flops behind two clock gates, whose arrivals sign-off's extraction reads a few ps apart from
+# the flow's (run top-19: a link at +3.4 ps in sign-off that the flow read at +11.9 ps or more).
+set scan_margin [expr { [info exists ::env(ECO_SCAN_HOLD_MARGIN_PS)] ? $::env(ECO_SCAN_HOLD_MARGIN_PS) : $margin }]
+proc pin_margin { pin } {
+  return [expr { [string match */SI $pin] ? $::scan_margin : $::margin }]
+}
+
+# Return the largest margin over a group of pins
+proc group_margin { pins } {
+  set most 0
+  foreach pin $pins {
+    set most [expr { max($most, [pin_margin $pin]) }]
+  }
+  return $most
+}
+
 # Pad and route in rounds
 # Each round pads the endpoints under the margin on the extraction of the round before, routes the new cells and
 # extracts again, since the estimates of the new wires leave some endpoints a few ps short.
 set padded 0
 set violations 0
 for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
-  # Collect the hold endpoints under the margin at either corner
+  # Collect the hold endpoints under their margin at either corner
   set endpoints {}
   set under [dict create]
   foreach corner { slow fast } {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max [expr { max($margin, $scan_margin) }] \
       -group_path_count 100000 -endpoint_path_count 1] {
       set pin [get_full_name [get_property $path endpoint]]
+      if { [get_property $path slack] >= [pin_margin $pin] } {
+        continue
+      }
       if { ![dict exists $under $pin] } {
         lappend endpoints $pin
         dict set under $pin 1
       }
     }
   }
-  puts "eco: round $round, [llength $endpoints] endpoints under $margin ps of hold at the slow or fast corner"
+  puts "eco: round $round, [llength $endpoints] endpoints under $margin ps of hold, $scan_margin ps at scan inputs,\
+    at the slow or fast corner"
 
   # Open the routing again after the first round, which opened it before the take-back
   if { $round > 1 } {
@@ -320,7 +341,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
     set net [[$block findBTerm $port] getNet]
     set location [$port_buffer getLocation]
     for { set cell_index 0 } { $cell_index < $::env(ECO_PAD_CELLS) } { incr cell_index } {
-      if { [group_slack $members min] >= $margin } {
+      if { [group_slack $members min] >= [group_margin $members] } {
         break
       }
       if { [port_setup $port] < $::env(ECO_PORT_SETUP_FLOOR_PS) + $setup_room } {
@@ -336,7 +357,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
       incr port_padded
       lappend touched_nets [[[$inst findITerm Y] getNet] getName]
       foreach cell [lrange $delay_cells 1 end] {
-        if { [group_slack $members min] >= $margin } {
+        if { [group_slack $members min] >= [group_margin $members] } {
           break
         }
         set previous [$inst getMaster]
@@ -383,7 +404,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
       dict set done $member 1
     }
     for { set cell_index 0 } { $cell_index < $::env(ECO_PAD_CELLS) } { incr cell_index } {
-      if { [group_slack $group min] >= $margin } {
+      if { [group_slack $group min] >= [group_margin $group] } {
         break
       }
       set setup [group_slack $group max]
@@ -403,7 +424,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
       incr padded
       lappend touched_nets [[[$block findITerm $pin] getNet] getName]
       foreach cell [lrange $delay_cells 1 end] {
-        if { [group_slack $group min] >= $margin } {
+        if { [group_slack $group min] >= [group_margin $group] } {
           break
         }
         set previous [$inst getMaster]
