@@ -79,27 +79,28 @@ floorplan-check-fault: partition-place
 .PHONY: signoff signoff-partition signoff-top checks handoff handoff-fault
 
 # Rebuild both levels to GDS, then run the whole sign-off of each level and the project's own checks
-# Give RECORD=--record to write a passing run's figures to runs/signoff.csv.
+# Give RECORD=--record to write a passing run's figures to runs/signoff.csv, and RELEASE=--release for the release
+# bars, under which nothing may stay open.
 signoff: signoff-partition signoff-top checks
 
 signoff-partition: partition-views partition-sources
 	@echo "== whole sign-off of rtf_partition"
-	signoff run signoff/rtf_partition.toml -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/rtf_partition
+	signoff run signoff/rtf_partition.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_partition
 
 # The top's levels check reads the partition's run, so the partition goes first
 signoff-top: signoff-partition top-views
 	@echo "== whole sign-off of rtf_top"
-	signoff run signoff/rtf_top.toml -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/rtf_top
+	signoff run signoff/rtf_top.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top
 
-checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat-timing-fault targets targets-fault \
-  ir-map ir-map-fault
+checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat-timing-signoff flat-timing-fault \
+  targets targets-fault ir-map ir-map-fault
 
 # Collect the hand-off views of each level: GDS, abstract, timing views, netlist, parasitics and each mode's constraints
 # The partition's views are the ones that the top's sign-off read, and each view that a sign-off run read must still
 # have its bytes. Give the runs' names and commit when the build came from another checkout.
 HANDOFF = build/handoff
-HANDOFF_PARTITION_RUN ?= partition-4
-HANDOFF_TOP_RUN ?= top-9
+HANDOFF_PARTITION_RUN ?= partition-5
+HANDOFF_TOP_RUN ?= top-20
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
 HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json \
   --judged $(HANDOFF_TOP_RUN)=build/signoff/rtf_top/report.json

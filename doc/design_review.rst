@@ -177,3 +177,38 @@ to the old one a core cycle later.
      - The ports and registers document now states when the register clears and that it is
        read once bist_done is set. The RTL is unchanged.
      - no project test yet; the review's sweep ran outside the repository
+   * - R21
+     - A hold cell taken back on the flow's extraction can leave the north inputs about 2 ps
+       clear on sign-off's parasitics, which read them about 5 ps worse (run top-8).
+     - moderate
+     - The hold ECO keeps a 12 ps margin on the flow's extraction at the top and 10 ps in the
+       partition, and flat timing now runs on sign-off's extraction as a target of its own.
+     - ``make flat-timing-signoff`` in ``make signoff``; signoff timing of both levels
+   * - R22
+     - Moving ``clk_core`` away from ``clk_cfg`` would break the phase window that integration
+       holds at the adjacent west pins, and moving both would take the AXI4-Lite clock off the
+       west edge.
+     - moderate
+     - The clock pins stay where release 1.0 put them, and this release sets no latency target.
+     - clock arrival at the pins in the integration notes, compared with release 1.0
+   * - R23
+     - The block's virus power is dominated by the partitions' own runs, so a target on the
+       whole figure would be met by doing nothing at the top.
+     - minor
+     - The top's own share (the block's figure less eight partitions) is reported before and
+       after, with the top's cell area.
+     - signoff power of both levels, in the release's record
+   * - R24
+     - The top's worst VSS drop lies at a partition's feed and follows the partition's current,
+       so savings at the top cannot widen that margin.
+     - minor
+     - No grid change in this release; the grid job is left for a later one.
+     - signoff ir of the top
+   * - R25
+     - The release run fails ``record`` unless the final figures are recorded first, and
+       ``make handoff`` would name release 1.0's runs.
+     - moderate
+     - The final runs of both levels are recorded with ``--record`` and committed before the
+       release run, ``make signoff RELEASE=--release`` passes the release bars, and the hand-off
+       names default to this release's runs.
+     - the release run from a clean checkout

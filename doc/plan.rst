@@ -9,7 +9,7 @@ for pruning. It then answers probe beats of eight keys with an exact pass mask, 
 in probe order and with the row tag of each beat. The block is built in ASAP7 at 1.125 GHz as
 one top level, ``rtf_top``, over eight copies of one hardened partition, ``rtf_partition``.
 Each partition keeps a sorted copy of the set in eight ``fakeram_256x64`` banks and answers
-one key of each probe beat. The block has about 244,100 placed instances (205,000 in the first
+one key of each probe beat. The block has about 236,700 placed instances (205,000 in the first
 plan, see Sizes and margins) and 64 SRAM macros.
 Its ports and registers are specified in *Barmouth-RTF ports and registers*.
 
@@ -378,25 +378,39 @@ Cells and flops
 
 The placed-instance count covers standard cells (taps, buffers and clock buffers included, fill
 and decap excluded) and macros. The first plan took eight partitions of about 24,000 cells and a
-top of about 13,000, which gives 8 x 24,000 + 13,000 = 205,000 with 64 SRAM macros. The routed
-levels (runs partition-3 and top-8) count 26,138 and 35,270, so the plan is now 8 x 26,100 +
-35,300 = 244,100, 19% over the first estimate. The function is unchanged, and the difference is what
-the first estimate left out:
+top of about 13,000, which gives 8 x 24,000 + 13,000 = 205,000 with 64 SRAM macros. Release 1.0
+(runs partition-4 and top-9) counted 26,138 and 35,331, 244,435 in all. Release 1.1 repairs hold
+only on the routed layout, lets repair size the top's scan flops and pads the north inputs and
+scan_en ahead of their port buffers (runs/hold_census_1.rst,
+runs/top_10.rst, runs/partition_5.rst): its levels (runs partition-5 and top-20) count 25,716
+and 31,090, so the plan is now 8 x 25,700 + 31,100 = 236,700, 15% over the first estimate. The
+function is unchanged, and the difference is what the first estimate left out:
 
-=====================  =========  =======  ===================================================
-kind                   partition  top      cause
-=====================  =========  =======  ===================================================
-logic, banks           15,795     10,927   top logic of 17,455 synthesized cells with its flops
-flops                  4,735      6,491
-taps                   2,611      3,742    the kit's tap rule over every row, left out at first
-hold cells             964        7,251    80 ps phase window on 128 crossings and 5% derates on
-                                           a 480 ps tree, at the north inputs and the crossings
-repair buffers         1,326      4,811    768 north bits over up to 300 um to the south row
-bus drop buffers       0          1,033    one a column register, to keep the bus off the spine
-clock cells            312        746      trees and clock gates
-port buffers           395        269      one a switching port, scan ports included
-total                  26,138     35,270
-=====================  =========  =======  ===================================================
+=====================  =========  =======  =========  =======  ================================================
+kind                   partition  top      partition  top      cause
+                       1.0        1.0      1.1        1.1
+=====================  =========  =======  =========  =======  ================================================
+logic, banks           15,790     10,927   15,791     10,929   top logic of 17,455 synthesized cells with flops
+flops                  4,735      6,491    4,735      6,491
+taps                   2,611      3,742    2,611      3,742    the kit's tap rule over every row, left out
+hold cells             964        7,312    540        2,902    80 ps phase window on the crossings, 5% derates
+                                                               on a 450 ps tree at the north inputs, scan
+                                                               links between clock gates; at 1.0 also repair
+                                                               on the estimated tree
+repair buffers         1,323      4,811    1,324      4,849    nets from the spine to the column drops and the
+                                                               far partition pins, scan_en's tree
+bus drop buffers       0          1,033    0          1,033    one a column register, off the spine
+clock cells            320        746      320        744      trees, clock gates, partition clock pins
+port buffers           395        269      395        400      one a switching port, scan ports included
+total                  26,138     35,331   25,716     31,090
+=====================  =========  =======  =========  =======  ================================================
+
+The top's hold cells count every delay cell (``HB*``), the 768 north input port buffers sized as
+delay cells among them, and every buffer named by hold repair; the partition's count the cells
+named by hold repair. At 1.0, 815 of the top's delay cells were setup buffers; at 1.1 setup repair
+takes no delay cell, so those are repair buffers now. At 1.0, 154 port buffers were HB1 delay
+cells and counted as hold cells; at 1.1 they are buffers. The 134 cells that the hold ECO puts
+between a north input or scan_en pin and its port buffer count as hold cells.
 
 The flops of a partition are estimated as follows and are replaced by the first synthesis report:
 

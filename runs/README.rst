@@ -27,6 +27,18 @@ top-6         rtf_top          GDS, ECO, part      -14.7       -40.7     +5.3   
 top-7         rtf_top          GDS, ECO            -41.8       -849      +5.1        0 edges short        0      not kept
 top-8         rtf_top          GDS, sign-off pass  +69.7       0         +5.7        0 edges short        0      4,592
 top-9         rtf_top          GDS, sign-off       +57.1       0         +12.0       0 edges short        0      4,595
+top-10        rtf_top          ECO, stopped        +64.5       0         not timed   0 edges short        none   not kept
+top-11        rtf_top          GDS, ECO            +64.2       0         +3.3        0 edges short        0      not kept
+top-12        rtf_top          GDS, ECO            +64.2       0         +12.0       0 edges short        0      4,371
+partition-5   rtf_partition    GDS, sign-off       +26.7       0         +10.0       0 edges short        0      3,710
+top-13        rtf_top          GDS, ECO            +55.1       0         +11.8       0 edges short        0      4,352
+top-14        rtf_top          GDS, ECO            +55.1       0         +11.8       0 edges short        0      4,352
+top-15        rtf_top          GDS, ECO            +55.2       0         +11.9       0 edges short        0      4,350
+top-16        rtf_top          GDS, sign-off part  +53.6       0         +11.9       0 edges short        0      4,321
+top-17        rtf_top          GDS, flat timing    +46.3       0         +12.0       0 edges short        0      4,296
+top-18        rtf_top          GDS, sign-off part  +53.6       0         +11.9       0 edges short        0      4,320
+top-19        rtf_top          GDS, sign-off pass  +53.6       0         +11.9       0 edges short        0      4,321
+top-20        rtf_top          GDS, sign-off       +53.6       0         +11.8       0 edges short        0      4,343
 ============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
 
 Bench runs
@@ -43,7 +55,11 @@ function-2  frozen RTL, own partition bench  10 of 10     build 8,524 cycles, ra
 
 Rows bench-1 to bench-3 are measured at the top's pins, and function-2 at the partition's pins.
 Partition-4 is the layout of partition-3, signed off again with the partition's own bench. Top-6
-had a partial sign-off run (slack, clocks, electrical, power, ir, placement and grid).
+had a partial sign-off run (slack, clocks, electrical, power, ir, placement and grid). Top-10
+stopped in its ECO before writing a layout (its setup is the figure before the ECO). The sign-off
+runs of top-16 (failed ``electrical``) and top-18 (passed up to ``drc``) were stopped, top-17
+failed flat timing, and top-19 passed sign-off with hold at +3.4 ps, below this release's +4 ps. Twelve trials of release 1.1 ran in a scratch copy and are described, not
+listed, in ``top_10.rst``.
 
 Records
 =======
@@ -64,5 +80,11 @@ Records
 * ``bench_1.rst``: the probe port that took 33 beats.
 * ``mutants_1.rst``: the nine surviving mutants of both levels and why the bench misses them.
 * ``mutants_2.rst``: the partition's own bench, the mutants it catches and the five left open.
+* ``hold_census_1.rst``: release 1.0's hold cells by endpoint class and stage, the slack
+  without them, and its repair buffers by net class.
+* ``top_10.rst``: runs top-10 to top-20, hold repaired on the routed tree, the flops sized, the
+  input ports padded ahead of their buffers, the partitions' clock pins evened out, and the
+  attempts on the repair buffers.
+* ``partition_5.rst``: the partition's hold repaired on the routed tree.
 * ``signoff.csv``: the figures of each passing whole sign-off run, written by the sign-off
   command's ``--record``.

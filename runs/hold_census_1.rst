@@ -24,6 +24,9 @@ the driver to the endpoint stays, so the figure is an estimate, and the worst pa
 cells could be another one. Sign-off's extraction is ``build/signoff/LEVEL/parasitics/SS.spef``
 and ``FF.spef`` of the same runs.
 
+The census's own reports, with every mode's columns, are ``hold_census_1/top-9.txt`` and
+``hold_census_1/partition-4.txt``; the tables below are taken from them.
+
 The class of a top endpoint is, in this order: scan data (an ``SI`` pin, a scan port),
 north inputs (from ``s_build_*``, ``s_probe_*``, ``m_*_tready``), north outputs, the
 ``clk_core`` and ``clk_cfg`` crossings (the launch and capture clocks differ), AXI4-Lite, resets
@@ -127,8 +130,8 @@ What the tables chose
 
 1. Repair hold only in the ECO on the routed layout, where the arrivals are the routed tree's,
    and take back every hold cell that hold does not need, not only those ahead of a setup miss
-   (``runs/top_10.rst``).
+   (``top_10.rst``).
 2. Keep the delay cells barred while only setup is repaired, so that setup repair takes no
    ``HB1xp67`` as a buffer.
 3. Let repair size the top's scan flops (``SDFHx2`` to ``SDFHx4``) once they are swapped in.
-4. The same hold change in the partition (``runs/partition_5.rst``).
+4. The same hold change in the partition (``partition_5.rst``).

@@ -12,10 +12,17 @@ from check_floorplan import (CHAIN_MAX_FLOPS, CHAIN_SPREAD_MAX, CHANNEL_MAX_UM, 
 
 PARTITIONS = 8
 # Planned sizes as the specification corrects them from the routed levels, taps, hold and repair cells counted
-PLAN_PARTITION_INSTANCES = 26100
-PLAN_TOP_INSTANCES = 35300
+PLAN_PARTITION_INSTANCES = 25700
+PLAN_TOP_INSTANCES = 31100
 PLAN_INSTANCES = PARTITIONS * PLAN_PARTITION_INSTANCES + PLAN_TOP_INSTANCES
 INSTANCE_TOLERANCE = 0.10
+# Release 1.1: hold cells and repair buffers of the top, against release 1.0's figures (runs top-9 and partition-4)
+TOP_HOLD_CELLS_MAX = 3000
+TOP_HOLD_CELLS_1_0 = 7312
+TOP_REPAIR_BUFFERS_BELOW = 4811
+PARTITION_HOLD_CELLS_1_0 = 964
+HOLD_NAME = re.compile(r"(hold|eco_hold)\d")
+REPAIR_NAME = re.compile(r"(rebuffer|load_slew|max_length)\d")
 SLVT_SHARE_MAX = 0.35
 UTILIZATION_TARGET = 0.52
 
@@ -149,6 +156,21 @@ def count_cells(layout, sizes):
             "cell_area": cell_area, "macro_area": macro_area}
 
 
+def count_kinds(layout, level):
+    """Count the hold cells and repair buffers of a level as the census of runs/hold_census_1.rst does: at the top
+    every delay cell and every buffer named by hold repair, in the partition the cells named by hold repair."""
+    hold = 0
+    repair = 0
+    for name, (master, _) in layout["components"].items():
+        name = unescape(name)
+        if (level == "rtf_top" and master.startswith("HB")) or \
+                (HOLD_NAME.match(name) and master.startswith(("HB", "BUF"))):
+            hold += 1
+        elif REPAIR_NAME.match(name) and master.startswith(("BUF", "INV")):
+            repair += 1
+    return hold, repair
+
+
 def core_area(layout):
     rows = layout["rows"]
     if not rows:
@@ -236,6 +258,9 @@ def check_partition(findings, args, sizes, figures):
 
     # Check the scan chains against the final layout
     check_chains(findings, level, read_chains(args.partition_chains), layout)
+    counts["hold"], counts["repair"] = count_kinds(layout, level)
+    findings.note(f"{level} hold cells {counts['hold']} (release 1.0: {PARTITION_HOLD_CELLS_1_0}), "
+                  f"repair buffers {counts['repair']}")
     figures[level] = counts
 
 
@@ -268,6 +293,14 @@ def check_top(findings, args, sizes, figures):
     # Check the scan chains against the final layout
     check_chains(findings, level, read_chains(args.top_chains), layout)
     counts["placed"] -= len(blocks)
+
+    # Check release 1.1's hold cells and repair buffers
+    counts["hold"], counts["repair"] = count_kinds(layout, level)
+    findings.check(counts["hold"] <= TOP_HOLD_CELLS_MAX, f"{level} hold cells",
+                   f"{counts['hold']}, at most {TOP_HOLD_CELLS_MAX} wanted (release 1.0: {TOP_HOLD_CELLS_1_0})")
+    findings.check(counts["repair"] < TOP_REPAIR_BUFFERS_BELOW, f"{level} repair buffers",
+                   f"{counts['repair']}, fewer than {TOP_REPAIR_BUFFERS_BELOW} wanted (release 1.0: "
+                   f"{TOP_REPAIR_BUFFERS_BELOW})")
     figures[level] = counts
 
 
@@ -282,7 +315,7 @@ def check_instances(findings, args, figures):
         if figures[level]["unplaced"]:
             findings.check(False, f"{level} placement", f"{figures[level]['unplaced']} instances unplaced")
 
-    # Hold the whole design to the planned 244,100, read as within 10%
+    # Hold the whole design to the planned 236,700, read as within 10%
     total = PARTITIONS * figures["rtf_partition"]["placed"] + figures["rtf_top"]["placed"]
     deviation = total / PLAN_INSTANCES - 1
     findings.check(abs(deviation) <= INSTANCE_TOLERANCE, "placed instances of the whole design",
