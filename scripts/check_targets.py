@@ -156,6 +156,22 @@ def count_cells(layout, sizes):
             "cell_area": cell_area, "macro_area": macro_area}
 
 
+def read_pending(path):
+    """Return the pending list's rows for this check, key to reason; a missing list has none."""
+    rows = {}
+    if path is None or not Path(path).is_file():
+        return rows
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        if key.startswith("targets:"):
+            if not reason.strip():
+                raise SystemExit(f"{path}:{number}: row {key} gives no reason")
+            rows[key] = reason.strip()
+    return rows
+
+
 def count_kinds(layout, level):
     """Count the hold cells and repair buffers of a level as the census of runs/hold_census_1.rst does: at the top
     every delay cell and every buffer named by hold repair, in the partition the cells named by hold repair."""
@@ -339,6 +355,7 @@ def main():
     parser.add_argument("--top-limits", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--report", required=True)
+    parser.add_argument("--pending", help="pending list whose targets:ITEM rows leave those items open")
     args = parser.parse_args()
 
     findings = Findings()
@@ -363,8 +380,24 @@ def main():
     else:
         findings.check(False, "whole design", "not counted: a level could not be read")
 
-    if findings.items:
-        verdict = f"TARGETS FAIL: {', '.join(findings.items)}"
+    # Leave open the failing items that the pending list names as targets:ITEM, with the item's spaces as '-'
+    open_items = []
+    failing = []
+    rows = read_pending(args.pending)
+    for item in findings.items:
+        key = "targets:" + item.replace(" ", "-")
+        (open_items if key in rows else failing).append(item)
+    stale = sorted(set(rows) - {"targets:" + item.replace(" ", "-") for item in findings.items})
+    for key in stale:
+        failing.append(f"pending row {key} with nothing failing under it")
+        findings.lines.append(f"FAIL  pending row {key}: nothing fails under it, so it must be removed")
+    for item in open_items:
+        findings.lines.append(f"open  {item}: {rows['targets:' + item.replace(' ', '-')]}")
+        print(f"  open  {item}: listed in {args.pending}")
+    if failing:
+        verdict = f"TARGETS FAIL: {', '.join(failing)}"
+    elif open_items:
+        verdict = f"TARGETS OPEN: {', '.join(open_items)}"
     else:
         verdict = "TARGETS PASS"
     report = Path(args.report)
@@ -375,7 +408,7 @@ def main():
                       + "".join(f"{line}\n" for line in findings.lines) + verdict + "\n")
     print(f"Report in {report}")
     print(verdict)
-    return 1 if findings.items else 0
+    return 1 if failing else 0
 
 
 if __name__ == "__main__":
