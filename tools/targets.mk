@@ -68,7 +68,8 @@ TARGETS_CHECK = python3 $(TARGETS_ROOT)/scripts/check_targets.py \
   --partition-floorplan-summary $(TARGETS_PARTITION)/reports/2_floorplan.summary.txt \
   --partition-limits $(TARGETS_ROOT)/signoff/rtf_partition.limits.toml \
   --top-def $(TARGETS_TOP_DEF) --top-chains $(TARGETS_TOP)/results/3_3_scan_chains.txt \
-  --top-limits $(TARGETS_ROOT)/signoff/rtf_top.limits.toml $(addprefix --lef ,$(TARGETS_LEFS))
+  --top-limits $(TARGETS_ROOT)/signoff/rtf_top.limits.toml $(addprefix --lef ,$(TARGETS_LEFS)) \
+  --pending $(TARGETS_ROOT)/signoff/pending
 
 .PHONY: flat-timing flat-timing-signoff flat-timing-fault targets targets-fault
 
@@ -137,7 +138,7 @@ targets-fault:
 IR_OUT ?= $(TARGETS_CHECKS)/ir
 IR_SIGNOFF ?= $(TARGETS_BUILD)/signoff
 IR_PARTITION_RUN ?= partition-5
-IR_TOP_RUN ?= top-14
+IR_TOP_RUN ?= top-20
 IR_PICTURES ?= $(IR_OUT)
 # The maps need Matplotlib: give PICTURE_PYTHON a Python 3 that has it where the first python3 on the path has not
 PICTURE_PYTHON ?= python3
@@ -185,7 +186,7 @@ ir-map-fault:
 # Count each level's hold cells by endpoint class and stage, and the top's repair buffers by net class
 CENSUS_OUT ?= $(TARGETS_CHECKS)/hold_census
 CENSUS_PARTITION_RUN ?= partition-5
-CENSUS_TOP_RUN ?= top-14
+CENSUS_TOP_RUN ?= top-20
 CENSUS_TIMER = $(TARGETS_LAYPNR) -threads 2 -no_splash -exit
 .PHONY: hold-census
 hold-census:
