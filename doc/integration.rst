@@ -8,8 +8,8 @@ of the hardened partition ``rtf_partition``. This guide gives what you must prov
 block and what it expects of its neighbours. The ports and registers are specified in
 *Barmouth-RTF ports and registers*, and the design in *Barmouth-RTF specification*.
 
-The figures below come from run partition-4 (the partition, the layout of run partition-3
-signed off again with its own bench) and run top-9 (the top), each named where it is used. Both
+The figures below come from run partition-5 (the partition) and run top-20 (the top) of release
+1.1, each named where it is used. Both
 levels passed their whole sign-off runs. The power and drop figures, and every slow and fast corner figure through a
 bank, rest on the bank Liberty of the kit, which is typical only. They are estimates.
 
@@ -19,7 +19,7 @@ Hand-off views
 ``make handoff`` writes one folder a level under ``build/handoff/``. Each folder holds a
 ``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names the sign-off
 runs that read the same bytes. The partition's views are the ones that the top's sign-off
-(run top-9) read.
+(run top-20) read.
 
 ==========================  =============================================================
 file                        contents
@@ -61,12 +61,16 @@ registers, is the same in every mode:
 ==========  ==========  ==========  ==========
 clock       SS          TT          FF
 ==========  ==========  ==========  ==========
-clk_core    478.3 ps    362.8 ps    297.1 ps
-clk_cfg     471.4 ps    343.3 ps    268.5 ps
+clk_core    462.7 ps    350.9 ps    287.4 ps
+clk_cfg     465.7 ps    341.2 ps    268.5 ps
 ==========  ==========  ==========  ==========
 
-These figures are the sign-off figures ``clock_arrival_*`` of run top-9. The port budgets below count from this arrival, so your tree must reach the
-registers on the other side of each port at the same latency.
+These figures are the sign-off figures ``clock_arrival_*`` of run top-20. The port budgets below
+count from this arrival, so your tree must reach the registers on the other side of each port at
+the same latency. Release 1.1 presents less ``clk_core`` latency than release 1.0 (478.3, 362.8
+and 297.1 ps): 15.6 ps less at SS, 11.9 ps at TT and 9.7 ps at FF. Its ``clk_cfg`` latency is
+5.7 ps less at SS and 2.1 ps at TT, and at FF the same to 0.1 ps (268.51 against 268.47 ps). A
+tree that you matched to release 1.0's figures must be matched to these.
 
 In ``shift`` the tester drives both clock ports at 100 MHz (10 ns) with the divider bypassed.
 Each scan chain holds flops of one clock only.
@@ -217,10 +221,10 @@ The design has full scan, with 148 chains between ``scan_in`` and ``scan_out`` o
 ==========  ========  =============================  ==========  ==================
 chains      clock     flops                          each        run
 ==========  ========  =============================  ==========  ==================
-0 to 127    clk_core  chain j of partition i is      295 or 296  partition-4
+0 to 127    clk_core  chain j of partition i is      295 or 296  partition-5
                       chain 16i + j
-128 to 146  clk_core  the top                        334 or 335  top-9
-147         clk_cfg   the top's AXI4-Lite block      128         top-9
+128 to 146  clk_core  the top                        334 or 335  top-20
+147         clk_cfg   the top's AXI4-Lite block      128         top-20
 ==========  ========  =============================  ==========  ==================
 
 The scan flops of the kit have an inverted output only, so a chain may invert its data. Trace
@@ -252,13 +256,13 @@ the drop figures below rest on it.
    :alt: 72 bumps in a checkerboard over the eight partitions, the north strip and the spine
 
 The picture is drawn by ``scripts/bump_picture.py`` from the plan, the pin order and the top
-floorplan, which is the same in runs top-5 to top-9.
+floorplan, which is the same in runs top-5 to top-20.
 
 Grid
 ----
 
 ================  ==============================  ==============================
-layer             top (run top-9)                 partition (run partition-4)
+layer             top (run top-20)                partition (run partition-5)
 ================  ==============================  ==============================
 M9, M8            straps 1.6 um, pairs at 5.2 um  none
 M7                straps 0.544 um, pairs at       none, fed from the top
@@ -288,13 +292,13 @@ partition  0.5%             0.625%
 ================================  ==================  ==================  ===========
 figure                            VDD                 VSS                 run
 ================================  ==================  ==================  ===========
-virus power, one partition        41.7 mW                                 partition-4
-virus power, whole block          352.3 mW                                top-9
-partition drop, virus power       0.349% (2.44 mV)    0.249% (1.74 mV)    partition-4
-top drop, virus power             1.777% (12.44 mV)   1.867% (13.07 mV)   top-9
-partition drop, 1.25 times        0.436%              0.311%              partition-4
-top drop, 1.25 times              2.222%              2.334%              top-9
-sum at a partition, 1.25 times    2.658% (copy 6)     2.645% (copy 5)     both
+virus power, one partition        41.6 mW                                 partition-5
+virus power, whole block          350.9 mW                                top-20
+partition drop, virus power       0.348% (2.43 mV)    0.249% (1.74 mV)    partition-5
+top drop, virus power             1.774% (12.42 mV)   1.864% (13.05 mV)   top-20
+partition drop, 1.25 times        0.435%              0.311%              partition-5
+top drop, 1.25 times              2.218%              2.330%              top-20
+sum at a partition, 1.25 times    2.653% (copy 6)     2.641% (copy 5)     both
 ================================  ==================  ==================  ===========
 
 Both levels meet their shares. The top's worst points lie at the partitions' supply pins,
