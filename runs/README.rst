@@ -30,7 +30,7 @@ top-9         rtf_top          GDS, sign-off       +57.1       0         +12.0  
 top-10        rtf_top          ECO, stopped        +64.5       0         not timed   0 edges short        none   not kept
 top-11        rtf_top          GDS, ECO            +64.2       0         +3.3        0 edges short        0      not kept
 top-12        rtf_top          GDS, ECO            +64.2       0         +12.0       0 edges short        0      4,371
-partition-5   rtf_partition    GDS, sign-off       +26.7       0         +10.0       0 edges short        0      3,710
+partition-5   rtf_partition    GDS, sign-off pass  +26.7       0         +10.0       0 edges short        0      3,710
 top-13        rtf_top          GDS, ECO            +55.1       0         +11.8       0 edges short        0      4,352
 top-14        rtf_top          GDS, ECO            +55.1       0         +11.8       0 edges short        0      4,352
 top-15        rtf_top          GDS, ECO            +55.2       0         +11.9       0 edges short        0      4,350
@@ -38,7 +38,7 @@ top-16        rtf_top          GDS, sign-off part  +53.6       0         +11.9  
 top-17        rtf_top          GDS, flat timing    +46.3       0         +12.0       0 edges short        0      4,296
 top-18        rtf_top          GDS, sign-off part  +53.6       0         +11.9       0 edges short        0      4,320
 top-19        rtf_top          GDS, sign-off pass  +53.6       0         +11.9       0 edges short        0      4,321
-top-20        rtf_top          GDS, sign-off       +53.6       0         +11.8       0 edges short        0      4,343
+top-20        rtf_top          GDS, sign-off pass  +53.6       0         +11.8       0 edges short        0      4,343
 ============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
 
 Bench runs

@@ -111,7 +111,10 @@ Changes and what each gave
 * **top-20**: top-19 with a hold margin of 16 ps at scan inputs in the ECO, 12 ps elsewhere:
   2,085 ECO cells, delay and hold cells 2,902. Sign-off's slack check (its own run, ``--only
   slack``) read hold at +4.3 ps at FF, now on a probe ingress register into the spine, and setup
-  at +43.0 ps. This is the release's top.
+  at +43.0 ps, and the whole sign-off run then passed (29 checks, recorded) with the same
+  figures, skew 48.7 ps and the static drop at 1.864% on VSS. Flat timing read hold at FF at
+  +10.0 ps on the flow's extraction and +4.3 ps on sign-off's, and a ``clk_core`` spread of
+  47.4 ps at SS. This is the release's top.
 
 Results
 =======
