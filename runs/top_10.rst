@@ -25,7 +25,7 @@ Changes and what each gave
   1,808 ECO cells, setup +64.2 ps at SS, hold +12.0 ps at FF. Delay and hold cells 2,631 (768 of
   them the north inputs' port buffers sized as delay cells), repair buffers 5,633: the 815 setup
   buffers that were delay cells at 1.0 are buffers now.
-* **E1** (trial): laypnr may size the top's scan flops after the swap (``SDFHx2`` to ``SDFHx4``),
+* **E1** (trial): repair may size the top's scan flops after the swap (``SDFHx2`` to ``SDFHx4``),
   with the partition of release 1.0: 4,763 repair buffers at global route, setup +57.7 ps there.
 * **E2** (trial): timing-driven global placement off: 4,496 repair buffers after placement but
   10,745 at global route, with setup at -32.8 ps. Not taken.
