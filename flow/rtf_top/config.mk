@@ -47,16 +47,34 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_strip_grid.tcl
 export TOP_M7_WIDTH_UM = 0.544
 export TOP_M7_TARGET_PITCH_UM = 10
 export TOP_M7_OFFSET_UM = 1.728
-export TOP_M8_WIDTH_UM = 1.6
-export TOP_M8_SPACING_UM = 1.0
-export TOP_M8_PITCH_UM = 5.2
-export TOP_M8_OFFSET_UM = 0.6
-export TOP_M9_WIDTH_UM = 1.6
-export TOP_M9_SPACING_UM = 1.0
-export TOP_M9_PITCH_UM = 5.2
-export TOP_M9_OFFSET_UM = 0.6
 export TOP_V6_CUT_PITCH_UM = 0.08
 export TOP_V8_CUT_PITCH_UM = 0.114
+
+# Bump straps that placement and repair see, as at release 1.1
+# The placer and the repairs read the whole grid, and any change to it moves the placement and the clock tree. The
+# floorplan keeps these, and the routed layout gets the straps below.
+export TOP_FLOORPLAN_M8_WIDTH_UM = 1.6
+export TOP_FLOORPLAN_M8_SPACING_UM = 1.0
+export TOP_FLOORPLAN_M8_PITCH_UM = 5.2
+export TOP_FLOORPLAN_M8_OFFSET_UM = 0.6
+export TOP_FLOORPLAN_M9_WIDTH_UM = 1.6
+export TOP_FLOORPLAN_M9_SPACING_UM = 1.0
+export TOP_FLOORPLAN_M9_PITCH_UM = 5.2
+export TOP_FLOORPLAN_M9_OFFSET_UM = 0.6
+
+# Bump straps of the routed layout
+# M8 and M9 take the deck's widest strap at its spacing for that width, and the pitch divides the bump pitch, so that
+# three straps of each net lie under every pad. The offsets centre them on the pads of both nets.
+export PRE_ECO_TCL = $(FLOW_SCRIPTS)/top_bump_grid.tcl
+export TOP_M8_WIDTH_UM = 2.0
+export TOP_M8_SPACING_UM = 1.125
+export TOP_M8_PITCH_UM = 6.25
+export TOP_M8_OFFSET_UM = 1.675
+export TOP_M9_WIDTH_UM = 2.0
+export TOP_M9_SPACING_UM = 1.125
+export TOP_M9_PITCH_UM = 6.25
+export TOP_M9_OFFSET_UM = 0.875
+export TOP_V7_CUT_SPACING_UM = 0.046
 
 # North strip straps, doubled within this width over each column's middle, where the bus drops
 export TOP_STRIP_STRAP_SHIFT_UM = 2.7

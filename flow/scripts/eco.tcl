@@ -11,6 +11,9 @@ read_sdc $eco_dir/before.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
+# Change the level's supply grid before any repair, where the level asks for it
+source_env_var_if_exists PRE_ECO_TCL
+
 # Read the extraction into each corner on its own
 # A single read leaves hold at the fast corner a few ps off, as in the final report.
 foreach corner $::env(CORNERS) {

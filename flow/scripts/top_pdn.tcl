@@ -4,7 +4,7 @@ source $::env(TOP_PLAN).tcl
 lassign $top_m7 m7_width m7_spacing m7_pitch m7_offset
 
 proc strap_setting {layer name} {
-  return $::env(TOP_${layer}_${name}_UM)
+  return $::env(TOP_FLOORPLAN_${layer}_${name}_UM)
 }
 
 # Connect the supplies
@@ -40,7 +40,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $top_m7_offset
 
-# Lay the bump straps over the whole block
+# Lay the floorplan's bump straps over the whole block
 foreach layer {M8 M9} {
   add_pdn_stripe -grid top -layer $layer -width [strap_setting $layer WIDTH] \
     -spacing [strap_setting $layer SPACING] -pitch [strap_setting $layer PITCH] \
