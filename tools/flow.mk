@@ -227,7 +227,7 @@ $$($(1)_ECO)/before.odb: $$($(1)_STAMPS)/final.done
 	cp $(BUILD_ROOT)/$(2)/reports/6_final.hold_paths.txt $$($(1)_ECO)/before.hold_paths.txt
 
 $$($(1)_STAMPS)/eco.stamp: $$($(1)_ECO)/before.odb flow-force
-	$$(call flow_stamp,$$@,$$($(1)_STAMPS)/final.stamp $$($(1)_CONFIG) $(FLOW_ECO_SCRIPT) $(FLOW_ROOT)/flow/gds_dates.py,$$(FLOW_TOOLS))
+	$$(call flow_stamp,$$@,$$($(1)_STAMPS)/final.stamp $$($(1)_CONFIG) $(FLOW_ECO_SCRIPT) $$($(1)_ECO_HOOKS) $(FLOW_ROOT)/flow/gds_dates.py,$$(FLOW_TOOLS))
 
 $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.stamp $$($(1)_ECO)/before.odb
 	@echo "flow: hold ECO of $(2)"

@@ -110,4 +110,6 @@ top_CONFIG = $(TOP_CONFIG)
 $(eval $(call flow_closing,top,rtf_top,$(TOP_SDC),$(TOP_CLOCK_SCRIPTS),$(TOP_ROUTE_SCRIPTS),$(TOP_FINAL_SCRIPTS),$(TOP_VIEW_SCRIPTS)))
 
 # Pad the routed top's hold misses with laypnr and take the padded layout as the final one
+# The ECO first lays the routed layout's bump straps (PRE_ECO_TCL in the top's settings).
+top_ECO_HOOKS = $(FLOW_ROOT)/flow/scripts/top_bump_grid.tcl
 $(eval $(call flow_eco,top,rtf_top,$(TOP_SDC),PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)))
