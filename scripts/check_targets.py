@@ -2,6 +2,8 @@
 # Layout targets of both levels
 
 import argparse
+import csv
+import json
 import re
 import sys
 import tomllib
@@ -23,6 +25,14 @@ TOP_REPAIR_BUFFERS_BELOW = 4811
 PARTITION_HOLD_CELLS_1_0 = 964
 HOLD_NAME = re.compile(r"(hold|eco_hold)\d")
 REPAIR_NAME = re.compile(r"(rebuffer|load_slew|max_length)\d")
+# Release 1.2: the top's static drop at the virus power, a tenth of its 1.9% share held back, against release 1.1's
+# figures (runs top-20 and partition-5); the partition's own drop may not rise above release 1.1's
+TOP_DROP_PCT_MAX = 1.71
+TOP_DROP_PCT_1_1 = {"VDD": 1.7744, "VSS": 1.864}
+PARTITION_DROP_PCT_MAX = 0.5
+PARTITION_DROP_PCT_1_1 = {"VDD": 0.34771, "VSS": 0.24871}
+DROP_ITEM = re.compile(r"drop/(VDD|VSS)$")
+DROP_TEXT = re.compile(r"\s*([\d.]+) %")
 SLVT_SHARE_MAX = 0.35
 UTILIZATION_TARGET = 0.52
 
@@ -320,6 +330,85 @@ def check_top(findings, args, sizes, figures):
     figures[level] = counts
 
 
+def read_drops(path, level):
+    """Each rail's static drop in percent, from the ir check of a whole sign-off run."""
+    try:
+        report = json.loads(need(path, f"{level} sign-off report").read_text())
+        items = report["checks"]["ir"]["items"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Unreadable(f"{path} gives no ir check: {error}")
+    if report.get("name") != level:
+        raise Unreadable(f"{path} is the report of {report.get('name')}, not {level}")
+    drops = {}
+    for item in items:
+        name = DROP_ITEM.match(item.get("name", ""))
+        figure = DROP_TEXT.match(item.get("text", ""))
+        if name and not figure:
+            raise Unreadable(f"{path}: item {item.get('name')} is not understood: {item.get('text')}")
+        if name:
+            drops[name.group(1)] = float(figure.group(1))
+    missing = sorted(set(TOP_DROP_PCT_1_1) - set(drops))
+    if missing:
+        raise Unreadable(f"{path} has no drop item for {', '.join(missing)}")
+    return drops
+
+
+def check_drops(findings, args, sizes, figures):
+    # Check release 1.2's drop at the top and the partition's own drop, rail by rail
+    top = read_drops(args.top_signoff_report, "rtf_top")
+    partition = read_drops(args.partition_signoff_report, "rtf_partition")
+    for net in sorted(top):
+        findings.check(top[net] <= TOP_DROP_PCT_MAX, f"rtf_top drop {net}",
+                       f"{top[net]:.3f}% at the virus power, at most {TOP_DROP_PCT_MAX}% wanted "
+                       f"(release 1.1: {TOP_DROP_PCT_1_1[net]:.3f}%)")
+    for net in sorted(partition):
+        limit = min(PARTITION_DROP_PCT_MAX, PARTITION_DROP_PCT_1_1[net])
+        findings.check(partition[net] <= limit, f"rtf_partition drop {net}",
+                       f"{partition[net]:.3f}% at the virus power, at most {limit:.3f}% wanted "
+                       f"(within {PARTITION_DROP_PCT_MAX}% and release 1.1's {PARTITION_DROP_PCT_1_1[net]:.3f}%)")
+
+
+def read_pins(path):
+    """Each top port's layer and centre in um, from the PINS section of a DEF."""
+    text = need(path, "top layout").read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not units or not section:
+        raise Unreadable(f"{path} has no units or no PINS section")
+    scale = float(units.group(1))
+    pins = {}
+    for entry in section.group(1).split(";")[:-1]:
+        name = re.match(r"\s*- (\S+)", entry)
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", entry)
+        if not (name and layer and place):
+            raise Unreadable(f"{path}: pin entry not understood: {' '.join(entry.split())[:80]}")
+        pins[unescape(name.group(1))] = (layer.group(1), int(place.group(1)) / scale, int(place.group(2)) / scale)
+    return pins
+
+
+def check_pin_order(findings, args, sizes, figures):
+    # Hold the hand-off's pin order table to the pins of the top's final layout
+    pins = read_pins(args.top_def)
+    rows = []
+    with open(need(args.pin_order, "pin order table")) as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    for row in csv.DictReader(lines):
+        rows.append(row)
+    wrong = []
+    for row in rows:
+        found = pins.get(row["pin"])
+        along = "x_um" if row["edge"] in ("north", "south") else "y_um"
+        position = found[1] if along == "x_um" else found[2] if found else None
+        if found is None or found[0] != row["layer"] or abs(position - float(row[along])) > 0.0005:
+            wrong.append(row["pin"])
+    missing = sorted(set(pins) - {row["pin"] for row in rows})
+    findings.check(not wrong and not missing, "rtf_top pin order table",
+                   f"{len(rows)} rows, {len(wrong)} off the layout's pins"
+                   + (f" (first {wrong[0]})" if wrong else "")
+                   + (f", {len(missing)} ports without a row (first {missing[0]})" if missing else ""))
+
+
 def check_instances(findings, args, figures):
     # Read the limits files, which must parse even though their cell limits bound synthesized cells, not placed ones
     for path in (args.partition_limits, args.top_limits):
@@ -356,6 +445,10 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", help="pending list whose targets:ITEM rows leave those items open")
+    parser.add_argument("--pin-order", required=True, help="pin order table of the top's hand-off")
+    parser.add_argument("--top-signoff-report", required=True, help="report.json of the top's whole sign-off run")
+    parser.add_argument("--partition-signoff-report", required=True,
+                        help="report.json of the partition's whole sign-off run")
     args = parser.parse_args()
 
     findings = Findings()
@@ -367,7 +460,7 @@ def main():
     sizes, _ = read_lef_sizes([path for path in args.lef if path not in missing])
 
     # Check each level, then the whole design
-    for step in (check_partition, check_top):
+    for step in (check_partition, check_top, check_pin_order, check_drops):
         try:
             step(findings, args, sizes, figures)
         except (Unreadable, OSError, ValueError, KeyError, IndexError) as error:
@@ -403,7 +496,7 @@ def main():
     report = Path(args.report)
     report.parent.mkdir(parents=True, exist_ok=True)
     inputs = [args.partition_def, args.partition_floorplan_summary, args.partition_chains, args.partition_limits,
-              args.top_def, args.top_chains, args.top_limits]
+              args.top_def, args.top_chains, args.top_limits, args.pin_order, args.top_signoff_report, args.partition_signoff_report]
     report.write_text("layout targets\n" + "".join(f"input {path}\n" for path in inputs)
                       + "".join(f"{line}\n" for line in findings.lines) + verdict + "\n")
     print(f"Report in {report}")
