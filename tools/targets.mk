@@ -69,7 +69,11 @@ TARGETS_CHECK = python3 $(TARGETS_ROOT)/scripts/check_targets.py \
   --partition-limits $(TARGETS_ROOT)/signoff/rtf_partition.limits.toml \
   --top-def $(TARGETS_TOP_DEF) --top-chains $(TARGETS_TOP)/results/3_3_scan_chains.txt \
   --top-limits $(TARGETS_ROOT)/signoff/rtf_top.limits.toml $(addprefix --lef ,$(TARGETS_LEFS)) \
-  --pending $(TARGETS_ROOT)/signoff/pending
+  --pending $(TARGETS_ROOT)/signoff/pending --partition-signoff-report $(TARGETS_PARTITION_REPORT) \
+  --pin-order $(TARGETS_PIN_ORDER)
+TARGETS_PIN_ORDER ?= $(TARGETS_ROOT)/flow/rtf_top/pin_order.csv
+TARGETS_TOP_REPORT ?= $(TARGETS_BUILD)/signoff/rtf_top/report.json
+TARGETS_PARTITION_REPORT ?= $(TARGETS_BUILD)/signoff/rtf_partition/report.json
 
 .PHONY: flat-timing flat-timing-signoff flat-timing-fault targets targets-fault
 
@@ -108,7 +112,8 @@ flat-timing-fault:
 # Hold both final layouts to the utilization, channel, threshold, scan and size targets
 targets:
 	@echo "== layout targets of rtf_partition and rtf_top"
-	$(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) --report $(TARGETS_OUT)/report.txt
+	$(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) --top-signoff-report $(TARGETS_TOP_REPORT) \
+	  --report $(TARGETS_OUT)/report.txt
 
 # Show that the targets check fails on a partition chain that runs on through the next one's flops
 targets-fault:
@@ -117,7 +122,7 @@ targets-fault:
 	sed '/^chain 1 clock /d' $(TARGETS_PARTITION_CHAINS) > $(TARGETS_OUT)_fault/3_3_scan_chains.txt
 	! cmp -s $(TARGETS_PARTITION_CHAINS) $(TARGETS_OUT)_fault/3_3_scan_chains.txt
 	{ $(TARGETS_CHECK) --partition-chains $(TARGETS_OUT)_fault/3_3_scan_chains.txt \
-	  --report $(TARGETS_OUT)_fault/report.txt; echo $$? > $(TARGETS_OUT)_fault/status; } \
+	  --top-signoff-report $(TARGETS_TOP_REPORT) --report $(TARGETS_OUT)_fault/report.txt; echo $$? > $(TARGETS_OUT)_fault/status; } \
 	  | tee $(TARGETS_OUT)_fault/check.log
 	test "$$(cat $(TARGETS_OUT)_fault/status)" -eq 1
 	grep -q "^  FAIL  rtf_partition chain length: longest 5[0-9][0-9] flops" $(TARGETS_OUT)_fault/check.log
@@ -126,11 +131,34 @@ targets-fault:
 	sed -E 's/^( +- rebuffer[0-9]+) BUF[^ ]+/\1 HB1xp67_ASAP7_75t_R/' $(TARGETS_TOP_DEF) > $(TARGETS_OUT)_fault/top.def
 	! cmp -s $(TARGETS_TOP_DEF) $(TARGETS_OUT)_fault/top.def
 	{ $(TARGETS_CHECK) --top-def $(TARGETS_OUT)_fault/top.def --partition-chains $(TARGETS_PARTITION_CHAINS) \
-	  --report $(TARGETS_OUT)_fault/top_report.txt; echo $$? > $(TARGETS_OUT)_fault/top_status; } \
+	  --top-signoff-report $(TARGETS_TOP_REPORT) --report $(TARGETS_OUT)_fault/top_report.txt; echo $$? > $(TARGETS_OUT)_fault/top_status; } \
 	  | tee $(TARGETS_OUT)_fault/top_check.log
 	test "$$(cat $(TARGETS_OUT)_fault/top_status)" -eq 1
 	grep -q "^  FAIL  rtf_top hold cells: [0-9]*, at most 3000 wanted" $(TARGETS_OUT)_fault/top_check.log
 	@echo "targets check failed on the delay cells, as it must"
+	@echo "== layout targets with the top's VSS drop raised to release 1.1's 1.864%, which must fail"
+	python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
+	  items = [item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VSS"]; \
+	  items[0]["text"] = re.sub(r"^\s*[\d.]+ %", "1.864 %", items[0]["text"]); \
+	  json.dump(report, open(sys.argv[2], "w"))' $(TARGETS_TOP_REPORT) $(TARGETS_OUT)_fault/top_report.json
+	{ $(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) \
+	  --top-signoff-report $(TARGETS_OUT)_fault/top_report.json --report $(TARGETS_OUT)_fault/drop_report.txt; \
+	  echo $$? > $(TARGETS_OUT)_fault/drop_status; } | tee $(TARGETS_OUT)_fault/drop_check.log
+	test "$$(cat $(TARGETS_OUT)_fault/drop_status)" -eq 1
+	grep -q "^  FAIL  rtf_top drop VSS: 1.864% at the virus power, at most 1.71% wanted" \
+	  $(TARGETS_OUT)_fault/drop_check.log
+	@echo "targets check failed on the raised drop, as it must"
+	@echo "== layout targets with one pin of the pin order table moved by a track, which must fail"
+	awk -F, -v OFS=, '$$2 == "s_build_tdata[3]" { $$8 = sprintf("%.3f", $$8 + 0.048) } { print }' \
+	  $(TARGETS_PIN_ORDER) > $(TARGETS_OUT)_fault/pin_order.csv
+	! cmp -s $(TARGETS_PIN_ORDER) $(TARGETS_OUT)_fault/pin_order.csv
+	{ $(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) --top-signoff-report $(TARGETS_TOP_REPORT) \
+	  --pin-order $(TARGETS_OUT)_fault/pin_order.csv --report $(TARGETS_OUT)_fault/pin_report.txt; \
+	  echo $$? > $(TARGETS_OUT)_fault/pin_status; } | tee $(TARGETS_OUT)_fault/pin_check.log
+	test "$$(cat $(TARGETS_OUT)_fault/pin_status)" -eq 1
+	grep -q "^  FAIL  rtf_top pin order table: 1345 rows, 1 off the layout's pins (first s_build_tdata\[3\])" \
+	  $(TARGETS_OUT)_fault/pin_check.log
+	@echo "targets check failed on the moved pin, as it must"
 
 # Drop maps at 1.25 times the virus power, drawn from each level's whole sign-off run
 # Static drop is linear in current, so the maps scale the runs' own drops. The figures against the 1.25 times split
