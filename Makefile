@@ -9,6 +9,7 @@ include tools/flow.mk
 -include tools/checks.mk
 -include flow/sources.mk
 -include tools/targets.mk
+-include flow/breakdown.mk
 
 SIGNOFF_JOBS ?= 4
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -95,32 +96,46 @@ signoff-top: signoff-partition top-views
 checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat-timing-signoff flat-timing-fault \
   targets targets-fault ir-map ir-map-fault
 
-# Collect the hand-off views of each level: GDS, abstract, timing views, netlist, parasitics and each mode's constraints
+# Collect the hand-off views of each level: GDS, abstract, timing views, netlist, sign-off's parasitics and the
+# constraints of each mode and corner, then time every level, mode and corner from the hand-off alone
 # The partition's views are the ones that the top's sign-off read, and each view that a sign-off run read must still
-# have its bytes. Give the runs' names and commit when the build came from another checkout.
+# have its bytes. Each SDC names the port budgets' reference registers that sign-off counted from, resolved first in
+# timer sessions of their own, and the check compares the hand-off's slack with sign-off's figures (tools/handoff.mk).
+# Give the runs' names and commit when the build came from another checkout.
+include tools/handoff.mk
 HANDOFF = build/handoff
 HANDOFF_PARTITION_RUN ?= partition-5
 HANDOFF_TOP_RUN ?= top-20
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
 HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json \
   --judged $(HANDOFF_TOP_RUN)=build/signoff/rtf_top/report.json
-handoff_level = python3 scripts/handoff.py --level $(1) --run $(2) --commit $(HANDOFF_COMMIT) --build $(3) \
-  --constraints constraints --out $(4) $(HANDOFF_REPORTS) $(5)
+handoff_level = python3 scripts/handoff.py collect --level $(1) --run $(2) --commit $(HANDOFF_COMMIT) --build $(3) \
+  --constraints constraints --parasitics build/signoff/$(1)/parasitics --resolved $(HANDOFF_WORK)/$(1) \
+  --signoff-timing build/signoff/$(1)/timing --out $(4) $(HANDOFF_REPORTS) $(5)
+handoff_make = $(MAKE) --no-print-directory -f tools/handoff.mk
 
 handoff: partition-views top-views
 	@echo "== hand-off views"
+	$(handoff_make) handoff-resolve HANDOFF_LEVEL=rtf_partition
 	$(call handoff_level,rtf_partition,$(HANDOFF_PARTITION_RUN),build,$(HANDOFF)/rtf_partition)
+	$(handoff_make) handoff-resolve HANDOFF_LEVEL=rtf_top
 	$(call handoff_level,rtf_top,$(HANDOFF_TOP_RUN),build,$(HANDOFF)/rtf_top, \
 	  --table flow/rtf_top/pin_order.csv --table flow/rtf_top/bump_plan.csv)
+	$(handoff_make) handoff-check HANDOFF_CHECK_FROM=$(HANDOFF) HANDOFF_CHECK_OUT=$(HANDOFF_WORK)/check
 
-# Show that the hand-off fails on a missing Liberty view and on an abstract that the top's sign-off did not read
+# Show that the hand-off fails on a missing Liberty view and on an abstract that the top's sign-off did not read, and
+# that its timing check fails on an SDC whose reference register was moved and on a missing SDC
+# The collection reads the references that 'make handoff' resolved, and the timing faults change a copy of its hand-off.
 HANDOFF_FAULT ?= $(HANDOFF)_fault
+# The partition's earliest clk_core register at SS in run partition-5, 6.2 ps before the mean clock arrival
+HANDOFF_FAULT_PIN ?= u_fence_index.g_fence\\[10\\].key\\[30\\]$$_DFF_P_/CLK
 handoff-fault:
+	@test -f $(HANDOFF_WORK)/rtf_partition/func/slow.ref -a -f $(HANDOFF)/rtf_partition/MANIFEST.csv || \
+	  { echo "handoff-fault: run make handoff first, for its references and its hand-off"; exit 1; }
 	@echo "== hand-off without the typical view, then with a changed abstract, each of which must fail"
-	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/build/rtf_partition/views $(HANDOFF_FAULT)/build/rtf_partition/results
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/build/rtf_partition/views
 	for file in build/rtf_partition/views/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT)/build/rtf_partition/views/; done
 	ln -s $$(realpath build/rtf_partition/final.v) $(HANDOFF_FAULT)/build/rtf_partition/final.v
-	ln -s $$(realpath build/rtf_partition/results/6_final.spef) $(HANDOFF_FAULT)/build/rtf_partition/results/6_final.spef
 	rm $(HANDOFF_FAULT)/build/rtf_partition/views/rtf_partition_typical.lib
 	{ $(call handoff_level,rtf_partition,$(HANDOFF_PARTITION_RUN),$(HANDOFF_FAULT)/build,$(HANDOFF_FAULT)/missing); \
 	  echo $$? > $(HANDOFF_FAULT)/missing.status; } | tee $(HANDOFF_FAULT)/missing.log
@@ -137,3 +152,20 @@ handoff-fault:
 	grep -q "^handoff: FAIL rtf_partition: rtf_partition.lef differs from build/rtf_partition/views/rtf_partition.lef" \
 	  $(HANDOFF_FAULT)/changed.log
 	@echo "hand-off failed on the missing view and on the changed abstract, as it must"
+	@echo "== hand-off timing with func's reference at SS moved to another register and without bist's SDC at FF," \
+	  "each of which must fail"
+	mkdir -p $(HANDOFF_FAULT)/timing/rtf_partition
+	for file in $(HANDOFF)/rtf_partition/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT)/timing/rtf_partition/; done
+	rm $(HANDOFF_FAULT)/timing/rtf_partition/rtf_partition_func_slow.sdc $(HANDOFF_FAULT)/timing/rtf_partition/rtf_partition_bist_fast.sdc
+	sed -E 's|(-reference_pin \[get_pins \{)[^}]*(\}\])|\1$(HANDOFF_FAULT_PIN)\2|' $(HANDOFF)/rtf_partition/rtf_partition_func_slow.sdc \
+	  > $(HANDOFF_FAULT)/timing/rtf_partition/rtf_partition_func_slow.sdc
+	! cmp -s $(HANDOFF)/rtf_partition/rtf_partition_func_slow.sdc $(HANDOFF_FAULT)/timing/rtf_partition/rtf_partition_func_slow.sdc
+	{ $(handoff_make) handoff-check HANDOFF_CHECK_FROM=$(HANDOFF_FAULT)/timing HANDOFF_CHECK_OUT=$(HANDOFF_FAULT)/timing_check \
+	  HANDOFF_CHECK_LEVELS=rtf_partition HANDOFF_CHECK_MODES='func bist' HANDOFF_CHECK_CORNERS='slow fast'; \
+	  echo $$? > $(HANDOFF_FAULT)/timing.status; } | tee $(HANDOFF_FAULT)/timing.log
+	test "$$(cat $(HANDOFF_FAULT)/timing.status)" -ne 0
+	grep -q "^HANDOFF TIMING FAIL: .*rtf_partition func slow: hold " $(HANDOFF_FAULT)/timing.log
+	grep -q "^HANDOFF TIMING FAIL: .*rtf_partition bist fast: session failed .*rtf_partition_bist_fast.sdc is missing" \
+	  $(HANDOFF_FAULT)/timing.log
+	test "$$(grep -cE '^rtf_partition +(func +fast|bist +slow) .* ok$$' $(HANDOFF_FAULT)/timing.log)" -eq 2
+	@echo "hand-off timing failed on the moved reference and on the missing SDC, as it must"

@@ -28,16 +28,23 @@ file                        contents
 ``LEVEL.lef``               abstract
 ``LEVEL_CORNER.lib``        timing view at ``slow``, ``typical`` and ``fast``
 ``LEVEL.v``                 final netlist
-``LEVEL.spef``              parasitics extracted by the flow
-``LEVEL_MODE.sdc``          constraints of mode ``func``, ``shift`` or ``bist``
+``LEVEL.spef``              parasitics extracted by sign-off, which timed the level on them
+``LEVEL_MODE_CORNER.sdc``   constraints of mode ``func``, ``shift`` or ``bist`` at a corner
 ``pin_order.csv``           pin order of ``rtf_top``, described below
 ``bump_plan.csv``           bump plan of ``rtf_top``, described below
 ==========================  =============================================================
 
-Each mode's SDC is the level's constraints with ``timing_mode`` set, as sign-off times that
-mode. It sources the sign-off command's ``sdc.tcl``, whose ``at_mean_arrival`` names the
-register nearest the mean clock arrival as the reference of every port budget. In a timer
-without it, give the budgets on the clock alone and add the latencies under Clocks.
+Each SDC is the level's constraints with ``timing_mode`` set, as sign-off times that mode, and
+reads no other file. Sign-off counts every port budget from the clock pin of the register nearest
+the mean clock arrival, which differs by corner, so each SDC names the register that sign-off
+chose at its corner as ``-reference_pin``, on the final netlist and sign-off's own extraction.
+``LEVEL.spef`` is that extraction, the same bytes at every corner. ``make handoff`` times each
+level, mode and corner in OpenSTA from the hand-off folder and the kit's Liberty alone, with
+clocks propagated, and holds the worst setup and hold slack to within 1 ps of sign-off's. Like
+sign-off, it reads the kit's clock gates without the condition on their falling arc, which in
+``shift`` stops OpenSTA passing a rising edge through a gate held open. A timer that counts an
+output budget from the reference pin's early clock arrival in setup reads up to 22 ps less
+setup slack than sign-off on the partition and up to 51 ps less on the top.
 
 Clocks
 ======

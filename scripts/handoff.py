@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
-# Hand-off views and manifest of one level
+# Hand-off views and their timing check
 
 import argparse
 import csv
 import hashlib
 import json
+import re
 import shutil
 import sys
 from pathlib import Path
 
 MODES = ("func", "shift", "bist")
 CORNERS = ("slow", "typical", "fast")
+# Sign-off names the corners as the kit's libraries do
+KIT_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+HELPER = "/opt/signoff/sdc.tcl"
 
 
 class Missing(Exception):
@@ -26,7 +30,7 @@ def sha256(path):
 
 
 def judged_inputs(reports):
-    """Hashes of every input that the named sign-off runs read, by path."""
+    """Hashes of every input that the named sign-off runs read, by path, with each run's own extraction."""
     inputs = {}
     for run, path in reports:
         try:
@@ -35,61 +39,196 @@ def judged_inputs(reports):
             raise Missing(f"sign-off report of run {run} ({path}) is unreadable: {error}")
         for name, digest in report.get("inputs", {}).items():
             inputs.setdefault(name, []).append((run, digest))
+        # The run's timing read the parasitics that the run extracted beside its report
+        for corner in KIT_CORNERS.values():
+            spef = Path(path).parent / "parasitics" / f"{corner}.spef"
+            if spef.is_file():
+                inputs.setdefault(spef.as_posix(), []).append((run, sha256(spef)))
     return inputs
 
 
-def views(level, build, constraints):
-    """Each hand-off file with the built file that it copies; SDC files are written instead."""
+def signoff_extraction(parasitics):
+    """Sign-off's extraction, one file for every corner: the corner files must hold the same bytes."""
+    files = [parasitics / f"{corner}.spef" for corner in KIT_CORNERS.values()]
+    missing = [str(path) for path in files if not path.is_file()]
+    if missing:
+        raise Missing(f"sign-off's extraction is missing: {', '.join(missing)}")
+    digests = {path.name: sha256(path) for path in files}
+    if len(set(digests.values())) != 1:
+        raise Missing("sign-off's corner extractions differ, so one hand-off file cannot stand for them: "
+                      + ", ".join(f"{name} {digest[:16]}" for name, digest in digests.items()))
+    print(f"  sign-off's extraction {', '.join(digests)} hold the same bytes ({next(iter(digests.values()))[:16]})")
+    return files[0]
+
+
+def views(level, build, constraints, parasitics):
+    """Each hand-off file with the file that it copies; SDC files are written instead."""
     level_build = build / level
     files = [(f"{level}.gds", level_build / "views" / f"{level}.gds"),
              (f"{level}.lef", level_build / "views" / f"{level}.lef")]
     files += [(f"{level}_{corner}.lib", level_build / "views" / f"{level}_{corner}.lib") for corner in CORNERS]
     files += [(f"{level}.v", level_build / "final.v"),
-              (f"{level}.spef", level_build / "results" / "6_final.spef")]
-    files += [(f"{level}_{mode}.sdc", constraints / f"{level}.sdc") for mode in MODES]
+              (f"{level}.spef", parasitics)]
+    files += [(f"{level}_{mode}_{corner}.sdc", constraints / f"{level}.sdc") for mode in MODES for corner in CORNERS]
     return files
 
 
-def mode_sdc(level, mode, source):
-    """The level's constraints with the mode set, as sign-off reads them for that mode."""
-    header = (f"# {level} constraints in mode {mode}\n"
-              f"# Taken from constraints/{source.name} with timing_mode set, as sign-off times this mode.\n"
-              f"set ::timing_mode {mode}\n\n")
-    return header + source.read_text()
+def tcl_words(text):
+    """The words of a simple Tcl list: bare words and braced words without nested braces."""
+    words = []
+    for match in re.finditer(r"\{([^{}]*)\}|([^\s{}]+)|(\S)", text):
+        if match.group(3):
+            raise Missing(f"cannot read the Tcl list {text!r}")
+        words.append(match.group(1) if match.group(1) is not None else match.group(2))
+    return words
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Collect one level's hand-off views and write their manifest")
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--build", required=True, help="build folder with a folder for each level")
-    parser.add_argument("--constraints", required=True, help="folder of the levels' SDC files")
-    parser.add_argument("--out", required=True, help="hand-off folder of the level")
-    parser.add_argument("--run", required=True, help="run that made the views")
-    parser.add_argument("--commit", required=True, help="commit that the run was made from")
-    parser.add_argument("--table", action="append", default=[], help="further file to hand off as it is")
-    parser.add_argument("--judged", action="append", default=[], metavar="RUN=REPORT",
-                        help="sign-off run and its report.json; a view that run read must have the same bytes")
-    args = parser.parse_args()
+def read_resolved(path):
+    """The budget calls that a resolver session recorded: (SDC line, clock, {option: value})."""
+    if not path.is_file():
+        raise Missing(f"no resolved budget references {path}: the resolver session did not finish")
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise Missing(f"{path} has no end mark")
+    calls = []
+    for text in lines[:-1]:
+        fields = text.split("\t")
+        if len(fields) != 4 or fields[0] != "call" or not fields[1].isdigit():
+            raise Missing(f"{path}: cannot read the line {text!r}")
+        words = tcl_words(fields[3])
+        options = dict(zip(words[0::2], words[1::2]))
+        if len(words) % 2 or set(options) - {"-clock", "-reference_pin"} or options.get("-clock") != fields[2]:
+            raise Missing(f"{path}: the call for {fields[2]} returned {fields[3]!r}, not -clock {fields[2]} "
+                          f"with or without -reference_pin")
+        calls.append((int(fields[1]), fields[2], options))
+    if not calls:
+        raise Missing(f"{path} records no budget reference")
+    return calls
 
+
+def signoff_references(effective):
+    """Reference pins by clock in sign-off's effective constraints, to compare with the resolved ones."""
+    if not effective.is_file():
+        raise Missing(f"sign-off's effective constraints {effective} are missing")
+    found = {}
+    for text in effective.read_text().splitlines():
+        if not text.startswith(("set_input_delay", "set_output_delay")):
+            continue
+        clock = re.search(r"-clock \[get_clocks \{([^}]*)\}\]", text)
+        pin = re.search(r"-reference_pin \[get_pins \{([^}]*)\}\]", text)
+        if clock:
+            found.setdefault(clock.group(1), set()).update([pin.group(1)] if pin else [])
+    return found
+
+
+def budget_block(lines, helper):
+    """Index of the line that sources the helper and the (variable, clock) of each budget call right after it."""
+    sourced = [index for index, text in enumerate(lines) if text.strip() == f"source {helper}"]
+    if len(sourced) != 1:
+        raise Missing(f"the SDC sources {helper} on {len(sourced)} lines, not on one")
+    calls = []
+    for text in lines[sourced[0] + 1:]:
+        match = re.fullmatch(r"set ([A-Za-z_]\w*) \[at_mean_arrival ([A-Za-z_]\w*)\]", text)
+        if not match:
+            break
+        calls.append(match.groups())
+    if not calls:
+        raise Missing(f"no 'set NAME [at_mean_arrival CLOCK]' line follows 'source {helper}'")
+    block = set(range(sourced[0], sourced[0] + 1 + len(calls)))
+    stray = [index + 1 for index, text in enumerate(lines)
+             if index not in block and re.search(r"at_mean_arrival|mean_clock_arrival|" + re.escape(helper), text)]
+    if stray:
+        raise Missing(f"the helper is also used outside the budget block, on line {', '.join(map(str, stray))}")
+    return sourced[0], calls
+
+
+def standalone(text, helper):
+    """Lines of an SDC that would still read another file or ask sign-off's helper."""
+    pattern = re.compile(r"(?<![\w-])(source|read_sdc|include)(?![\w-])|at_mean_arrival|mean_clock_arrival|"
+                         + re.escape(helper) + "|/opt/signoff")
+    return [f"{number}: {line}" for number, line in enumerate(text.splitlines(), 1) if pattern.search(line)]
+
+
+def exact_pin(name):
+    """A pin search that matches the name alone: its brackets escaped, in braces."""
+    return "[get_pins {" + name.replace("[", "\\[").replace("]", "\\]") + "}]"
+
+
+def mode_sdc(level, mode, corner, source, helper, calls, run, signoff):
+    """The level's constraints with the mode set and the port budgets' references of this corner resolved."""
+    lines = source.read_text().splitlines()
+    start, block = budget_block(lines, helper)
+    recorded = [(line, clock) for line, clock, _ in calls]
+    expected = [(start + 2 + index, clock) for index, (_, clock) in enumerate(block)]
+    if recorded != expected:
+        raise Missing(f"{source.name} in {mode} at {corner}: the timer session recorded budget calls "
+                      f"{recorded}, but the SDC's budget block holds {expected} (line, clock)")
+
+    kit = KIT_CORNERS[corner]
+    settings = []
+    for (name, clock), (_, _, options) in zip(block, calls):
+        pin = options.get("-reference_pin")
+        if signoff is not None:
+            chosen = signoff.get(clock, set())
+            if chosen != ({pin} if pin else set()):
+                raise Missing(f"{level} {mode} {kit}: {clock} resolved to reference {pin or 'none'}, but sign-off "
+                              f"timed against {', '.join(sorted(chosen)) or 'none'}")
+        settings.append(f"set {name} [list -clock {clock}"
+                        + (f" -reference_pin {exact_pin(pin)}]" if pin else "]"))
+    comment = [f"# Resolved at the {corner} corner ({kit}) in mode {mode}, on the final netlist and sign-off's extraction "
+               f"(run {run}):",
+               "# each budget counts from the clock pin of the register nearest the mean arrival of its clock, as "
+               "sign-off chose it."]
+    if not any("-reference_pin" in options for _, _, options in calls):
+        comment[1] = "# each budget counts from its clock's edge, as sign-off counted it before the tree."
+    body = lines[:start] + comment + settings + lines[start + 1 + len(block):]
+
+    header = [f"# {level} constraints in mode {mode} at the {corner} corner ({kit})",
+              f"# Taken from constraints/{source.name} with timing_mode set, as sign-off times this mode, and with the",
+              "# port budgets' reference registers of this corner written out, so that the file stands alone.",
+              f"set ::timing_mode {mode}", ""]
+    text = "\n".join(header + body) + "\n"
+    left = standalone(text, helper)
+    if left:
+        raise Missing(f"{level}_{mode}_{corner}.sdc still reads another file or asks the helper: {'; '.join(left)}")
+    return text
+
+
+def collect(args):
     build = Path(args.build)
     out = Path(args.out)
     print(f"handoff: {args.level} from run {args.run}, commit {args.commit}")
 
     # Check that every view is there before anything is copied
-    files = views(args.level, build, Path(args.constraints)) + [(Path(table).name, Path(table)) for table in args.table]
-    missing = [str(source) for _, source in files if not source.is_file()]
     try:
+        parasitics = signoff_extraction(Path(args.parasitics))
+        files = views(args.level, build, Path(args.constraints), parasitics)
+        files += [(Path(table).name, Path(table)) for table in args.table]
+        missing = [str(source) for _, source in files if not source.is_file()]
         if missing:
             raise Missing(f"{len(missing)} views missing: {', '.join(missing)}")
         reports = [item.split("=", 1) for item in args.judged]
         if any(len(item) != 2 for item in reports):
             raise Missing(f"--judged takes RUN=REPORT, not {' '.join(args.judged)}")
         judged = judged_inputs(reports)
+
+        # Write each mode's and corner's constraints in memory first, so that a bad block leaves no hand-off behind
+        written = {}
+        for mode in MODES:
+            for corner in CORNERS:
+                calls = read_resolved(Path(args.resolved) / mode / f"{corner}.ref")
+                signoff = None
+                if args.signoff_timing:
+                    effective = Path(args.signoff_timing) / mode / KIT_CORNERS[corner] / "effective.sdc"
+                    signoff = signoff_references(effective)
+                source = Path(args.constraints) / f"{args.level}.sdc"
+                written[f"{args.level}_{mode}_{corner}.sdc"] = mode_sdc(args.level, mode, corner, source,
+                                                                        args.helper, calls, args.run, signoff)
     except Missing as error:
         print(f"handoff: FAIL {args.level}: {error}")
         return 1
 
-    # Copy the views and write each mode's constraints
+    # Copy the views and write each mode's and corner's constraints
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
@@ -97,16 +236,17 @@ def main():
     failures = []
     for name, source in files:
         target = out / name
-        if name.endswith(".sdc"):
-            target.write_text(mode_sdc(args.level, name[len(args.level) + 1:-4], source))
+        if name in written:
+            target.write_text(written[name])
         else:
             shutil.copyfile(source, target)
         digest = sha256(target)
 
         # Hold the copy to the bytes that sign-off read, where a run read the same file
-        # The constraints count by their source, because the header sets the mode that the run set.
+        # The constraints count by their source, because the header sets the mode that the run set and the budget block
+        # names the registers that the run's helper chose.
         location = source.absolute().as_posix()
-        compared = sha256(source) if name.endswith(".sdc") else digest
+        compared = sha256(source) if name in written else digest
         readers = set()
         for path, entries in judged.items():
             for run, expected in entries:
@@ -131,6 +271,143 @@ def main():
         return 1
     print(f"handoff: {args.level} PASS")
     return 0
+
+
+def session_figures(result):
+    """Setup and hold slack in ns from one timing session's result file; raises on anything else in it."""
+    if not result.is_file():
+        raise Missing("no result: the session ended early")
+    lines = result.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise Missing(f"{result.name} has no end mark")
+    figures = {}
+    for text in lines[:-1]:
+        key, _, value = text.partition(" ")
+        if key in figures or key not in ("level", "mode", "corner", "unannotated", "setup_ns", "hold_ns"):
+            raise Missing(f"unparsed line {text!r} in {result}")
+        figures[key] = value
+    for key in ("setup_ns", "hold_ns"):
+        try:
+            figures[key] = float(figures[key])
+        except (KeyError, ValueError):
+            raise Missing(f"{result} has no {key} figure")
+    return figures
+
+
+def check(args):
+    results = Path(args.results)
+    reports = {}
+    failures = []
+    for item in args.signoff:
+        level, _, path = item.partition("=")
+        try:
+            reports[level] = json.loads(Path(path).read_text())["checks"]["slack"]["figures"]
+        except (OSError, ValueError, KeyError) as error:
+            failures.append(f"{level}: sign-off report {path} has no slack figures ({error})")
+
+    tolerance = args.tolerance_ps
+    lines = [f"hand-off timing against sign-off, worst slack in ps, within {tolerance:g} ps",
+             f"{'level':14} {'mode':6} {'corner':8} {'setup':>10} {'sign-off':>10} {'apart':>7}  "
+             f"{'hold':>8} {'sign-off':>8} {'apart':>7}  result"]
+    sessions = 0
+    for level in args.levels:
+        for mode in args.modes:
+            for corner in args.corners:
+                kit = KIT_CORNERS[corner]
+                where = f"{level} {mode} {corner}"
+                base = results / level / mode / corner
+                problems = []
+                figures = {}
+                status = base.with_suffix(".status")
+                try:
+                    code = int(status.read_text().strip())
+                    if code:
+                        log = base.with_suffix(".log")
+                        said = [line.split("FAIL", 1)[1].strip() for line in
+                                (log.read_text(errors="replace").splitlines() if log.is_file() else [])
+                                if line.startswith("handoff timing: FAIL")]
+                        problems.append(f"session failed with status {code}" + (f": {said[0]}" if said else "")
+                                        + f" (log {log})")
+                except (OSError, ValueError):
+                    problems.append("session did not run")
+                if not problems:
+                    try:
+                        figures = session_figures(base.with_suffix(".txt"))
+                        if (figures.get("level"), figures.get("mode"), figures.get("corner")) != (level, mode, corner):
+                            problems.append(f"result names {figures.get('level')} {figures.get('mode')} "
+                                            f"{figures.get('corner')}")
+                    except Missing as error:
+                        problems.append(str(error))
+                cells = []
+                for check_name in ("setup", "hold"):
+                    key = f"{check_name}_slack_{mode}_{kit}_ns"
+                    signoff = reports.get(level, {}).get(key, {}).get("value")
+                    ours = figures.get(f"{check_name}_ns")
+                    if not isinstance(signoff, (int, float)):
+                        problems.append(f"sign-off has no figure {key}")
+                    width = 10 if check_name == "setup" else 8
+                    if ours is None or not isinstance(signoff, (int, float)):
+                        cells.append(f"{'-':>{width}} {'-':>{width}} {'-':>7}")
+                        continue
+                    difference = (ours - signoff) * 1000
+                    if abs(difference) > tolerance:
+                        problems.append(f"{check_name} {ours * 1000:+.3f} ps against sign-off's {signoff * 1000:+.3f} "
+                                        f"ps, {difference:+.3f} ps apart")
+                    cells.append(f"{ours * 1000:>+{width}.3f} {signoff * 1000:>+{width}.3f} {difference:>+7.3f}")
+                sessions += 1
+                lines.append(f"{level:14} {mode:6} {corner:8} {cells[0]}  {cells[1]}  "
+                             + ("ok" if not problems else "FAIL"))
+                failures += [f"{where}: {problem}" for problem in problems]
+    if not sessions:
+        failures.append("no session was asked for")
+    if failures:
+        verdict = f"HANDOFF TIMING FAIL: {'; '.join(failures)}"
+    else:
+        verdict = f"HANDOFF TIMING PASS: {sessions} sessions within {tolerance:g} ps of sign-off in setup and hold"
+    lines.append(verdict)
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if args.report:
+        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.report).write_text(text)
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Collect a level's hand-off, or check the hand-off's timing")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    gather = commands.add_parser("collect", help="collect one level's hand-off views and write their manifest")
+    gather.add_argument("--level", required=True)
+    gather.add_argument("--build", required=True, help="build folder with a folder for each level")
+    gather.add_argument("--constraints", required=True, help="folder of the levels' SDC files")
+    gather.add_argument("--parasitics", required=True,
+                        help="sign-off's extraction of the level, one SPEF a corner (SS, TT, FF)")
+    gather.add_argument("--resolved", required=True,
+                        help="folder of the budget references that the resolver sessions recorded, MODE/CORNER.ref")
+    gather.add_argument("--signoff-timing", help="sign-off's timing folder, MODE/CORNER/effective.sdc, to compare")
+    gather.add_argument("--helper", default=HELPER, help="sign-off's SDC helper, as the level's SDC sources it")
+    gather.add_argument("--out", required=True, help="hand-off folder of the level")
+    gather.add_argument("--run", required=True, help="run that made the views")
+    gather.add_argument("--commit", required=True, help="commit that the run was made from")
+    gather.add_argument("--table", action="append", default=[], help="further file to hand off as it is")
+    gather.add_argument("--judged", action="append", default=[], metavar="RUN=REPORT",
+                        help="sign-off run and its report.json; a view that run read must have the same bytes")
+    gather.set_defaults(handler=collect)
+
+    timing = commands.add_parser("check", help="compare the hand-off's timing sessions with sign-off's figures")
+    timing.add_argument("--results", required=True, help="folder of the sessions, LEVEL/MODE/CORNER.txt and .status")
+    timing.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT",
+                        help="sign-off report.json of a level")
+    timing.add_argument("--levels", nargs="+", required=True)
+    timing.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
+    timing.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
+    timing.add_argument("--tolerance-ps", type=float, default=1.0)
+    timing.add_argument("--report", help="file to write the table and verdict to")
+    timing.set_defaults(handler=check)
+
+    args = parser.parse_args()
+    return args.handler(args)
 
 
 if __name__ == "__main__":
