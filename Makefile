@@ -105,7 +105,7 @@ checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat
 include tools/handoff.mk
 HANDOFF = build/handoff
 HANDOFF_PARTITION_RUN ?= partition-5
-HANDOFF_TOP_RUN ?= top-20
+HANDOFF_TOP_RUN ?= top-21
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
 HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json \
   --judged $(HANDOFF_TOP_RUN)=build/signoff/rtf_top/report.json

@@ -7,7 +7,8 @@ as written (R1 to R15) and again after those fixes (R16 to R19), each with its f
 from a reading of the change after the RTL freeze that samples each command toggle in the core
 domain. It worked 331 reset and command cases through the register block, the reset pipeline,
 the core control and the old and new receivers side by side, and found the new receiver equal
-to the old one a core cycle later.
+to the old one a core cycle later. R21 to R25 and R26 to R30 come from readings of the plans of
+releases 1.1 and 1.2, before each was started.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +213,45 @@ to the old one a core cycle later.
        release run, ``make signoff RELEASE=--release`` passes the release bars, and the hand-off
        names default to this release's runs.
      - the release run from a clean checkout
+   * - R26
+     - If sign-off feeds a hardened copy at the centre of each supply pin, the copy's current runs
+       2.5 and 7.5 um along its M6 pins to the nearest M7 straps, which is partition metal that the
+       partition's own run already counts from the crossings. Straps moved toward the copies'
+       middles would then gain in the check and nothing in silicon.
+     - serious
+     - The feed was measured from sign-off's own current files (it is at the pin centres, and the
+       M6 leg is 6.1 mV of the 13.0 mV at copy 5), the leg is given apart in every comparison, no
+       strap or cut was moved toward a pin centre, and the integration notes state the double count.
+     - ``make drop-breakdown`` and the hot-spot record of the partition feeds
+   * - R27
+     - Copies that draw the same current through the same feeds read different drops, and the worse
+       rail of each south copy is the one with a single bump in the column through its middle, so
+       part of the drop lies on the bump side, which the fixed bump plan sets.
+     - serious
+     - Copies and rails are compared by the breakdown, and the M8 and M9 straps and their cuts are
+       among the candidates. The change taken widens the bump straps, which cut the M9 share at the
+       worst copy from 4.9 to 4.0 mV with the bump plan unchanged.
+     - ``make drop-breakdown`` before and after, in the hot-spot record
+   * - R28
+     - The partition's drop run is fed at the crossings of the top's M7 straps over it, so a change
+       to those straps changes the partition's signed-off drop, which would show first in the
+       release run.
+     - serious
+     - Each candidate that changed the M7 straps wrote the partition's feeds again and ran the
+       partition's drop check with its own output folder. The change taken leaves M7 as it was,
+       so the partition's feeds and drop are those of run partition-5.
+     - partition drop run of trial G2; both levels' release runs
+   * - R29
+     - Making one level lossless at a time counts the spreading twice, so the shares add to more
+       than the total and rank the fixes wrongly.
+     - serious
+     - The levels are made nearly lossless one after another from the bumps down, so that the
+       shares add to sign-off's figure.
+     - ``make drop-breakdown``
+   * - R30
+     - 1.71% at the virus power is 2.1375% at 1.25 times, not 2.14%, so the two forms of the target
+       disagree near 1.711%.
+     - minor
+     - The target is held at the virus power only.
+     - the targets check
+

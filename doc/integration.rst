@@ -8,8 +8,8 @@ of the hardened partition ``rtf_partition``. This guide gives what you must prov
 block and what it expects of its neighbours. The ports and registers are specified in
 *Barmouth-RTF ports and registers*, and the design in *Barmouth-RTF specification*.
 
-The figures below come from run partition-5 (the partition) and run top-20 (the top) of release
-1.1, each named where it is used. Both
+The figures below come from run partition-5 (the partition) and run top-21 (the top) of release
+1.2, each named where it is used. Both
 levels passed their whole sign-off runs. The power and drop figures, and every slow and fast corner figure through a
 bank, rest on the bank Liberty of the kit, which is typical only. They are estimates.
 
@@ -19,7 +19,7 @@ Hand-off views
 ``make handoff`` writes one folder a level under ``build/handoff/``. Each folder holds a
 ``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names the sign-off
 runs that read the same bytes. The partition's views are the ones that the top's sign-off
-(run top-20) read.
+(run top-21) read.
 
 ==========================  =============================================================
 file                        contents
@@ -68,16 +68,17 @@ registers, is the same in every mode:
 ==========  ==========  ==========  ==========
 clock       SS          TT          FF
 ==========  ==========  ==========  ==========
-clk_core    462.7 ps    350.9 ps    287.4 ps
-clk_cfg     465.7 ps    341.2 ps    268.5 ps
+clk_core    463.4 ps    351.5 ps    287.9 ps
+clk_cfg     466.4 ps    341.7 ps    268.9 ps
 ==========  ==========  ==========  ==========
 
-These figures are the sign-off figures ``clock_arrival_*`` of run top-20. The port budgets below
+These figures are the sign-off figures ``clock_arrival_*`` of run top-21. The port budgets below
 count from this arrival, so your tree must reach the registers on the other side of each port at
-the same latency. Release 1.1 presents less ``clk_core`` latency than release 1.0 (478.3, 362.8
-and 297.1 ps): 15.6 ps less at SS, 11.9 ps at TT and 9.7 ps at FF. Its ``clk_cfg`` latency is
-5.7 ps less at SS and 2.1 ps at TT, and at FF the same to 0.1 ps (268.51 against 268.47 ps). A
-tree that you matched to release 1.0's figures must be matched to these.
+the same latency. Release 1.2 presents 0.4 to 0.7 ps more latency than release 1.1 (462.7, 350.9
+and 287.4 ps for ``clk_core``, 465.7, 341.2 and 268.5 ps for ``clk_cfg``), because its wider M8
+supply straps lie over the clock wires on M7. Release 1.0 presented 478.3, 362.8 and 297.1 ps
+for ``clk_core`` and 471.4, 343.3 and 268.5 ps for ``clk_cfg``. A tree that you matched to an
+earlier release must be matched to these.
 
 In ``shift`` the tester drives both clock ports at 100 MHz (10 ns) with the divider bypassed.
 Each scan chain holds flops of one clock only.
@@ -230,8 +231,8 @@ chains      clock     flops                          each        run
 ==========  ========  =============================  ==========  ==================
 0 to 127    clk_core  chain j of partition i is      295 or 296  partition-5
                       chain 16i + j
-128 to 146  clk_core  the top                        334 or 335  top-20
-147         clk_cfg   the top's AXI4-Lite block      128         top-20
+128 to 146  clk_core  the top                        334 or 335  top-21
+147         clk_cfg   the top's AXI4-Lite block      128         top-21
 ==========  ========  =============================  ==========  ==================
 
 The scan flops of the kit have an inverted output only, so a chain may invert its data. Trace
@@ -251,8 +252,8 @@ Bumps
 
 The block takes its supply from 72 bumps, 36 VDD and 36 VSS, on M9 at a 50 um pitch in both
 directions, 12 columns by 6 rows. The nets alternate in a checkerboard, VDD where row plus
-column is even. Each pad is 16 um square and feeds the grid at the 9 to 12 crossings of its
-own net's M9 and M8 straps beneath it. ``bump_plan.csv``, written by the bump script from the
+column is even. Each pad is 16 um square and feeds the grid at the nine crossings of its own
+net's M9 and M8 straps beneath it, three straps of each layer. ``bump_plan.csv``, written by the bump script from the
 top floorplan and the top's settings, gives each bump's name, net, row, column, centre and pad
 size. The centres are in um from the die's lower left corner, and the array is centred on the
 600.768 x 302.400 um die, from (25.384, 26.200) to (575.384, 276.200). Keep the plan, because
@@ -263,15 +264,16 @@ the drop figures below rest on it.
    :alt: 72 bumps in a checkerboard over the eight partitions, the north strip and the spine
 
 The picture is drawn by ``scripts/bump_picture.py`` from the plan, the pin order and the top
-floorplan, which is the same in runs top-5 to top-20.
+floorplan, which is the same in runs top-5 to top-21.
 
 Grid
 ----
 
 ================  ==============================  ==============================
-layer             top (run top-20)                partition (run partition-5)
+layer             top (run top-21)                partition (run partition-5)
 ================  ==============================  ==============================
-M9, M8            straps 1.6 um, pairs at 5.2 um  none
+M9, M8            straps 2.0 um, pairs at 6.25    none
+                  um, laid on the routed layout
 M7                straps 0.544 um, pairs at       none, fed from the top
                   9.984 um, down to the
                   partitions' M6
@@ -300,19 +302,27 @@ partition  0.5%             0.625%
 figure                            VDD                 VSS                 run
 ================================  ==================  ==================  ===========
 virus power, one partition        41.6 mW                                 partition-5
-virus power, whole block          350.9 mW                                top-20
+virus power, whole block          350.9 mW                                top-21
 partition drop, virus power       0.348% (2.43 mV)    0.249% (1.74 mV)    partition-5
-top drop, virus power             1.774% (12.42 mV)   1.864% (13.05 mV)   top-20
+top drop, virus power             1.691% (11.84 mV)   1.644% (11.51 mV)   top-21
 partition drop, 1.25 times        0.435%              0.311%              partition-5
-top drop, 1.25 times              2.218%              2.330%              top-20
-sum at a partition, 1.25 times    2.653% (copy 6)     2.641% (copy 5)     both
+top drop, 1.25 times              2.114%              2.055%              top-21
+sum at a partition, 1.25 times    2.548% (copy 6)     2.366% (copy 5)     both
 ================================  ==================  ==================  ===========
 
 Both levels meet their shares. The top's worst points lie at the partitions' supply pins,
-whose current crosses the top's M7 to M9 grid to the bumps. The hot spot that run top-5 had
+whose current crosses the top's M7 to M9 grid to the bumps. Read the top's figure there as the
+check's figure: the top's drop check feeds each partition copy at the centres of its M6 supply
+pins, 2.5 and 7.5 um from the nearest M7 straps of each net, so the top's figure at a copy also
+counts that stretch of the partition's own M6, 6.1 mV of the 11.8 mV at copy 6 (VDD) and of the
+11.5 mV at copy 5 (VSS). The partition's run, fed at the crossings of the top's M7 over its M6,
+counts the same metal, so the sum at a copy counts it twice. Without it the top's share at the
+worst copy is 5.7 mV (0.82%) on VDD and 5.4 mV (0.77%) on VSS. The breakdown by level is in
+``runs/hotspot_partition_feeds.rst``. The hot spot that run top-5 had
 along the north strip was cleared by denser M5 straps there. Each hot-spot fix has a record with
-its drop per rail, maps and cost: the partition's grid in ``runs/hotspot_partition_grid.rst``
-and the north strip in ``runs/hotspot_north_strip.rst``. The last row adds the partition's worst drop to the top's drop at the
+its drop per rail, maps and cost: the partition's grid in ``runs/hotspot_partition_grid.rst``,
+the north strip in ``runs/hotspot_north_strip.rst`` and the partitions' feeds in
+``runs/hotspot_partition_feeds.rst``. The last row adds the partition's worst drop to the top's drop at the
 supply pins of each copy, and stays under the 3% limit. The figures at 1.25 times scale the
 sign-off runs' own voltages, because static drop is linear in current. They are drawn by
 ``scripts/ir_maps.py`` (``make ir-map``), which also lists the ten worst points of each rail.

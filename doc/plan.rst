@@ -320,8 +320,11 @@ Power grid and bumps
 
 Bumps at 50 um pitch cover the whole die, alternating VDD and VSS in a checkerboard on M9.
 Over 612 x 306 um that is 12 x 6 = 72 bumps, 36 of each. Each VDD bump feeds about
-187,272 / 36 = 5,200 um2. M9 and M8 carry power only, as wide straps. M7 straps reach down to
-the M6 grid of the partitions. Their pitch is chosen together with the tracks of the buses from
+187,272 / 36 = 5,200 um2. M9 and M8 carry power only, as straps of 2.0 um, the widest that the
+deck allows, at the 1 um spacing that it asks of straps that wide. Their 6.25 um pitch divides
+the bump pitch, so that three straps of each net lie under every 16 um pad in each direction
+and each bump feeds the grid at nine crossings. M7 straps reach down to the M6 grid of the
+partitions. Their pitch is chosen together with the tracks of the buses from
 a drop run of the top at floorplan, fed at pad-sized groups of points on the straps under each
 bump. Each partition has M1 and M2 rails, M5 straps that cross the M4 supply pins of the banks,
 and M6 straps that are its supply pins.
@@ -340,7 +343,11 @@ total      2.4%               3.0%
 
 The drop run of a partition is fed only at the points where the M7 straps of the top cross its
 M6 straps, at the pitch and offset of the top's pattern over it. The drop along M6 between
-these crossings is therefore counted in the partition's 0.5%.
+these crossings is therefore counted in the partition's 0.5%. The top's drop check feeds each
+copy at the centres of its M6 supply pins instead, 2.5 and 7.5 um from the nearest M7 straps of
+each net, so the top's figure at a copy also counts that stretch of the partition's M6, about
+6.1 mV at the virus power. The sum of both levels' figures at a copy counts it twice, and the
+top's figure is met with that stretch inside.
 
 The power virus is a phase of the testbench's workload run, after its sustained phase on
 uniform random keys. All partitions probe in each cycle, and each lane alternates between 0
@@ -383,7 +390,8 @@ top of about 13,000, which gives 8 x 24,000 + 13,000 = 205,000 with 64 SRAM macr
 only on the routed layout, lets repair size the top's scan flops and pads the north inputs and
 scan_en ahead of their port buffers (runs/hold_census_1.rst,
 runs/top_10.rst, runs/partition_5.rst): its levels (runs partition-5 and top-20) count 25,716
-and 31,090, so the plan is now 8 x 25,700 + 31,100 = 236,700, 15% over the first estimate. The
+and 31,090, so the plan is now 8 x 25,700 + 31,100 = 236,700, 15% over the first estimate.
+Release 1.2 (run top-21) adds 16 hold cells at the top, 31,106 and 236,834 in all. The
 function is unchanged, and the difference is what the first estimate left out:
 
 =====================  =========  =======  =========  =======  ================================================

@@ -39,6 +39,7 @@ top-17        rtf_top          GDS, flat timing    +46.3       0         +12.0  
 top-18        rtf_top          GDS, sign-off part  +53.6       0         +11.9       0 edges short        0      4,320
 top-19        rtf_top          GDS, sign-off pass  +53.6       0         +11.9       0 edges short        0      4,321
 top-20        rtf_top          GDS, sign-off pass  +53.6       0         +11.8       0 edges short        0      4,343
+top-21        rtf_top          GDS, sign-off pass  +51.8       0         +12.0       0 edges short        0      4,344
 ============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
 
 Bench runs
@@ -60,6 +61,9 @@ stopped in its ECO before writing a layout (its setup is the figure before the E
 runs of top-16 (failed ``electrical``) and top-18 (passed up to ``drc``) were stopped, top-17
 failed flat timing, and top-19 passed sign-off with hold at +3.4 ps, below this release's +4 ps. Twelve trials of release 1.1 ran in a scratch copy and are described, not
 listed, in ``top_10.rst``.
+Top-21 is top-20's flow with the bump straps of release 1.2 laid by its ECO. Trials G1 to G3 of
+that release ran in scratch copies, two of them with sign-off's drop check alone, and are
+described in ``hotspot_partition_feeds.rst``.
 
 Records
 =======
@@ -86,5 +90,7 @@ Records
   input ports padded ahead of their buffers, the partitions' clock pins evened out, and the
   attempts on the repair buffers.
 * ``partition_5.rst``: the partition's hold repaired on the routed tree.
+* ``hotspot_partition_feeds.rst``: where sign-off feeds the partition copies, the top's drop
+  split by level, the candidates and trials G1 to G3, and the wider bump straps of run top-21.
 * ``signoff.csv``: the figures of each passing whole sign-off run, written by the sign-off
   command's ``--record``.

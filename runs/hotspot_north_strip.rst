@@ -40,15 +40,16 @@ each partition's virus power       41.53 mW (partition-3)      41.69 mW (partiti
 The worst points of the top now lie at the partitions' feeds, whose current crosses the top's
 M7 to M9 grid to the bumps. The strip's VDD drop fell by 38%, and its hot spot is gone. The
 partition's own drop (0.349% VDD, 0.249% VSS at the virus power, run partition-4) adds to the
-top's at each copy, and the sums stay under the 3% limit at 1.25 times (``doc/integration.rst``,
-Power).
+top's at each copy, and the sums stay under the 3% limit at 1.25 times (*Barmouth-RTF
+integration*, section Power).
 
 Maps
 ====
 
-``doc/images/ir_rtf_top_top5.png`` (before) and ``doc/images/ir_rtf_top.png`` (after) show both
-rails at 1.25 times the virus power. Each is drawn by ``scripts/ir_maps.py`` from the voltage
-files of the named sign-off run.
+``doc/images/ir_rtf_top_top5.png`` (before) and ``doc/images/ir_rtf_top_top20.png`` (after)
+show both rails at 1.25 times the virus power. Each is drawn by ``scripts/ir_maps.py`` from the
+voltage files of the sign-off run named in its title. The after map is that of run top-20, which
+keeps the strip grid of top-8, because the voltage files of top-8 were not kept.
 
 Cost
 ====

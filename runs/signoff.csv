@@ -21,15 +21,15 @@ rtf_top,bench_probe_latency_cycles,21
 rtf_top,bench_probe_rate,1
 rtf_top,bench_virus_end_ns,10172.4
 rtf_top,bench_virus_start_ns,9658.54
-rtf_top,cell_area_um2,4233.86
+rtf_top,cell_area_um2,4234.79
 rtf_top,core_area_um2,179721
 rtf_top,die_area_um2,181672
 rtf_top,excepted_endpoints,592
 rtf_top,exceptions,8
-rtf_top,hold_slack_ns,0.004301
+rtf_top,hold_slack_ns,0.005178
 rtf_top,period_ns,0.8889
-rtf_top,power_mw,350.897
-rtf_top,setup_slack_ns,0.043049
+rtf_top,power_mw,350.914
+rtf_top,setup_slack_ns,0.04071
 rtf_top,synth_cells,17469
 rtf_top,timed_endpoints,47849
-rtf_top,wire_length_um,724524
+rtf_top,wire_length_um,724534
