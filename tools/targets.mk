@@ -166,7 +166,7 @@ targets-fault:
 IR_OUT ?= $(TARGETS_CHECKS)/ir
 IR_SIGNOFF ?= $(TARGETS_BUILD)/signoff
 IR_PARTITION_RUN ?= partition-5
-IR_TOP_RUN ?= top-20
+IR_TOP_RUN ?= top-21
 IR_PICTURES ?= $(IR_OUT)
 # The maps need Matplotlib: give PICTURE_PYTHON a Python 3 that has it where the first python3 on the path has not
 PICTURE_PYTHON ?= python3
@@ -214,7 +214,7 @@ ir-map-fault:
 # Count each level's hold cells by endpoint class and stage, and the top's repair buffers by net class
 CENSUS_OUT ?= $(TARGETS_CHECKS)/hold_census
 CENSUS_PARTITION_RUN ?= partition-5
-CENSUS_TOP_RUN ?= top-20
+CENSUS_TOP_RUN ?= top-21
 CENSUS_TIMER = $(TARGETS_LAYPNR) -threads 2 -no_splash -exit
 .PHONY: hold-census
 hold-census:
