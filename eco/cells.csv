@@ -1,7 +1,8 @@
 instance,master,near,connections,reason
 eco_bist_result_keep,NAND3x1_ASAP7_75t_R,_17712_,A=_09620_ B=eco_bist_result_done_late C=net1157 Y=eco_bist_result_keep_west,low while a read of BIST_RESULT (read address 0x0c) is taken before the memory test is done (the done flag's QN is high)
 eco_bist_result_done_delay,HB4xp67_ASAP7_75t_R,_17712_,A=_06264_ Y=eco_bist_result_done_late,delays the done flag's QN into the keep gate for hold at the fast corner: the path from the clk_core flag to the clk_cfg read data flops was 28 ps short
-eco_bist_result_keep_buffer,BUFx4_ASAP7_75t_R,_17712_,A=eco_bist_result_keep_west Y=eco_bist_result_keep_center,drives the keep signal over 190 um to the eleven read data flops in the middle of the north strip
+eco_bist_result_keep_buffer,BUFx4_ASAP7_75t_R,_17712_,A=eco_bist_result_keep_west Y=eco_bist_result_keep_middle,drives the keep signal down the west edge towards the eleven read data flops in the middle of the north strip
+eco_bist_result_keep_repeater,BUFx4_ASAP7_75t_R,@2.4:200,A=eco_bist_result_keep_middle Y=eco_bist_result_keep_center,repeats the keep signal halfway along its 210 um route: driven from one end the wire's slew at sign-off was 377 ps against 320
 eco_bist_result_gate_0,AND2x2_ASAP7_75t_R,u_axil_registers.s_axil_rdata[0]$_DFFE_PP_,A=eco_hold12700 B=eco_bist_result_keep_west Y=eco_read_data_0,clears read data bit 0 while the keep signal is low
 eco_bist_result_gate_1,AND2x2_ASAP7_75t_R,u_axil_registers.s_axil_rdata[1]$_DFFE_PP_,A=eco_hold12717 B=eco_bist_result_keep_west Y=eco_read_data_1,clears read data bit 1 while the keep signal is low
 eco_bist_result_gate_2,AND2x2_ASAP7_75t_R,u_axil_registers.s_axil_rdata[2]$_DFFE_PP_,A=eco_hold12705 B=eco_bist_result_keep_west Y=eco_read_data_2,clears read data bit 2 while the keep signal is low

@@ -103,22 +103,28 @@ foreach row [read_rows $::env(ECO_CELLS)] {
     [$inst findITerm $pin] connect [find_net $net_name]
     lappend touched_nets $net_name
   }
-  dict set near_insts [$inst getName] [find_inst [dict get $row near]]
+  dict set near_insts [$inst getName] [dict get $row near]
   lappend new_insts $inst
   puts "eco: added [$inst getName] ([dict get $row master]): [dict get $row connections]"
 }
 set touched_nets [lsort -unique $touched_nets]
 
-# Place each new cell in the free site nearest the start cell that its row names
+# Place each new cell in the free site nearest the start cell or the point (@x:y in um) that its row names
 # A run of filler and decap cells of exactly the new cell's width is taken out for it, so that no start cell moves and
 # no gap is left in the row.
 set reach [expr { 20 * [$block getDbUnitsPerMicron] }]
 set removed {}
 foreach inst $new_insts {
   set width [[$inst getMaster] getWidth]
-  set near_box [[dict get $near_insts [$inst getName]] getBBox]
-  set target_x [expr { ([$near_box xMin] + [$near_box xMax]) / 2 }]
-  set target_y [expr { ([$near_box yMin] + [$near_box yMax]) / 2 }]
+  set near [dict get $near_insts [$inst getName]]
+  if { [regexp {^@([0-9.]+):([0-9.]+)$} $near -> near_x near_y] } {
+    set target_x [expr { round($near_x * [$block getDbUnitsPerMicron]) }]
+    set target_y [expr { round($near_y * [$block getDbUnitsPerMicron]) }]
+  } else {
+    set near_box [[find_inst $near] getBBox]
+    set target_x [expr { ([$near_box xMin] + [$near_box xMax]) / 2 }]
+    set target_y [expr { ([$near_box yMin] + [$near_box yMax]) / 2 }]
+  }
 
   # Gather the filler and decap cells by row
   set rows_of_fill [dict create]
@@ -162,7 +168,7 @@ foreach inst $new_insts {
     }
   }
   if { $best eq {} } {
-    utl::error FLW 973 "No run of fill cells as wide as [$inst getName] lies within 20 um of [dict get $near_insts [$inst getName]]."
+    utl::error FLW 973 "No run of fill cells as wide as [$inst getName] lies within 20 um of $near."
   }
 
   # Take out the fill cells and put the new cell in their place, in the row's orientation
@@ -178,7 +184,7 @@ foreach inst $new_insts {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   puts [format "eco: placed %s at (%.3f, %.3f) um %s, %.1f um from %s" [$inst getName] \
-    [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] $orient [expr { $best_distance / 1000.0 }] [[dict get $near_insts [$inst getName]] getName]]
+    [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] $orient [expr { $best_distance / 1000.0 }] $near]
 }
 global_connect
 check_placement -verbose
