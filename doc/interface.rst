@@ -144,7 +144,7 @@ address  name          access  side  contents
 0x00     ID            RO      cfg   5254_4601
 0x04     CONTROL       WO      core  [0] BIST_START, [1] COUNTER_CLEAR, reads 0
 0x08     STATUS        RO      core  state and flags, below
-0x0C     BIST_RESULT   RO      core  memory test result, below
+0x0C     BIST_RESULT   RO      core  result of the last finished memory test, below
 0x10     BUILD_COUNT   RO      core  builds accepted, counted at the TLAST transfer
 0x14     PROBE_BEATS   RO      core  probe beats accepted
 0x18     MASK_BEATS    RO      core  mask beats sent
@@ -177,12 +177,16 @@ bits     STATUS field    meaning
 Other STATUS bits read 0. The state is building from the first accepted build beat until the
 set is searchable, and searchable while probes are answered from a built set. A memory
 test clears overflow and key_count when it starts, and the state is empty when it ends. Overflow
-is also cleared when the first beat of the next build is accepted. bist_done, bist_fail and
-BIST_RESULT are set when the test ends. bist_done and bist_fail are cleared when a start is
-accepted. BIST_RESULT is cleared when the partitions start the test, and a read whose address
-transfer comes four or more ``clk_cfg`` cycles after the write edge sees it cleared, while an
-earlier read may still return the previous test's result. Read BIST_RESULT once bist_done is
-set. bist_rejected is set when a start is dropped and cleared when a start is accepted.
+is also cleared when the first beat of the next build is accepted. bist_rejected is set when a
+start is dropped and cleared when a start is accepted.
+
+bist_done, bist_fail and BIST_RESULT are set when the test ends. bist_done and bist_fail are
+cleared when a start is accepted, and BIST_RESULT reads 0 whenever bist_done reads 0. A read of
+BIST_RESULT therefore sees an accepted start at the same point as a read of STATUS does. The
+result of a finished test stays readable until the next accepted start or a core reset, and a
+dropped start changes neither register. Release 1.2 clears BIST_RESULT only when the partitions
+start the test, so there a read whose address transfer comes 2 to 4 ``clk_cfg`` cycles after
+the write edge returns the previous test's result while bist_done already reads 0.
 
 =======  =======================================================================
 bits     BIST_RESULT field

@@ -79,6 +79,13 @@ because a one-cycle ``clk_cfg`` pulse lasts two core cycles. Each partition has 
 engine that runs March C- on its eight banks in parallel and records pass or fail together with
 the first failing bank and address.
 
+The memory test result register is gated by the done flag of the core's status, so it reads 0
+while that flag is clear and a read sees an accepted start at the same point as a read of the
+status register. It holds the result of a finished test until the next accepted start or a core
+reset. Release 1.2 read the partitions' fail flags without the gate, and these clear a few
+cycles after the start because they return over the spine's status registers. The read timing
+is given in *Barmouth-RTF ports and registers*, section Registers.
+
 Pipeline and latency
 ====================
 
