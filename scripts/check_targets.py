@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import functools
 import json
 import re
 import sys
@@ -11,6 +12,7 @@ from pathlib import Path
 
 from check_floorplan import (CHAIN_MAX_FLOPS, CHAIN_SPREAD_MAX, CHANNEL_MAX_UM, PARTITION_UTILIZATION,
                              SCAN_CHAINS, Failures, instance_box, read_lef_sizes, unescape)
+from digests import SHORT, print_digests, read_digests
 
 PARTITIONS = 8
 # Planned sizes as the specification corrects them from the routed levels, taps, hold and repair cells counted
@@ -35,6 +37,16 @@ DROP_ITEM = re.compile(r"drop/(VDD|VSS)$")
 DROP_TEXT = re.compile(r"\s*([\d.]+) %")
 SLVT_SHARE_MAX = 0.35
 UTILIZATION_TARGET = 0.52
+# Release 1.3: the functional ECO on the routed top, against release 1.2's figures
+ECO_SETUP_PS_MIN = 25.0
+ECO_HOLD_PS_MIN = 4.0
+ECO_CLOCK_PS_WITHIN = 0.5
+STORAGE_MASTER = re.compile(r"(DFF|SDF|DHL|DLL)")
+SLACK_FIGURE = re.compile(r"(setup|hold)_slack_(\w+)_(SS|TT|FF)_ns$")
+FLAT_SLACK = re.compile(r"\s+(slow|fast)\s+(\w+)\s+setup\s+(-?[\d.]+) ps\s+hold\s+(-?[\d.]+) ps$")
+FLAT_SPREAD = re.compile(r"\s+(slow|fast)\s+(\w+)\s+clk_core\s+spread\s+([\d.]+) ps over \d+ flops$")
+FLAT_MODES = ("func", "shift", "bist")
+EXTRACTIONS = {"flow": "the flow's extraction", "signoff": "sign-off's extraction"}
 
 
 class Findings(Failures):
@@ -61,6 +73,7 @@ def need(path, what):
     return Path(path)
 
 
+@functools.lru_cache(maxsize=4)
 def read_components(path):
     units = None
     die = None
@@ -330,15 +343,25 @@ def check_top(findings, args, sizes, figures):
     figures[level] = counts
 
 
-def read_drops(path, level):
-    """Each rail's static drop in percent, from the ir check of a whole sign-off run."""
+@functools.lru_cache(maxsize=4)
+def read_report(path, level):
+    """The report of a whole sign-off run of a level, whatever its configuration is called."""
     try:
         report = json.loads(need(path, f"{level} sign-off report").read_text())
+    except (OSError, ValueError) as error:
+        raise Unreadable(f"{path} is not readable: {error}")
+    if not isinstance(report, dict) or report.get("top") != level:
+        raise Unreadable(f"{path} is not a report of {level}")
+    return report
+
+
+def read_drops(path, level):
+    """Each rail's static drop in percent, from the ir check of a whole sign-off run."""
+    report = read_report(path, level)
+    try:
         items = report["checks"]["ir"]["items"]
-    except (OSError, ValueError, KeyError, TypeError) as error:
+    except (KeyError, TypeError) as error:
         raise Unreadable(f"{path} gives no ir check: {error}")
-    if report.get("name") != level:
-        raise Unreadable(f"{path} is the report of {report.get('name')}, not {level}")
     drops = {}
     for item in items:
         name = DROP_ITEM.match(item.get("name", ""))
@@ -433,6 +456,179 @@ def check_instances(findings, args, figures):
                    f"{100 * slvt / cells:.1f}% of {cells} cells, limit {100 * SLVT_SHARE_MAX:.0f}%")
 
 
+def read_csv_rows(path, what, columns):
+    with open(need(path, what)) as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    if not rows or not set(columns) <= set(rows[0]):
+        raise Unreadable(f"{path} has no rows with the columns {', '.join(columns)}")
+    return rows
+
+
+def read_release(args):
+    """Release 1.2's figures: the top-21 rows of the sign-off record, and the run's table for the rest."""
+    figures = {}
+    for row in read_csv_rows(args.release_record, "sign-off record", ("name", "figure", "value")):
+        figures[f"{row['name']}/{row['figure']}"] = float(row["value"])
+    for row in read_csv_rows(args.release_figures, "release figures", ("run", "figure", "value", "generator")):
+        if row["run"] == args.release_run:
+            figures[row["figure"]] = float(row["value"])
+    wanted = ["rtf_top/setup_slack_ns", "rtf_top/hold_slack_ns", "rtf_top/power_mw", "rtf_top/cell_area_um2",
+              "rtf_partition/power_mw", "hold_slack_SS_ps", "clock_skew_ps"]
+    wanted += [f"flat_{kind}_{figure}" for kind in EXTRACTIONS
+               for figure in ("setup_SS_ps", "hold_SS_ps", "hold_FF_ps", "clk_core_spread_SS_ps")]
+    missing = [name for name in wanted if name not in figures]
+    if missing:
+        raise Unreadable(f"no release {args.release_run} figure {', '.join(missing)} in {args.release_record} "
+                         f"or {args.release_figures}")
+    return figures
+
+
+def signoff_slack(report, path, check, corner):
+    """Least slack in ps of a check at a corner over the modes of a sign-off report."""
+    values = [value for name, value in report.get("figures", {}).items()
+              if (match := SLACK_FIGURE.match(name)) and match.group(1) == check and match.group(3) == corner]
+    if not values:
+        raise Unreadable(f"{path} gives no {check} slack at {corner}")
+    return 1000 * min(values)
+
+
+def signoff_figure(report, path, name):
+    value = report.get("figures", {}).get(name)
+    if not isinstance(value, (int, float)):
+        raise Unreadable(f"{path} gives no figure {name}")
+    return value
+
+
+def read_flat(folder):
+    """Worst slacks and clk_core spreads of a flat timing run, per corner, from its summary."""
+    text = need(Path(folder) / "report.txt", "flat timing report").read_text()
+    slacks = {}
+    spreads = {}
+    for line in text.splitlines():
+        if match := FLAT_SLACK.match(line):
+            slacks[match.group(1), match.group(2)] = (float(match.group(3)), float(match.group(4)))
+        elif match := FLAT_SPREAD.match(line):
+            spreads[match.group(1), match.group(2)] = float(match.group(3))
+    missing = [f"{corner} {mode}" for corner in ("slow", "fast") for mode in FLAT_MODES
+               if (corner, mode) not in slacks or (corner, mode) not in spreads]
+    if missing:
+        raise Unreadable(f"{folder}/report.txt has no summary for {', '.join(missing)}")
+    return {"setup_SS_ps": min(slacks["slow", mode][0] for mode in FLAT_MODES),
+            "hold_SS_ps": min(slacks["slow", mode][1] for mode in FLAT_MODES),
+            "hold_FF_ps": min(slacks["fast", mode][1] for mode in FLAT_MODES),
+            "clk_core_spread_SS_ps": max(spreads["slow", mode] for mode in FLAT_MODES),
+            "clk_core_spread_FF_ps": max(spreads["fast", mode] for mode in FLAT_MODES)}
+
+
+def storage_cells(path):
+    return {name: master for name, (master, _) in read_components(need(path, "layout"))["components"].items()
+            if STORAGE_MASTER.match(master)}
+
+
+def check_eco_signoff(findings, args, sizes, figures):
+    level = "rtf_top"
+    run = args.release_run
+    release = read_release(args)
+    path = args.top_signoff_report
+    report = read_report(path, level)
+
+    # Check that the sign-off run read this layout
+    layout = args.digests.get(args.top_def)
+    read = layout in report.get("inputs", {}).values()
+    findings.check(read, f"{level} sign-off run of this layout",
+                   f"{report.get('name')} ({report.get('verdict')}) {'read' if read else 'did not read'} "
+                   f"{args.top_def}, sha256 {str(layout)[:SHORT]}")
+
+    # Hold setup and hold to their margins
+    for what, value, limit, before in (
+            ("setup at SS", signoff_slack(report, path, "setup", "SS"), ECO_SETUP_PS_MIN,
+             1000 * release["rtf_top/setup_slack_ns"]),
+            ("hold at FF", signoff_slack(report, path, "hold", "FF"), ECO_HOLD_PS_MIN,
+             1000 * release["rtf_top/hold_slack_ns"]),
+            ("hold at SS", signoff_slack(report, path, "hold", "SS"), ECO_HOLD_PS_MIN, release["hold_slack_SS_ps"])):
+        findings.check(value >= limit, f"{level} {what}", f"{value:+.1f} ps in sign-off, at least {limit:+.0f} ps "
+                       f"wanted (release 1.2: {before:+.1f} ps, run {run})")
+
+    # Hold the clock skew to release 1.2's
+    skew = 1000 * signoff_figure(report, path, "clock_skew_ns")
+    findings.check(abs(skew - release["clock_skew_ps"]) <= ECO_CLOCK_PS_WITHIN, f"{level} clock skew",
+                   f"{skew:.1f} ps in sign-off, within {ECO_CLOCK_PS_WITHIN} ps of release 1.2's "
+                   f"{release['clock_skew_ps']:.1f} ps wanted (run {run})")
+
+    # Report the top's own power and cell area beside release 1.2's
+    partition = read_report(args.partition_signoff_report, "rtf_partition")
+    own = signoff_figure(report, path, "power_mw") - PARTITIONS * signoff_figure(
+        partition, args.partition_signoff_report, "power_mw")
+    own_before = release["rtf_top/power_mw"] - PARTITIONS * release["rtf_partition/power_mw"]
+    findings.note(f"{level} own virus power {own:.2f} mW, the block's less its {PARTITIONS} partition copies "
+                  f"(release 1.2: {own_before:.2f} mW, run {run})")
+    area = signoff_figure(report, path, "cell_area_um2")
+    findings.note(f"{level} cell area {area:.1f} um2 in sign-off (release 1.2: "
+                  f"{release['rtf_top/cell_area_um2']:.1f} um2, run {run})")
+
+
+def check_eco_flat(findings, args, sizes, figures):
+    run = args.release_run
+    release = read_release(args)
+    for kind, folder in (("flow", args.flat_timing), ("signoff", args.flat_timing_signoff)):
+        where = EXTRACTIONS[kind]
+
+        # Check that the run timed this netlist
+        wanted = args.digests.get(args.top_netlist)
+        record = read_digests(need(Path(folder) / "inputs.sha256", "flat timing input record"))
+        read = record.get(str(Path(args.top_netlist).resolve()))
+        findings.check(read is not None and read == wanted, f"flat timing on {where} of this netlist",
+                       f"{folder} timed {args.top_netlist} with sha256 {str(read)[:SHORT]}, "
+                       f"the file has sha256 {str(wanted)[:SHORT]}")
+
+        # Hold setup and hold to their margins, and the clock spread to release 1.2's
+        flat = read_flat(folder)
+        for check, corner, limit in (("setup", "SS", ECO_SETUP_PS_MIN), ("hold", "FF", ECO_HOLD_PS_MIN),
+                                     ("hold", "SS", ECO_HOLD_PS_MIN)):
+            value = flat[f"{check}_{corner}_ps"]
+            before = release[f"flat_{kind}_{check}_{corner}_ps"]
+            findings.check(value >= limit, f"flat {check} at {corner} on {where}",
+                           f"{value:+.1f} ps, at least {limit:+.0f} ps wanted "
+                           f"(release 1.2: {before:+.1f} ps, run {run})")
+        spread = flat["clk_core_spread_SS_ps"]
+        before = release[f"flat_{kind}_clk_core_spread_SS_ps"]
+        findings.check(abs(spread - before) <= ECO_CLOCK_PS_WITHIN, f"flat clk_core spread at SS on {where}",
+                       f"{spread:.1f} ps, within {ECO_CLOCK_PS_WITHIN} ps of release 1.2's {before:.1f} ps wanted "
+                       f"(run {run})")
+        before = release.get(f"flat_{kind}_clk_core_spread_FF_ps")
+        findings.note(f"flat clk_core spread at FF on {where} {flat['clk_core_spread_FF_ps']:.1f} ps"
+                      + (f" (release 1.2: {before:.1f} ps, run {run})" if before is not None else ""))
+
+
+def check_eco_cells(findings, args, sizes, figures):
+    level = "rtf_top"
+
+    # Check that the ECO added no flop or latch to the layout that it started from
+    start = storage_cells(args.start_def)
+    final = storage_cells(args.top_def)
+    added = sorted(set(final) - set(start))
+    removed = sorted(set(start) - set(final))
+    findings.check(not added and not removed, f"{level} flops and latches",
+                   f"{len(final)} in the layout and {len(start)} in its start {args.start_def}, "
+                   f"{len(added)} added, {len(removed)} removed"
+                   + (f", first added {added[0]}" if added else "")
+                   + (f", first removed {removed[0]}" if removed else ""))
+
+    # Check that every cell of the ECO's list is in the layout with its master
+    cells = read_csv_rows(args.eco_cells, "ECO cell list", ("instance", "master", "connections", "reason"))
+    components = read_components(need(args.top_def, "top layout"))["components"]
+    wrong = []
+    for row in cells:
+        name = row["instance"].strip()
+        master = row["master"].strip()
+        found = components.get(name)
+        if found is None or found[0] != master:
+            wrong.append(f"{name} {master}" + (f" placed as {found[0]}" if found else " absent"))
+    findings.check(not wrong, f"{level} ECO cells",
+                   f"{len(cells) - len(wrong)} of {len(cells)} of {args.eco_cells} in the layout with their masters"
+                   + (f", first wrong {wrong[0]}" if wrong else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition-def", required=True, help="final layout of the partition")
@@ -449,7 +645,34 @@ def main():
     parser.add_argument("--top-signoff-report", required=True, help="report.json of the top's whole sign-off run")
     parser.add_argument("--partition-signoff-report", required=True,
                         help="report.json of the partition's whole sign-off run")
+    eco = parser.add_argument_group("release 1.3", "the functional ECO of the routed top, against release 1.2")
+    eco.add_argument("--eco-cells", help="the ECO's list of added cells: instance,master,connections,reason")
+    eco.add_argument("--start-def", help="the layout that the ECO started from")
+    eco.add_argument("--top-netlist", help="final netlist of the top, which flat timing must have read")
+    eco.add_argument("--flat-timing", help="output folder of flat timing on the flow's extraction")
+    eco.add_argument("--flat-timing-signoff", help="output folder of flat timing on sign-off's extraction")
+    eco.add_argument("--release-record", help="sign-off record with the rows of release 1.2's runs")
+    eco.add_argument("--release-figures", help="table of release 1.2's figures that the record does not hold")
+    eco.add_argument("--release-run", default="top-21", help="release 1.2's run of the top")
     args = parser.parse_args()
+    eco_options = ("eco_cells", "start_def", "top_netlist", "flat_timing", "flat_timing_signoff", "release_record",
+                   "release_figures")
+    given = [name for name in eco_options if getattr(args, name)]
+    if given and len(given) != len(eco_options):
+        parser.error("the release 1.3 targets need every one of "
+                     + ", ".join("--" + name.replace("_", "-") for name in eco_options))
+
+    # Print the digests of every input
+    inputs = [args.partition_def, args.partition_floorplan_summary, args.partition_chains, args.partition_limits,
+              args.top_def, args.top_chains, args.top_limits, *args.lef, args.pin_order, args.top_signoff_report,
+              args.partition_signoff_report]
+    if args.pending:
+        inputs.append(args.pending)
+    if given:
+        inputs += [args.start_def, args.eco_cells, args.top_netlist, args.release_record, args.release_figures]
+        inputs += [str(Path(folder) / name) for folder in (args.flat_timing, args.flat_timing_signoff)
+                   for name in ("inputs.sha256", "report.txt")]
+    args.digests = print_digests(inputs)
 
     findings = Findings()
     figures = {}
@@ -459,11 +682,14 @@ def main():
         findings.check(False, "LEF views", f"{len(missing)} missing, first {missing[0]}")
     sizes, _ = read_lef_sizes([path for path in args.lef if path not in missing])
 
-    # Check each level, then the whole design
-    for step in (check_partition, check_top, check_pin_order, check_drops):
+    # Check each level, the ECO when given, then the whole design
+    steps = [check_partition, check_top, check_pin_order, check_drops]
+    if given:
+        steps += [check_eco_signoff, check_eco_flat, check_eco_cells]
+    for step in steps:
         try:
             step(findings, args, sizes, figures)
-        except (Unreadable, OSError, ValueError, KeyError, IndexError) as error:
+        except (Unreadable, OSError, ValueError, KeyError, IndexError, TypeError) as error:
             findings.check(False, step.__name__.replace("check_", "") + " inputs", str(error))
     if len(figures) == 2:
         try:
@@ -495,9 +721,9 @@ def main():
         verdict = "TARGETS PASS"
     report = Path(args.report)
     report.parent.mkdir(parents=True, exist_ok=True)
-    inputs = [args.partition_def, args.partition_floorplan_summary, args.partition_chains, args.partition_limits,
-              args.top_def, args.top_chains, args.top_limits, args.pin_order, args.top_signoff_report, args.partition_signoff_report]
-    report.write_text("layout targets\n" + "".join(f"input {path}\n" for path in inputs)
+    report.write_text("layout targets\n"
+                      + "".join(f"input {(digest or 'missing')[:SHORT]:{SHORT}}  {path}\n"
+                                for path, digest in args.digests.items())
                       + "".join(f"{line}\n" for line in findings.lines) + verdict + "\n")
     print(f"Report in {report}")
     print(verdict)

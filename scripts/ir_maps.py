@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+from digests import print_digests
+
 LEVELS = ("rtf_partition", "rtf_top")
 NETS = ("VDD", "VSS")
 COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
@@ -50,10 +52,10 @@ def read_report(path, level):
     try:
         report = json.loads(path.read_text())
         items = report["checks"]["ir"]["items"]
-    except (OSError, ValueError, KeyError) as error:
+    except (OSError, ValueError, KeyError, TypeError) as error:
         raise Unreadable(f"{path} gives no ir check: {error}")
-    if report.get("name") != level:
-        raise Unreadable(f"{path} is the report of {report.get('name')}, not {level}")
+    if report.get("top") != level:
+        raise Unreadable(f"{path} is the report of {report.get('top')}, not {level}")
     drops = {}
     for item in items:
         match = re.match(r"drop/(\w+)$", item.get("name", ""))
@@ -164,7 +166,8 @@ def draw(level, run, maps, scale, supply, size, boxes, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Draw the sign-off runs' drop maps at a multiple of the virus power")
-    parser.add_argument("--signoff", required=True, help="folder with each level's whole sign-off run")
+    parser.add_argument("--signoff", action="append", required=True, metavar="LEVEL=FOLDER",
+                        help="folder of each level's whole sign-off run")
     parser.add_argument("--run", action="append", required=True, metavar="LEVEL=RUN", help="name of each level's run")
     parser.add_argument("--def", action="append", required=True, dest="defs", metavar="LEVEL=DEF",
                         help="each level's final DEF, for its outline and the partitions' places")
@@ -179,11 +182,18 @@ def main():
 
     runs = dict(item.split("=", 1) for item in args.run)
     shares = {level: float(value) for level, value in (item.split("=", 1) for item in args.share)}
+    folders = {level: Path(folder) for level, folder in (item.split("=", 1) for item in args.signoff)}
+    defs = dict(item.split("=", 1) for item in args.defs)
+
+    # Print the digests of every input
+    print_digests([folders[level] / name for level in LEVELS if level in folders
+                   for name in ("report.json", "ir/VDD.voltage.csv", "ir/VSS.voltage.csv")]
+                  + [defs[level] for level in LEVELS if level in defs])
+
     out = Path(args.out)
     pictures = Path(args.pictures or args.out)
     out.mkdir(parents=True, exist_ok=True)
     pictures.mkdir(parents=True, exist_ok=True)
-    signoff = Path(args.signoff)
     report = []
 
     def say(line=""):
@@ -194,9 +204,9 @@ def main():
     maps = {}
     try:
         for level in LEVELS:
-            if level not in runs:
-                raise Unreadable(f"no run named for {level}")
-            run_dir = signoff / level
+            if level not in runs or level not in folders:
+                raise Unreadable(f"no run or sign-off folder named for {level}")
+            run_dir = folders[level]
             figures = read_report(run_dir / "report.json", level)
             maps[level] = {}
             for net in NETS:
@@ -208,7 +218,6 @@ def main():
                                      f"reported {figures[net]}%")
             if len(maps[level]["VDD"]) != len(maps[level]["VSS"]):
                 raise Unreadable(f"{level}: {len(maps[level]['VDD'])} VDD rows and {len(maps[level]['VSS'])} VSS rows")
-        defs = dict(item.split("=", 1) for item in args.defs)
         dies = {level: read_die(defs[level]) for level in LEVELS}
         places = read_partition_places(defs["rtf_top"])
     except (Unreadable, OSError, KeyError) as error:

@@ -10,6 +10,9 @@ from pathlib import Path
 import netlist
 import simulation
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from digests import print_digests
+
 BENCHES = {"rtf_partition": "rtf_partition_reset_tb", "rtf_top": "rtf_top_reset_tb"}
 UNKNOWN_LINE = re.compile(r"^FOUR STATE unknown (\S+) = (\S+) at cycle (\d+)")
 KNOWN_LINE = re.compile(r"^FOUR STATE known from cycle (-?\d+)")
@@ -47,10 +50,16 @@ def main():
     elif options.rtl:
         rtl = sorted(path for path in Path(options.rtl).glob("*.sv") if path.name != "rtf_partition.sv")
         design = rtl + [options.partition_netlist]
-        title = f"rtf_top RTL with {options.partition_netlist}"
+        title = f"rtf_top RTL in {options.rtl} with {options.partition_netlist}"
     else:
         print("FOUR STATE FAIL: rtf_top: cannot run without --top-netlist or --rtl")
         sys.exit(1)
+
+    # Print the digests of every input
+    bench = BENCHES[options.level]
+    benches = Path(options.benches)
+    sources = [benches / f"{bench}.sv", benches / "rtf_partition_reset_watch.sv", options.bank_model] + design
+    print_digests(sources + netlist.cell_model_sources(options.cells))
     print(f"four state: {title}", flush=True)
 
     def fail(reasons):
@@ -58,13 +67,12 @@ def main():
         sys.exit(1)
 
     # Check the inputs and write the file list
-    bench = BENCHES[options.level]
+    if options.level == "rtf_top" and not options.top_netlist and len(design) == 1:
+        fail([f"cannot run: no RTL in {options.rtl}"])
     try:
         models = netlist.write_cell_models(options.cells, out / "cells", 0.01)
         file_list = out / "files.f"
-        benches = Path(options.benches)
-        simulation.write_file_list(file_list, [benches / f"{bench}.sv", benches / "rtf_partition_reset_watch.sv",
-                                               options.bank_model] + design + models)
+        simulation.write_file_list(file_list, sources + models)
     except (FileNotFoundError, netlist.NetlistError) as error:
         fail([f"cannot run: {error}"])
 

@@ -327,6 +327,10 @@ def storage_without_scan(module):
             if STORAGE_CELL.match(base_cell(instance.cell)) and not SCAN_FLOP_CELL.match(base_cell(instance.cell))]
 
 
+def cell_model_sources(kit_folder):
+    return sorted(Path(kit_folder).glob("asap7sc7p5t_*.v")) + [Path(kit_folder) / "empty.v"]
+
+
 def write_cell_models(kit_folder, folder, flop_delay):
     """Write run-time copies of the kit's cell models for every threshold flavour that a netlist uses.
 
@@ -335,7 +339,7 @@ def write_cell_models(kit_folder, folder, flop_delay):
     gets a delay of flop_delay ns in the copies, so that no result depends on the order in which the
     simulator settles a clock tree that has no delays.
     """
-    sources = sorted(Path(kit_folder).glob("asap7sc7p5t_*.v")) + [Path(kit_folder) / "empty.v"]
+    sources = cell_model_sources(kit_folder)
     missing = [str(source) for source in sources if not source.is_file()]
     if len(sources) < 2 or missing:
         raise NetlistError(f"cell models missing in {kit_folder}")

@@ -10,6 +10,9 @@ from pathlib import Path
 import netlist
 import simulation
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from digests import print_digests
+
 LEVELS = {
     "rtf_partition": {"chains": 16, "bench": "rtf_partition_scan_tb"},
     "rtf_top": {"chains": 148, "bench": "rtf_top_scan_tb"},
@@ -85,12 +88,16 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     reasons = []
 
-    # Check the inputs
+    # Print the digests of every input, then check them
+    benches = Path(options.benches)
+    bench = LEVELS[level]["bench"]
     inputs = [options.netlist, options.bank_model]
-    if level == "rtf_top":
-        if not options.partition_netlist:
-            fail(level, ["cannot run: the top needs --partition-netlist"])
+    if level == "rtf_top" and options.partition_netlist:
         inputs.append(options.partition_netlist)
+    sources = [benches / "rtf_scan_shift_checker.sv", benches / f"{bench}.sv"]
+    print_digests(inputs + sources + netlist.cell_model_sources(options.cells))
+    if level == "rtf_top" and not options.partition_netlist:
+        fail(level, ["cannot run: the top needs --partition-netlist"])
     missing = [name for name in inputs if not Path(name).is_file()]
     if missing:
         fail(level, [f"cannot run: {name} is missing" for name in missing])
@@ -108,9 +115,7 @@ def main():
     # Write the expected chains, the cell models and the file list
     expected = out / "expected_chains.txt"
     expected.write_text("".join(f"{chain.index} {chain.length} {int(chain.inverting)}\n" for chain in traced))
-    benches = Path(options.benches)
-    bench = LEVELS[level]["bench"]
-    files = [benches / "rtf_scan_shift_checker.sv", benches / f"{bench}.sv", options.bank_model, options.netlist]
+    files = sources + [options.bank_model, options.netlist]
     if level == "rtf_top":
         files.append(options.partition_netlist)
     file_list = out / "files.f"
