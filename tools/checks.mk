@@ -1,11 +1,21 @@
 # Simulator command lines for the scan shift and four-state checks
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_PARTITION_NETLIST ?= $(CHECKS_ROOT)/build/rtf_partition/final.v
-CHECKS_TOP_NETLIST ?= $(CHECKS_ROOT)/build/rtf_top/final.v
+
+# Top under check: eco for release 1.3's functional ECO, the default, or 1.2 for run top-21
+TOP_RESULT ?= eco
+ifeq ($(filter eco 1.2,$(TOP_RESULT)),)
+$(error TOP_RESULT is '$(TOP_RESULT)', give eco or 1.2)
+endif
+for_top_result = $(if $(filter eco,$(TOP_RESULT)),$(1),$(2))
+CHECKS_ECO = $(CHECKS_ROOT)/build/rtf_top_eco
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks$(call for_top_result,/rtf_top_eco)
+CHECKS_TOP_NETLIST ?= $(call for_top_result,$(CHECKS_ECO),$(CHECKS_ROOT)/build/rtf_top)/final.v
+CHECKS_TOP_RTL ?= $(call for_top_result,$(CHECKS_ECO)/src/rtl,$(CHECKS_ROOT)/rtl)
+CHECKS_TB ?= $(call for_top_result,$(CHECKS_ECO)/src/tb,$(CHECKS_ROOT)/tb)
 CHECKS_SEED ?= 1
 CHECKS_TIMEOUT ?= 600
 
@@ -14,26 +24,22 @@ CHECKS_TIMEOUT ?= 600
 CHECKS_SIMULATOR = poppy sim --timescale 1ns/1ps -nospecify --threads 2 --build-threads 2 --seed $(CHECKS_SEED) -f {files} --top {top} {plusargs}
 
 CHECKS_OPTIONS = --simulator '$(CHECKS_SIMULATOR)' --cells $(CHECKS_CELLS) \
-  --bank-model $(CHECKS_ROOT)/tb/models/fakeram_256x64.sv --benches $(CHECKS_ROOT)/tb/checks --timeout $(CHECKS_TIMEOUT)
+  --bank-model $(CHECKS_TB)/models/fakeram_256x64.sv --benches $(CHECKS_TB)/checks --timeout $(CHECKS_TIMEOUT)
 CHECKS_SCAN_SHIFT = python3 $(CHECKS_ROOT)/scripts/checks/scan_shift.py $(CHECKS_OPTIONS)
 CHECKS_FOUR_STATE = python3 $(CHECKS_ROOT)/scripts/checks/four_state.py $(CHECKS_OPTIONS)
 CHECKS_FAULT = python3 $(CHECKS_ROOT)/scripts/checks/netlist_fault.py
 
 .PHONY: scan-shift scan-shift-top scan-shift-fault four-state four-state-top four-state-fault
 
-# Shift through every chain of the partition, and of the top once its netlist exists
+# Shift through every chain of the partition, then of the top
 scan-shift:
 	@echo "== scan shift through the chains of rtf_partition"
 	$(CHECKS_SCAN_SHIFT) --level rtf_partition --netlist $(CHECKS_PARTITION_NETLIST) \
 	  --out $(CHECKS_BUILD)/scan_shift/rtf_partition
-	@if [ -f $(CHECKS_TOP_NETLIST) ]; then \
-	  $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/checks.mk scan-shift-top; \
-	else \
-	  echo "scan shift: no top netlist at $(CHECKS_TOP_NETLIST), so the top chains were not simulated"; \
-	fi
+	@$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/checks.mk scan-shift-top
 
 scan-shift-top:
-	@echo "== scan shift through the chains of rtf_top"
+	@echo "== scan shift through the chains of rtf_top ($(TOP_RESULT))"
 	$(CHECKS_SCAN_SHIFT) --level rtf_top --netlist $(CHECKS_TOP_NETLIST) \
 	  --partition-netlist $(CHECKS_PARTITION_NETLIST) --out $(CHECKS_BUILD)/scan_shift/rtf_top
 
@@ -49,22 +55,18 @@ scan-shift-fault:
 	grep -q "^SCAN SHIFT FAIL: .*chain 5 delivers no stream" $(CHECKS_BUILD)/scan_shift_fault/check.log
 	@echo "scan shift failed on the broken chain, as it must"
 
-# Run the partition netlist from unknown through reset, alone and inside the top RTL
+# Run the partition netlist from unknown through reset, alone and inside the top RTL, then the top netlist
 four-state:
 	@echo "== four-state reset check of rtf_partition"
 	$(CHECKS_FOUR_STATE) --level rtf_partition --partition-netlist $(CHECKS_PARTITION_NETLIST) \
 	  --out $(CHECKS_BUILD)/four_state/rtf_partition
-	@echo "== four-state reset check of the rtf_top RTL with the partition netlist"
-	$(CHECKS_FOUR_STATE) --level rtf_top --rtl $(CHECKS_ROOT)/rtl --partition-netlist $(CHECKS_PARTITION_NETLIST) \
+	@echo "== four-state reset check of the rtf_top RTL ($(TOP_RESULT)) with the partition netlist"
+	$(CHECKS_FOUR_STATE) --level rtf_top --rtl $(CHECKS_TOP_RTL) --partition-netlist $(CHECKS_PARTITION_NETLIST) \
 	  --out $(CHECKS_BUILD)/four_state/rtf_top_rtl
-	@if [ -f $(CHECKS_TOP_NETLIST) ]; then \
-	  $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/checks.mk four-state-top; \
-	else \
-	  echo "four state: no top netlist at $(CHECKS_TOP_NETLIST), so the top netlist was not simulated"; \
-	fi
+	@$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/checks.mk four-state-top
 
 four-state-top:
-	@echo "== four-state reset check of the rtf_top netlist"
+	@echo "== four-state reset check of the rtf_top netlist ($(TOP_RESULT))"
 	$(CHECKS_FOUR_STATE) --level rtf_top --top-netlist $(CHECKS_TOP_NETLIST) \
 	  --partition-netlist $(CHECKS_PARTITION_NETLIST) --out $(CHECKS_BUILD)/four_state/rtf_top
 
@@ -79,7 +81,7 @@ four-state-fault:
 	test "$$(cat $(CHECKS_BUILD)/four_state_fault/status)" -eq 1
 	grep -q "^FOUR STATE FAIL: .*u_partition.probe_credit unknown" $(CHECKS_BUILD)/four_state_fault/partition.log
 	@echo "== the same netlist inside the rtf_top RTL, which must fail"
-	{ $(CHECKS_FOUR_STATE) --level rtf_top --rtl $(CHECKS_ROOT)/rtl \
+	{ $(CHECKS_FOUR_STATE) --level rtf_top --rtl $(CHECKS_TOP_RTL) \
 	  --partition-netlist $(CHECKS_BUILD)/four_state_fault/final.v --out $(CHECKS_BUILD)/four_state_fault/rtf_top_rtl; \
 	  echo $$? > $(CHECKS_BUILD)/four_state_fault/status; } | tee $(CHECKS_BUILD)/four_state_fault/top.log
 	test "$$(cat $(CHECKS_BUILD)/four_state_fault/status)" -eq 1

@@ -9,19 +9,31 @@ FLOW_HOME ?= /opt/orfs/flow
 TARGETS_LAYPNR ?= $(shell command -v laypnr)
 TARGETS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
+# Top under check: eco for release 1.3's functional ECO, the default, or 1.2 for run top-21
+TOP_RESULT ?= eco
+ifeq ($(filter eco 1.2,$(TOP_RESULT)),)
+$(error TOP_RESULT is '$(TOP_RESULT)', give eco or 1.2)
+endif
+for_top_result = $(if $(filter eco,$(TOP_RESULT)),$(1),$(2))
+TARGETS_ECO = $(TARGETS_BUILD)/rtf_top_eco
+TARGETS_RESULT_CHECKS ?= $(TARGETS_CHECKS)$(call for_top_result,/rtf_top_eco)
+TARGETS_TOP_SIGNOFF ?= $(TARGETS_BUILD)/signoff/$(call for_top_result,rtf_top_eco,rtf_top)
+TARGETS_PARTITION_SIGNOFF ?= $(TARGETS_BUILD)/signoff/rtf_partition
+
 # Inputs of both levels
+# The ECO keeps release 1.2's scan chains, so the chain table stays run top-21's.
 TARGETS_TOP = $(TARGETS_BUILD)/rtf_top
 TARGETS_PARTITION = $(TARGETS_BUILD)/rtf_partition
-FLAT_TOP_NETLIST ?= $(TARGETS_TOP)/final.v
-FLAT_TOP_SPEF ?= $(TARGETS_TOP)/results/6_final.spef
+FLAT_TOP_NETLIST ?= $(call for_top_result,$(TARGETS_ECO),$(TARGETS_TOP))/final.v
+FLAT_TOP_SPEF ?= $(call for_top_result,$(TARGETS_ECO)/final.spef,$(TARGETS_TOP)/results/6_final.spef)
 FLAT_PARTITION_NETLIST ?= $(TARGETS_PARTITION)/final.v
 FLAT_PARTITION_SPEF ?= $(TARGETS_PARTITION)/results/6_final.spef
 FLAT_SDC ?= $(TARGETS_ROOT)/constraints/rtf_top.sdc
-FLAT_OUT ?= $(TARGETS_CHECKS)/flat_timing
+FLAT_OUT ?= $(TARGETS_RESULT_CHECKS)/flat_timing
 
-# Sign-off's own extraction of both levels, one file a corner, from the whole sign-off runs
-FLAT_SIGNOFF_PARASITICS = $(TARGETS_BUILD)/signoff/$(1)/parasitics/$(2).spef
-FLAT_SIGNOFF_OUT ?= $(TARGETS_CHECKS)/flat_timing_signoff
+# Sign-off's own extraction of both levels, one file a corner, from the whole sign-off runs: $(1) sign-off folder
+FLAT_SIGNOFF_PARASITICS = $(1)/parasitics/$(2).spef
+FLAT_SIGNOFF_OUT ?= $(TARGETS_RESULT_CHECKS)/flat_timing_signoff
 
 # Cell libraries of one corner in all three thresholds, as the platform names them, with the bank: $(1) SS or FF
 FLAT_CELL_LIBRARIES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
@@ -40,8 +52,12 @@ flat_session = FLAT_CORNER=$(1) FLAT_LIBS='$(call flat_libraries,$(2))' FLAT_OUT
 
 # Time both corners and give one verdict: $(1) partition parasitics, $(2) output folder, and where the corners read
 # files of their own, $(3) partition parasitics at FF, $(4) top parasitics at SS, $(5) top parasitics at FF
+# The inputs' digests are printed first and kept in inputs.sha256, which the targets check matches to its netlist.
 define flat_run
-	rm -rf $(2) && mkdir -p $(2)
+	@rm -rf $(2) && mkdir -p $(2)
+	@python3 $(TARGETS_ROOT)/scripts/digests.py --record $(2)/inputs.sha256 $(FLAT_TOP_NETLIST) \
+	  $(or $(4),$(FLAT_TOP_SPEF)) $(or $(5),$(FLAT_TOP_SPEF)) $(FLAT_PARTITION_NETLIST) $(1) $(or $(3),$(1)) \
+	  $(FLAT_SDC) $(call flat_libraries,SS) $(call flat_libraries,FF)
 	@status=0; \
 	{ $(call flat_session,slow,SS,$(1),$(2),$(or $(4),$(FLAT_TOP_SPEF))); } || status=1; \
 	{ $(call flat_session,fast,FF,$(or $(3),$(1)),$(2),$(or $(5),$(FLAT_TOP_SPEF))); } || status=1; \
@@ -60,10 +76,19 @@ endef
 # Layout targets
 TARGETS_LEFS = $(wildcard $(TARGETS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(TARGETS_PLATFORM)/lef/fakeram_256x64.lef $(TARGETS_PARTITION)/views/rtf_partition.lef
-TARGETS_OUT ?= $(TARGETS_CHECKS)/targets
-TARGETS_TOP_DEF ?= $(TARGETS_TOP)/final.def
+TARGETS_OUT ?= $(TARGETS_RESULT_CHECKS)/targets
+TARGETS_TOP_DEF ?= $(call for_top_result,$(TARGETS_ECO),$(TARGETS_TOP))/final.def
 TARGETS_PARTITION_CHAINS ?= $(TARGETS_PARTITION)/results/3_3_scan_chains.txt
-TARGETS_CHECK = python3 $(TARGETS_ROOT)/scripts/check_targets.py \
+
+# Release 1.3's targets of the ECO, against release 1.2's figures of run top-21
+# The sign-off record holds run top-21's recorded figures, and the table the rest.
+TARGETS_START_DEF ?= $(call for_top_result,$(TARGETS_ECO)/start.def,$(TARGETS_TOP)/final.def)
+TARGETS_ECO_CELLS ?= $(TARGETS_ROOT)/eco/cells.csv
+TARGETS_RELEASE_OPTIONS = --eco-cells $(TARGETS_ECO_CELLS) --start-def $(TARGETS_START_DEF) \
+  --top-netlist $(FLAT_TOP_NETLIST) --flat-timing $(FLAT_OUT) --flat-timing-signoff $(FLAT_SIGNOFF_OUT) \
+  --release-record $(TARGETS_ROOT)/runs/signoff.csv --release-figures $(TARGETS_ROOT)/runs/top_21_figures.csv \
+  --release-run top-21
+TARGETS_CHECK = python3 $(TARGETS_ROOT)/scripts/check_targets.py $(call for_top_result,$(TARGETS_RELEASE_OPTIONS)) \
   --partition-def $(TARGETS_PARTITION)/final.def \
   --partition-floorplan-summary $(TARGETS_PARTITION)/reports/2_floorplan.summary.txt \
   --partition-limits $(TARGETS_ROOT)/signoff/rtf_partition.limits.toml \
@@ -72,22 +97,22 @@ TARGETS_CHECK = python3 $(TARGETS_ROOT)/scripts/check_targets.py \
   --pending $(TARGETS_ROOT)/signoff/pending --partition-signoff-report $(TARGETS_PARTITION_REPORT) \
   --pin-order $(TARGETS_PIN_ORDER)
 TARGETS_PIN_ORDER ?= $(TARGETS_ROOT)/flow/rtf_top/pin_order.csv
-TARGETS_TOP_REPORT ?= $(TARGETS_BUILD)/signoff/rtf_top/report.json
-TARGETS_PARTITION_REPORT ?= $(TARGETS_BUILD)/signoff/rtf_partition/report.json
+TARGETS_TOP_REPORT ?= $(TARGETS_TOP_SIGNOFF)/report.json
+TARGETS_PARTITION_REPORT ?= $(TARGETS_PARTITION_SIGNOFF)/report.json
 
 .PHONY: flat-timing flat-timing-signoff flat-timing-fault targets targets-fault
 
 # Time the top and its eight partitions flat at SS and FF in every mode
 flat-timing:
-	@echo "== flat timing of rtf_top with the eight partitions, at SS and FF in func, shift and bist"
+	@echo "== flat timing of rtf_top ($(TOP_RESULT)) with the eight partitions, at SS and FF in func, shift and bist"
 	$(call flat_run,$(FLAT_PARTITION_SPEF),$(FLAT_OUT))
 
 # Time them again on sign-off's extraction of both levels, each corner with its own, after the whole sign-off runs
 flat-timing-signoff:
-	@echo "== flat timing on sign-off's extraction, at SS and FF in func, shift and bist"
-	$(call flat_run,$(call FLAT_SIGNOFF_PARASITICS,rtf_partition,SS),$(FLAT_SIGNOFF_OUT),$(call \
-	  FLAT_SIGNOFF_PARASITICS,rtf_partition,FF),$(call FLAT_SIGNOFF_PARASITICS,rtf_top,SS),$(call \
-	  FLAT_SIGNOFF_PARASITICS,rtf_top,FF))
+	@echo "== flat timing of rtf_top ($(TOP_RESULT)) on sign-off's extraction, at SS and FF in func, shift and bist"
+	$(call flat_run,$(call FLAT_SIGNOFF_PARASITICS,$(TARGETS_PARTITION_SIGNOFF),SS),$(FLAT_SIGNOFF_OUT),$(call \
+	  FLAT_SIGNOFF_PARASITICS,$(TARGETS_PARTITION_SIGNOFF),FF),$(call \
+	  FLAT_SIGNOFF_PARASITICS,$(TARGETS_TOP_SIGNOFF),SS),$(call FLAT_SIGNOFF_PARASITICS,$(TARGETS_TOP_SIGNOFF),FF))
 
 # Show that flat timing fails when one leaf net of the partition's clock tree carries 40 times its capacitance
 flat-timing-fault:
@@ -111,7 +136,7 @@ flat-timing-fault:
 
 # Hold both final layouts to the utilization, channel, threshold, scan and size targets
 targets:
-	@echo "== layout targets of rtf_partition and rtf_top"
+	@echo "== layout targets of rtf_partition and rtf_top ($(TOP_RESULT))"
 	$(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) --top-signoff-report $(TARGETS_TOP_REPORT) \
 	  --report $(TARGETS_OUT)/report.txt
 
@@ -159,53 +184,68 @@ targets-fault:
 	grep -q "^  FAIL  rtf_top pin order table: 1345 rows, 1 off the layout's pins (first s_build_tdata\[3\])" \
 	  $(TARGETS_OUT)_fault/pin_check.log
 	@echo "targets check failed on the moved pin, as it must"
+	@echo "== release 1.3 targets on release 1.2's layout, which lacks the ECO's gating cells and must fail"
+	{ $(TARGETS_CHECK) $(TARGETS_RELEASE_OPTIONS) --top-def $(TARGETS_TOP)/final.def \
+	  --partition-chains $(TARGETS_PARTITION_CHAINS) --top-signoff-report $(TARGETS_TOP_REPORT) \
+	  --report $(TARGETS_OUT)_fault/gating_report.txt; echo $$? > $(TARGETS_OUT)_fault/gating_status; } \
+	  | tee $(TARGETS_OUT)_fault/gating_check.log
+	test "$$(cat $(TARGETS_OUT)_fault/gating_status)" -eq 1
+	grep -q "^  FAIL  rtf_top ECO cells: 0 of [1-9][0-9]* of .* with their masters, first wrong .* absent$$" \
+	  $(TARGETS_OUT)_fault/gating_check.log
+	@echo "targets check failed on the missing gating cells, as it must"
 
 # Drop maps at 1.25 times the virus power, drawn from each level's whole sign-off run
 # Static drop is linear in current, so the maps scale the runs' own drops. The figures against the 1.25 times split
 # are information, because the sign-off runs already judge the limit at the virus power.
-IR_OUT ?= $(TARGETS_CHECKS)/ir
-IR_SIGNOFF ?= $(TARGETS_BUILD)/signoff
+IR_OUT ?= $(TARGETS_RESULT_CHECKS)/ir
+IR_PARTITION_SIGNOFF ?= $(TARGETS_PARTITION_SIGNOFF)
+IR_TOP_SIGNOFF ?= $(TARGETS_TOP_SIGNOFF)
 IR_PARTITION_RUN ?= partition-5
-IR_TOP_RUN ?= top-21
+# The ECO's run goes by its sign-off folder's name until the run table names it
+IR_TOP_RUN ?= $(call for_top_result,rtf_top_eco,top-21)
 IR_PICTURES ?= $(IR_OUT)
 # The maps need Matplotlib: give PICTURE_PYTHON a Python 3 that has it where the first python3 on the path has not
 PICTURE_PYTHON ?= python3
 IR_MAPS = $(PICTURE_PYTHON) $(TARGETS_ROOT)/scripts/ir_maps.py --scale 1.25 --supply 0.7 --limit 3.0 \
   --run rtf_partition=$(IR_PARTITION_RUN) --run rtf_top=$(IR_TOP_RUN) \
-  --def rtf_partition=$(TARGETS_PARTITION)/final.def --def rtf_top=$(TARGETS_TOP)/final.def \
+  --def rtf_partition=$(TARGETS_PARTITION)/final.def --def rtf_top=$(TARGETS_TOP_DEF) \
   --share rtf_partition=0.625 --share rtf_top=2.375
 
 .PHONY: ir-map ir-map-fault
 
 # Draw both rails of both levels and add the partition's worst drop to the top's drop at each copy
 ir-map:
-	@echo "== drop maps of rtf_partition and rtf_top at 1.25 times the virus power, from the sign-off runs"
+	@echo "== drop maps of rtf_partition and rtf_top ($(TOP_RESULT)) at 1.25 times the virus power, from the sign-off runs"
 	@$(PICTURE_PYTHON) -c 'import matplotlib' 2>/dev/null || { echo "ir-map: $(PICTURE_PYTHON) has no Matplotlib;" \
 	  "install it with '$(PICTURE_PYTHON) -m pip install matplotlib' or give PICTURE_PYTHON a Python 3 that has it"; \
 	  exit 1; }
 	rm -rf $(IR_OUT) && mkdir -p $(IR_OUT)
-	$(IR_MAPS) --signoff $(IR_SIGNOFF) --out $(IR_OUT) --pictures $(IR_PICTURES)
+	$(IR_MAPS) --signoff rtf_partition=$(IR_PARTITION_SIGNOFF) --signoff rtf_top=$(IR_TOP_SIGNOFF) --out $(IR_OUT) \
+	  --pictures $(IR_PICTURES)
 
 # Show that the maps fail on a truncated voltage file and on a missing one
+IR_FAULT_SIGNOFF = --signoff rtf_partition=$(IR_OUT)_fault/signoff/rtf_partition \
+  --signoff rtf_top=$(IR_OUT)_fault/signoff/rtf_top
 ir-map-fault:
 	@echo "== drop maps with the partition's VDD file cut in half, then without its VSS file, each of which must fail"
 	rm -rf $(IR_OUT)_fault && mkdir -p $(IR_OUT)_fault/signoff/rtf_partition/ir $(IR_OUT)_fault/signoff/rtf_top/ir
-	for level in rtf_partition rtf_top; do \
-	  ln -s $$(realpath $(IR_SIGNOFF)/$$level/report.json) $(IR_OUT)_fault/signoff/$$level/report.json && \
-	  for net in VDD VSS; do \
-	    ln -s $$(realpath $(IR_SIGNOFF)/$$level/ir/$$net.voltage.csv) $(IR_OUT)_fault/signoff/$$level/ir/ || exit 1; \
+	for pair in rtf_partition=$(IR_PARTITION_SIGNOFF) rtf_top=$(IR_TOP_SIGNOFF); do \
+	  level=$${pair%%=*}; folder=$${pair#*=}; \
+	  for file in report.json ir/VDD.voltage.csv ir/VSS.voltage.csv; do \
+	    source=$$(realpath -e $$folder/$$file) && ln -s $$source $(IR_OUT)_fault/signoff/$$level/$$file || exit 1; \
 	  done; \
 	done
 	rm $(IR_OUT)_fault/signoff/rtf_partition/ir/VDD.voltage.csv
-	head -c $$(( $$(stat -c %s $(IR_SIGNOFF)/rtf_partition/ir/VDD.voltage.csv) / 2 )) \
-	  $(IR_SIGNOFF)/rtf_partition/ir/VDD.voltage.csv > $(IR_OUT)_fault/signoff/rtf_partition/ir/VDD.voltage.csv
-	{ $(IR_MAPS) --signoff $(IR_OUT)_fault/signoff --out $(IR_OUT)_fault/truncated; \
+	head -c $$(( $$(stat -c %s $(IR_PARTITION_SIGNOFF)/ir/VDD.voltage.csv) / 2 )) \
+	  $(IR_PARTITION_SIGNOFF)/ir/VDD.voltage.csv > $(IR_OUT)_fault/signoff/rtf_partition/ir/VDD.voltage.csv
+	{ $(IR_MAPS) $(IR_FAULT_SIGNOFF) --out $(IR_OUT)_fault/truncated; \
 	  echo $$? > $(IR_OUT)_fault/truncated.status; } | tee $(IR_OUT)_fault/truncated.log
 	test "$$(cat $(IR_OUT)_fault/truncated.status)" -eq 1
 	grep -q "^DROP MAPS FAIL: .*rtf_partition.*VDD" $(IR_OUT)_fault/truncated.log
-	ln -sf $$(realpath $(IR_SIGNOFF)/rtf_partition/ir/VDD.voltage.csv) $(IR_OUT)_fault/signoff/rtf_partition/ir/
+	source=$$(realpath -e $(IR_PARTITION_SIGNOFF)/ir/VDD.voltage.csv) && \
+	  ln -sf $$source $(IR_OUT)_fault/signoff/rtf_partition/ir/VDD.voltage.csv
 	rm $(IR_OUT)_fault/signoff/rtf_partition/ir/VSS.voltage.csv
-	{ $(IR_MAPS) --signoff $(IR_OUT)_fault/signoff --out $(IR_OUT)_fault/missing; \
+	{ $(IR_MAPS) $(IR_FAULT_SIGNOFF) --out $(IR_OUT)_fault/missing; \
 	  echo $$? > $(IR_OUT)_fault/missing.status; } | tee $(IR_OUT)_fault/missing.log
 	test "$$(cat $(IR_OUT)_fault/missing.status)" -eq 1
 	grep -q "^DROP MAPS FAIL: .*rtf_partition/ir/VSS.voltage.csv is missing" $(IR_OUT)_fault/missing.log
