@@ -202,7 +202,7 @@ IR_PARTITION_SIGNOFF ?= $(TARGETS_PARTITION_SIGNOFF)
 IR_TOP_SIGNOFF ?= $(TARGETS_TOP_SIGNOFF)
 IR_PARTITION_RUN ?= partition-5
 # The ECO's run goes by its sign-off folder's name until the run table names it
-IR_TOP_RUN ?= $(call for_top_result,rtf_top_eco,top-21)
+IR_TOP_RUN ?= $(call for_top_result,eco-5,top-21)
 IR_PICTURES ?= $(IR_OUT)
 # The maps need Matplotlib: give PICTURE_PYTHON a Python 3 that has it where the first python3 on the path has not
 PICTURE_PYTHON ?= python3
