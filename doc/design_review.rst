@@ -7,8 +7,8 @@ as written (R1 to R15) and again after those fixes (R16 to R19), each with its f
 from a reading of the change after the RTL freeze that samples each command toggle in the core
 domain. It worked 331 reset and command cases through the register block, the reset pipeline,
 the core control and the old and new receivers side by side, and found the new receiver equal
-to the old one a core cycle later. R21 to R25 and R26 to R30 come from readings of the plans of
-releases 1.1 and 1.2, before each was started.
+to the old one a core cycle later. R21 to R25, R26 to R30 and R31 to R36 come from readings of
+the plans of releases 1.1, 1.2 and 1.3, before each was started.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +175,10 @@ releases 1.1 and 1.2, before each was started.
        the previous test's result, while STATUS already shows the test busy. The register
        returns over the spine from the partitions and is not cleared at acceptance.
      - minor
-     - The ports and registers document now states when the register clears and that it is
-       read once bist_done is set. The RTL is unchanged.
-     - no project test yet; the review's sweep ran outside the repository
+     - Release 1.3 gates the word with the done flag by an ECO on the routed top, so that
+       BIST_RESULT reads 0 whenever STATUS.bist_done reads 0. Release 1.2's RTL is unchanged.
+     - bench run ``+test=bist_result`` of the ECO's bench, which fails on release 1.2's RTL
+       (``make eco-bench-stale``) and passes on the ECO's
    * - R21
      - A hold cell taken back on the flow's extraction can leave the north inputs about 2 ps
        clear on sign-off's parasitics, which read them about 5 ps worse (run top-8).
@@ -254,4 +255,44 @@ releases 1.1 and 1.2, before each was started.
      - minor
      - The target is held at the virus power only.
      - the targets check
-
+   * - R31
+     - The stale word is seen only by a read whose address transfer comes a few ``clk_core``
+       cycles after the start write, and the port takes one read address every 3 ``clk_cfg``
+       cycles, so a read placed at random passes on release 1.2.
+     - moderate
+     - The new bench run steps one read's address transfer from 0 to 5 ``clk_cfg`` cycles after
+       the start write, with delays off and ``rready`` held high.
+     - bench run ``+test=bist_result``, seen to fail on release 1.2
+   * - R32
+     - The own checks and the top's synthesis default to release 1.2's files, so a check can pass
+       on the old layout.
+     - serious
+     - Every own check takes the ECO's netlist, DEF, parasitics, sign-off folder and RTL by
+       variable and prints a hash of each file it read. The patched RTL is synthesized in a
+       folder of its own.
+     - the targets check's fault run on release 1.2's DEF, ``make eco-equivalence-fault``
+   * - R33
+     - A configuration might need locked limits of its own name.
+     - none
+     - Not a fault: the ECO's configuration includes the top's locked limits and passes the
+       lock check.
+     - ``signoff run signoff/rtf_top_eco.toml --only lock``
+   * - R34
+     - CI on the patched copy without mutants and coverage lets a weakened run land.
+     - moderate
+     - CI runs the ECO configuration's lock, design, bench, mutants and coverage.
+     - ``make function-top-eco`` in ``make test``
+   * - R35
+     - Copying the read-data registers' fan-in cones and sweeping the dead gates removes start
+       cells and the crossing's hold pads.
+     - serious
+     - The ECO adds cells from a written list and removes only the filler and decap cells in
+       the sites that they take.
+     - sign-off's frozen check (no cell moved), ``eco/cells.csv``
+   * - R36
+     - An incremental route moves clock trunks and neighbouring wires.
+     - serious
+     - The touched nets are routed in a scratch session that holds every other wire as special
+       wiring, and their wiring is spliced into the ECO's DEF. The splice compares every other
+       net with the start.
+     - the splice's comparison, the targets check (skew and spread within 0.5 ps)

@@ -40,6 +40,11 @@ top-18        rtf_top          GDS, sign-off part  +53.6       0         +11.9  
 top-19        rtf_top          GDS, sign-off pass  +53.6       0         +11.9       0 edges short        0      4,321
 top-20        rtf_top          GDS, sign-off pass  +53.6       0         +11.8       0 edges short        0      4,343
 top-21        rtf_top          GDS, sign-off pass  +51.8       0         +12.0       0 edges short        0      4,344
+eco-1         rtf_top          ECO, extraction     -222.6      not kept  +12.0       scratch route        0      not kept
+eco-2         rtf_top          ECO, extraction     +41.0       0         +12.0       scratch route        0      not kept
+eco-3         rtf_top          ECO, extraction     +51.8       0         -28.3       scratch route        0      not kept
+eco-4         rtf_top          ECO, sign-off       +51.8       0         +12.0       scratch route        0      not kept
+eco-5         rtf_top          ECO, sign-off pass  +51.8       0         +12.0       scratch route        0      4,346
 ============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
 
 Bench runs
@@ -64,6 +69,10 @@ listed, in ``top_10.rst``.
 Top-21 is top-20's flow with the bump straps of release 1.2 laid by its ECO. Trials G1 to G3 of
 that release ran in scratch copies, two of them with sign-off's drop check alone, and are
 described in ``hotspot_partition_feeds.rst``.
+Runs eco-1 to eco-5 are release 1.3's functional ECO on top-21's routed layout, each routed in a
+scratch session that holds every other wire. Eco-4's whole sign-off run failed ``electrical``
+(slew at the far end of the keep wire) and eco-5's passed; the others were judged on the flow's
+extraction and are described in ``eco_1.rst``.
 
 Records
 =======
@@ -92,5 +101,10 @@ Records
 * ``partition_5.rst``: the partition's hold repaired on the routed tree.
 * ``hotspot_partition_feeds.rst``: where sign-off feeds the partition copies, the top's drop
   split by level, the candidates and trials G1 to G3, and the wider bump straps of run top-21.
+* ``eco_1.rst``: release 1.3's ECO that gates BIST_RESULT with the done flag, runs eco-1 to
+  eco-5, the cells added and removed, the nets rerouted and the paths through the new cells,
+  with ``eco_1/`` holding the ECO's own lists of them.
+* ``eco_bist_result_bench.rst``: the bench run that steps a BIST_RESULT read across a start, and
+  where it fails on release 1.2.
 * ``signoff.csv``: the figures of each passing whole sign-off run, written by the sign-off
   command's ``--record``.
