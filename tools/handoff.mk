@@ -11,6 +11,27 @@ HANDOFF_HELPER ?= /opt/signoff/sdc.tcl
 HANDOFF_MODES = func shift bist
 HANDOFF_CORNERS = slow typical fast
 
+# The top's inputs, by default those of release 1.3's functional ECO
+# Its hand-off keeps a name of its own, so that its files are not taken for release 1.2's, while the design in them is
+# still module rtf_top. Give HANDOFF_TOP_BUILD=build/rtf_top and HANDOFF_TOP_SIGNOFF=build/signoff/rtf_top for 1.2's.
+HANDOFF_TOP_NAME ?= rtf_top_eco
+HANDOFF_TOP_BUILD ?= $(HANDOFF_BUILD)/rtf_top_eco
+HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_BUILD)/final.v
+HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_BUILD)/final.def
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_BUILD)/views
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/rtf_top_eco
+HANDOFF_TOP_PARASITICS ?= $(HANDOFF_TOP_SIGNOFF)/parasitics
+
+# Module, netlist, sign-off folder and extraction of a level: $(1) its hand-off name
+handoff_top = $(filter $(HANDOFF_TOP_NAME),$(1))
+handoff_module = $(if $(call handoff_top,$(1)),rtf_top,$(1))
+handoff_netlist = $(if $(call handoff_top,$(1)),$(HANDOFF_TOP_NETLIST),$(HANDOFF_BUILD)/$(1)/final.v)
+handoff_signoff = $(if $(call handoff_top,$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_BUILD)/signoff/$(1))
+handoff_parasitics = $(if $(call handoff_top,$(1)),$(HANDOFF_TOP_PARASITICS),$(HANDOFF_BUILD)/signoff/$(1)/parasitics)
+
+# Print a short SHA-256 of each file, and fail on a missing one: $(1) files
+handoff_digests = set -o pipefail; sha256sum $(1) | sed -E 's/^([0-9a-f]{16})[0-9a-f]* [ *]/  sha256 \1  /'
+
 # Sessions run two at a time with two threads each, four threads in all
 HANDOFF_JOBS ?= 2
 HANDOFF_THREADS ?= 2
@@ -58,12 +79,13 @@ HANDOFF_LEFS = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # Inputs of a resolver session, with the partition's views that the top's sign-off read: $(1) level, $(2) corner
 HANDOFF_PARTITION_VIEWS ?= $(HANDOFF_BUILD)/rtf_partition/views
 handoff_resolve_libraries = $(call handoff_libraries,$(2)) \
-  $(if $(filter rtf_top,$(1)),$(HANDOFF_PARTITION_VIEWS)/rtf_partition_$(2).lib)
-handoff_resolve_lefs = $(HANDOFF_LEFS) $(if $(filter rtf_top,$(1)),$(HANDOFF_PARTITION_VIEWS)/rtf_partition.lef)
+  $(if $(filter rtf_top,$(call handoff_module,$(1))),$(HANDOFF_PARTITION_VIEWS)/rtf_partition_$(2).lib)
+handoff_resolve_lefs = $(HANDOFF_LEFS) \
+  $(if $(filter rtf_top,$(call handoff_module,$(1))),$(HANDOFF_PARTITION_VIEWS)/rtf_partition.lef)
 
 # Libraries of a check session, the kit's and the hand-off's partition view: $(1) level, $(2) corner
 handoff_check_libraries = $(call handoff_libraries,$(2)) \
-  $(if $(filter rtf_top,$(1)),$(HANDOFF_CHECK_FROM)/rtf_partition/rtf_partition_$(2).lib)
+  $(if $(filter rtf_top,$(call handoff_module,$(1))),$(HANDOFF_CHECK_FROM)/rtf_partition/rtf_partition_$(2).lib)
 
 # Files of one session: the stem LEVEL/MODE/CORNER in words
 handoff_part = $(word $(1),$(subst /, ,$(2)))
@@ -78,11 +100,20 @@ HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
 
 # Resolve the references of one level in every mode and corner:
 # make -f tools/handoff.mk handoff-resolve HANDOFF_LEVEL=LEVEL, into build/handoff_sdc/LEVEL/MODE/CORNER.ref
+# LEVEL is the level's hand-off name (rtf_partition, or rtf_top_eco for the top).
 HANDOFF_LEVEL ?= rtf_partition
 HANDOFF_RESOLVED ?= $(HANDOFF_WORK)/$(HANDOFF_LEVEL)
+HANDOFF_RESOLVE_SPEFS = $(foreach corner,$(HANDOFF_CORNERS), \
+  $(call handoff_parasitics,$(HANDOFF_LEVEL))/$(call handoff_kit_corner,$(corner)).spef)
+HANDOFF_RESOLVE_MODULE = $(call handoff_module,$(HANDOFF_LEVEL))
+HANDOFF_RESOLVE_VIEWS = $(if $(filter rtf_top,$(HANDOFF_RESOLVE_MODULE)),$(HANDOFF_PARTITION_VIEWS)/rtf_partition.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION_VIEWS)/rtf_partition_$(corner).lib))
 
 handoff-resolve:
-	@echo "== port budget references of $(HANDOFF_LEVEL), each mode and corner in a session of its own"
+	@echo "== port budget references of $(HANDOFF_LEVEL) (module $(HANDOFF_RESOLVE_MODULE)), each mode and corner in a" \
+	  "session of its own"
+	@$(call handoff_digests,$(call handoff_netlist,$(HANDOFF_LEVEL)) $(HANDOFF_RESOLVE_SPEFS) \
+	  $(HANDOFF_ROOT)/constraints/$(HANDOFF_RESOLVE_MODULE).sdc $(HANDOFF_HELPER) $(HANDOFF_RESOLVE_VIEWS))
 	rm -rf $(HANDOFF_RESOLVED) && mkdir -p $(HANDOFF_RESOLVED)
 	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/handoff.mk -j$(HANDOFF_JOBS) handoff-resolve-sessions \
 	  HANDOFF_LEVEL=$(HANDOFF_LEVEL) HANDOFF_RESOLVED=$(abspath $(HANDOFF_RESOLVED))
@@ -91,12 +122,13 @@ handoff-resolve-sessions: $(addprefix $(HANDOFF_RESOLVED)/,$(addsuffix .ref,$(HA
 
 $(HANDOFF_RESOLVED)/%.ref: $(HANDOFF_MENDED)
 	@mkdir -p $(dir $@)
-	@HANDOFF_LEVEL=$(HANDOFF_LEVEL) HANDOFF_MODE=$(call handoff_part,1,$*) HANDOFF_CORNER=$(call handoff_part,2,$*) \
+	@HANDOFF_LEVEL=$(HANDOFF_RESOLVE_MODULE) \
+	  HANDOFF_MODE=$(call handoff_part,1,$*) HANDOFF_CORNER=$(call handoff_part,2,$*) \
 	  HANDOFF_LIBS='$(call handoff_resolve_libraries,$(HANDOFF_LEVEL),$(call handoff_part,2,$*))' \
 	  HANDOFF_LEFS='$(call handoff_resolve_lefs,$(HANDOFF_LEVEL))' \
-	  HANDOFF_NETLIST=$(HANDOFF_BUILD)/$(HANDOFF_LEVEL)/final.v \
-	  HANDOFF_SPEF=$(HANDOFF_BUILD)/signoff/$(HANDOFF_LEVEL)/parasitics/$(call handoff_kit_corner,$(call handoff_part,2,$*)).spef \
-	  HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(HANDOFF_LEVEL).sdc HANDOFF_HELPER=$(HANDOFF_HELPER) \
+	  HANDOFF_NETLIST=$(call handoff_netlist,$(HANDOFF_LEVEL)) \
+	  HANDOFF_SPEF=$(call handoff_parasitics,$(HANDOFF_LEVEL))/$(call handoff_kit_corner,$(call handoff_part,2,$*)).spef \
+	  HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(HANDOFF_RESOLVE_MODULE).sdc HANDOFF_HELPER=$(HANDOFF_HELPER) \
 	  HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_OUT=$@ \
 	  $(HANDOFF_RESOLVER) -threads $(HANDOFF_THREADS) -no_splash -exit $(HANDOFF_ROOT)/flow/scripts/handoff_resolve.tcl \
 	  > $(basename $@).log 2>&1 || { tail -n 20 $(basename $@).log; echo "handoff: FAIL resolver session $(HANDOFF_LEVEL) $*"; exit 1; }
@@ -107,7 +139,7 @@ $(HANDOFF_RESOLVED)/%.ref: $(HANDOFF_MENDED)
 # comparison names every one.
 HANDOFF_CHECK_FROM ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_CHECK_OUT ?= $(HANDOFF_WORK)/check
-HANDOFF_CHECK_LEVELS ?= rtf_partition rtf_top
+HANDOFF_CHECK_LEVELS ?= rtf_partition $(HANDOFF_TOP_NAME)
 HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 
@@ -120,8 +152,8 @@ handoff-check:
 	  HANDOFF_CHECK_CORNERS='$(HANDOFF_CHECK_CORNERS)'
 	python3 $(HANDOFF_ROOT)/scripts/handoff.py check --results $(HANDOFF_CHECK_OUT) --levels $(HANDOFF_CHECK_LEVELS) \
 	  --modes $(HANDOFF_CHECK_MODES) --corners $(HANDOFF_CHECK_CORNERS) \
-	  --signoff rtf_partition=$(HANDOFF_BUILD)/signoff/rtf_partition/report.json \
-	  --signoff rtf_top=$(HANDOFF_BUILD)/signoff/rtf_top/report.json --report $(HANDOFF_CHECK_OUT)/report.txt
+	  $(foreach level,$(HANDOFF_CHECK_LEVELS),--signoff $(level)=$(call handoff_signoff,$(level))/report.json \
+	  --module $(level)=$(call handoff_module,$(level))) --report $(HANDOFF_CHECK_OUT)/report.txt
 
 handoff-check-sessions: $(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_CHECK_MODES), \
   $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_OUT)/$(level)/$(mode)/$(corner).status)))
@@ -130,7 +162,7 @@ $(HANDOFF_CHECK_OUT)/%.status: $(HANDOFF_MENDED)
 	@mkdir -p $(dir $@)
 	@level=$(call handoff_part,1,$*); mode=$(call handoff_part,2,$*); corner=$(call handoff_part,3,$*); \
 	  from=$(HANDOFF_CHECK_FROM); \
-	  HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	  HANDOFF_LEVEL=$(call handoff_module,$(call handoff_part,1,$*)) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	  HANDOFF_LIBS='$(call handoff_check_libraries,$(call handoff_part,1,$*),$(call handoff_part,3,$*))' \
 	  HANDOFF_NETLIST=$$from/$$level/$$level.v HANDOFF_SPEF=$$from/$$level/$$level.spef \
 	  HANDOFF_SDC=$$from/$$level/$${level}_$${mode}_$${corner}.sdc HANDOFF_OUT=$(basename $@).txt \
