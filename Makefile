@@ -10,24 +10,35 @@ include tools/flow.mk
 -include flow/sources.mk
 -include tools/targets.mk
 -include flow/breakdown.mk
+-include tools/eco.mk
 
 SIGNOFF_JOBS ?= 4
+
+# Run the function checks' mutant simulations eight at a time
+FUNCTION_JOBS ?= 8
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(LEF_DIR)/fakeram_256x64.lef
 
 .PHONY: test model-test function function-partition function-top early early-partition early-top \
-  floorplan-check floorplan-check-fault lock
+  floorplan-check floorplan-check-fault lock eco-model-test function-top-eco
 
 # Run the integration tests
-test: model-test lock function partition-global-place partition-equivalence early partition-place floorplan-check \
-  floorplan-check-fault
+test: model-test lock function eco-sources eco-model-test function-top-eco eco-bench-stale partition-global-place \
+  partition-equivalence early partition-place floorplan-check floorplan-check-fault
 	@echo "make test: every step passed"
 
 # Test the reference model
 model-test:
 	@echo "== reference model"
 	python3 -m unittest -v model.test_rtf_model
+
+# Test the ECO's patched copy of the reference model
+# Link the committed vector cases beside the copy, because its tests compare them with the model.
+eco-model-test: eco-sources
+	@echo "== reference model of the ECO"
+	ln -sfn $(FLOW_ROOT)/tests $(ECO_SOURCES)/tests
+	cd $(ECO_SOURCES) && python3 -m unittest -v model.test_rtf_model
 
 # Compare the locked limits
 lock:
@@ -39,11 +50,17 @@ function: function-partition function-top
 
 function-partition:
 	@echo "== sign-off function checks of rtf_partition"
-	signoff run signoff/rtf_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/rtf_partition.function
+	signoff run signoff/rtf_partition.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/rtf_partition.function
 
 function-top:
 	@echo "== sign-off function checks of rtf_top"
-	signoff run signoff/rtf_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/rtf_top.function
+	signoff run signoff/rtf_top.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/rtf_top.function
+
+# Run the same checks on the ECO's patched RTL and bench
+function-top-eco: eco-sources
+	@echo "== sign-off function checks of the ECO's rtf_top"
+	signoff run signoff/rtf_top_eco.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/rtf_top_eco.function
 
 # Judge constraints and taps before routing
 early: early-partition early-top
@@ -77,12 +94,13 @@ floorplan-check-fault: partition-place
 	grep -q "FAIL  bank 1 orientation" build/checks/turned_bank.log
 	@echo "floorplan check failed on the turned bank, as it must"
 
-.PHONY: signoff signoff-partition signoff-top checks handoff handoff-fault
+.PHONY: signoff signoff-partition signoff-top signoff-top-eco checks handoff handoff-fault
 
-# Rebuild both levels to GDS, then run the whole sign-off of each level and the project's own checks
+# Rebuild both levels to GDS, apply the ECO to the top, then run the whole sign-off of the partition and of the ECO's
+# top and the project's own checks
 # Give RECORD=--record to write a passing run's figures to runs/signoff.csv, and RELEASE=--release for the release
-# bars, under which nothing may stay open.
-signoff: signoff-partition signoff-top checks
+# bars, under which nothing may stay open. signoff-top still signs off release 1.2's top on its own.
+signoff: signoff-partition signoff-top-eco checks eco-equivalence eco-equivalence-fault
 
 signoff-partition: partition-views partition-sources
 	@echo "== whole sign-off of rtf_partition"
@@ -93,6 +111,12 @@ signoff-top: signoff-partition top-views
 	@echo "== whole sign-off of rtf_top"
 	signoff run signoff/rtf_top.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top
 
+signoff-top-eco: signoff-partition eco-views eco-synth
+	@echo "== whole sign-off of the ECO's rtf_top"
+	signoff run signoff/rtf_top_eco.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top_eco
+
+# The own checks judge release 1.3's top, the functional ECO in build/rtf_top_eco, unless TOP_RESULT=1.2 names
+# run top-21's. Flat timing runs before the targets check, which reads its reports.
 checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat-timing-signoff flat-timing-fault \
   targets targets-fault ir-map ir-map-fault
 
@@ -101,44 +125,68 @@ checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat
 # The partition's views are the ones that the top's sign-off read, and each view that a sign-off run read must still
 # have its bytes. Each SDC names the port budgets' reference registers that sign-off counted from, resolved first in
 # timer sessions of their own, and the check compares the hand-off's slack with sign-off's figures (tools/handoff.mk).
+# The top is release 1.3's functional ECO, handed off as rtf_top_eco from its own layout and sign-off run. The
+# HANDOFF_TOP_* variables of tools/handoff.mk name its files, and the layout must be the one that its run read.
 # Give the runs' names and commit when the build came from another checkout.
 include tools/handoff.mk
 HANDOFF = build/handoff
 HANDOFF_PARTITION_RUN ?= partition-5
-HANDOFF_TOP_RUN ?= top-21
+HANDOFF_TOP_RUN ?= eco-5
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
 HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json \
-  --judged $(HANDOFF_TOP_RUN)=build/signoff/rtf_top/report.json
-handoff_level = python3 scripts/handoff.py collect --level $(1) --run $(2) --commit $(HANDOFF_COMMIT) --build $(3) \
-  --constraints constraints --parasitics build/signoff/$(1)/parasitics --resolved $(HANDOFF_WORK)/$(1) \
-  --signoff-timing build/signoff/$(1)/timing --out $(4) $(HANDOFF_REPORTS) $(5)
+  --judged $(HANDOFF_TOP_RUN)=$(HANDOFF_TOP_SIGNOFF)/report.json
+HANDOFF_PARTITION_SOURCES = --netlist build/rtf_partition/final.v --layout build/rtf_partition/final.def \
+  --views build/rtf_partition/views --parasitics build/signoff/rtf_partition/parasitics \
+  --signoff-timing build/signoff/rtf_partition/timing
+HANDOFF_TOP_SOURCES = --netlist $(HANDOFF_TOP_NETLIST) --layout $(HANDOFF_TOP_DEF) --views $(HANDOFF_TOP_VIEWS) \
+  --parasitics $(HANDOFF_TOP_PARASITICS) --signoff-timing $(HANDOFF_TOP_SIGNOFF)/timing
+HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_NETLIST) $(HANDOFF_TOP_DEF) \
+  $(addprefix $(HANDOFF_TOP_VIEWS)/rtf_top,.gds .lef _slow.lib _typical.lib _fast.lib) \
+  $(addprefix $(HANDOFF_TOP_PARASITICS)/,SS.spef TT.spef FF.spef) $(HANDOFF_TOP_SIGNOFF)/report.json
+
+# Collect one level: $(1) module, $(2) hand-off name, $(3) run, $(4) sources, $(5) folder, $(6) further options
+handoff_level = python3 scripts/handoff.py collect --level $(1) --name $(2) --run $(3) --commit $(HANDOFF_COMMIT) \
+  $(4) --constraints constraints --resolved $(HANDOFF_WORK)/$(2) --out $(5) $(HANDOFF_REPORTS) $(6)
 handoff_make = $(MAKE) --no-print-directory -f tools/handoff.mk
 
-handoff: partition-views top-views
-	@echo "== hand-off views"
+# Build the ECO's views first, and give HANDOFF_TOP_PREREQUISITES=top-views with release 1.2's top
+HANDOFF_TOP_PREREQUISITES ?= eco-views
+
+handoff: partition-views $(HANDOFF_TOP_PREREQUISITES)
+	@echo "== hand-off views of rtf_partition (run $(HANDOFF_PARTITION_RUN)) and of rtf_top as $(HANDOFF_TOP_NAME)" \
+	  "(run $(HANDOFF_TOP_RUN))"
+	@missing="$(strip $(foreach file,$(HANDOFF_TOP_INPUTS),$(if $(wildcard $(file)),,$(file))))"; \
+	  test -z "$$missing" || { echo "handoff: FAIL $(HANDOFF_TOP_NAME): missing $$missing"; exit 1; }
+	rm -rf $(HANDOFF)
 	$(handoff_make) handoff-resolve HANDOFF_LEVEL=rtf_partition
-	$(call handoff_level,rtf_partition,$(HANDOFF_PARTITION_RUN),build,$(HANDOFF)/rtf_partition)
-	$(handoff_make) handoff-resolve HANDOFF_LEVEL=rtf_top
-	$(call handoff_level,rtf_top,$(HANDOFF_TOP_RUN),build,$(HANDOFF)/rtf_top, \
-	  --table flow/rtf_top/pin_order.csv --table flow/rtf_top/bump_plan.csv)
+	$(call handoff_level,rtf_partition,rtf_partition,$(HANDOFF_PARTITION_RUN),$(HANDOFF_PARTITION_SOURCES), \
+	  $(HANDOFF)/rtf_partition)
+	$(handoff_make) handoff-resolve HANDOFF_LEVEL=$(HANDOFF_TOP_NAME)
+	$(call handoff_level,rtf_top,$(HANDOFF_TOP_NAME),$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_SOURCES), \
+	  $(HANDOFF)/$(HANDOFF_TOP_NAME),--table flow/rtf_top/pin_order.csv --table flow/rtf_top/bump_plan.csv)
 	$(handoff_make) handoff-check HANDOFF_CHECK_FROM=$(HANDOFF) HANDOFF_CHECK_OUT=$(HANDOFF_WORK)/check
 
-# Show that the hand-off fails on a missing Liberty view and on an abstract that the top's sign-off did not read, and
-# that its timing check fails on an SDC whose reference register was moved and on a missing SDC
+# Show that the hand-off fails on a missing Liberty view, on an abstract that the top's sign-off did not read and on a
+# layout that the level's sign-off did not read, and that its timing check fails on an SDC whose reference register was
+# moved and on a missing SDC
 # The collection reads the references that 'make handoff' resolved, and the timing faults change a copy of its hand-off.
 HANDOFF_FAULT ?= $(HANDOFF)_fault
+HANDOFF_FAULT_SOURCES = --netlist $(HANDOFF_FAULT)/build/rtf_partition/final.v --layout build/rtf_partition/final.def \
+  --views $(HANDOFF_FAULT)/build/rtf_partition/views --parasitics build/signoff/rtf_partition/parasitics \
+  --signoff-timing build/signoff/rtf_partition/timing
 # The partition's earliest clk_core register at SS in run partition-5, 6.2 ps before the mean clock arrival
 HANDOFF_FAULT_PIN ?= u_fence_index.g_fence\\[10\\].key\\[30\\]$$_DFF_P_/CLK
 handoff-fault:
 	@test -f $(HANDOFF_WORK)/rtf_partition/func/slow.ref -a -f $(HANDOFF)/rtf_partition/MANIFEST.csv || \
 	  { echo "handoff-fault: run make handoff first, for its references and its hand-off"; exit 1; }
-	@echo "== hand-off without the typical view, then with a changed abstract, each of which must fail"
+	@echo "== hand-off without the typical view, then with a changed abstract, then from the placed layout, each of" \
+	  "which must fail"
 	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/build/rtf_partition/views
 	for file in build/rtf_partition/views/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT)/build/rtf_partition/views/; done
 	ln -s $$(realpath build/rtf_partition/final.v) $(HANDOFF_FAULT)/build/rtf_partition/final.v
 	rm $(HANDOFF_FAULT)/build/rtf_partition/views/rtf_partition_typical.lib
-	{ $(call handoff_level,rtf_partition,$(HANDOFF_PARTITION_RUN),$(HANDOFF_FAULT)/build,$(HANDOFF_FAULT)/missing); \
-	  echo $$? > $(HANDOFF_FAULT)/missing.status; } | tee $(HANDOFF_FAULT)/missing.log
+	{ $(call handoff_level,rtf_partition,rtf_partition,$(HANDOFF_PARTITION_RUN),$(HANDOFF_FAULT_SOURCES), \
+	  $(HANDOFF_FAULT)/missing); echo $$? > $(HANDOFF_FAULT)/missing.status; } | tee $(HANDOFF_FAULT)/missing.log
 	test "$$(cat $(HANDOFF_FAULT)/missing.status)" -eq 1
 	grep -q "^handoff: FAIL rtf_partition: 1 views missing: .*rtf_partition_typical.lib" $(HANDOFF_FAULT)/missing.log
 	ln -s $$(realpath build/rtf_partition/views/rtf_partition_typical.lib) $(HANDOFF_FAULT)/build/rtf_partition/views/
@@ -146,12 +194,18 @@ handoff-fault:
 	sed 's/^END LIBRARY/# changed after sign-off\nEND LIBRARY/' build/rtf_partition/views/rtf_partition.lef \
 	  > $(HANDOFF_FAULT)/build/rtf_partition/views/rtf_partition.lef
 	! cmp -s build/rtf_partition/views/rtf_partition.lef $(HANDOFF_FAULT)/build/rtf_partition/views/rtf_partition.lef
-	{ $(call handoff_level,rtf_partition,$(HANDOFF_PARTITION_RUN),$(HANDOFF_FAULT)/build,$(HANDOFF_FAULT)/changed); \
-	  echo $$? > $(HANDOFF_FAULT)/changed.status; } | tee $(HANDOFF_FAULT)/changed.log
+	{ $(call handoff_level,rtf_partition,rtf_partition,$(HANDOFF_PARTITION_RUN),$(HANDOFF_FAULT_SOURCES), \
+	  $(HANDOFF_FAULT)/changed); echo $$? > $(HANDOFF_FAULT)/changed.status; } | tee $(HANDOFF_FAULT)/changed.log
 	test "$$(cat $(HANDOFF_FAULT)/changed.status)" -eq 1
 	grep -q "^handoff: FAIL rtf_partition: rtf_partition.lef differs from build/rtf_partition/views/rtf_partition.lef" \
 	  $(HANDOFF_FAULT)/changed.log
-	@echo "hand-off failed on the missing view and on the changed abstract, as it must"
+	{ $(call handoff_level,rtf_partition,rtf_partition,$(HANDOFF_PARTITION_RUN), \
+	  $(subst /final.def,/placed.def,$(HANDOFF_PARTITION_SOURCES)),$(HANDOFF_FAULT)/layout); \
+	  echo $$? > $(HANDOFF_FAULT)/layout.status; } | tee $(HANDOFF_FAULT)/layout.log
+	test "$$(cat $(HANDOFF_FAULT)/layout.status)" -eq 1
+	grep -q "^handoff: FAIL rtf_partition: build/rtf_partition/placed.def (.*) is not the layout that sign-off run" \
+	  $(HANDOFF_FAULT)/layout.log
+	@echo "hand-off failed on the missing view, on the changed abstract and on the placed layout, as it must"
 	@echo "== hand-off timing with func's reference at SS moved to another register and without bist's SDC at FF," \
 	  "each of which must fail"
 	mkdir -p $(HANDOFF_FAULT)/timing/rtf_partition

@@ -16,35 +16,41 @@ bank, rest on the bank Liberty of the kit, which is typical only. They are estim
 Hand-off views
 ==============
 
-``make handoff`` writes one folder a level under ``build/handoff/``. Each folder holds a
-``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names the sign-off
-runs that read the same bytes. The partition's views are the ones that the top's sign-off
-(run top-21) read.
+``make handoff`` writes one folder a level under ``build/handoff/``, ``rtf_partition/`` for the
+partition and ``rtf_top_eco/`` for the top. The top of release 1.3 is the routed top of release
+1.2 with a functional ECO, and its folder and files are named ``rtf_top_eco`` so that you cannot
+take them for release 1.2's ``rtf_top`` files. The design in them is still module ``rtf_top``,
+which is also the name of the macro in the abstract and of the cell in the timing views. Each
+folder holds a ``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names
+the sign-off runs that read the same bytes. The partition's views are the ones that the top's
+sign-off read, and each level's GDS is the layout that its own sign-off run read.
 
-==========================  =============================================================
-file                        contents
-==========================  =============================================================
-``LEVEL.gds``               layout, with its date stamps cleared
-``LEVEL.lef``               abstract
-``LEVEL_CORNER.lib``        timing view at ``slow``, ``typical`` and ``fast``
-``LEVEL.v``                 final netlist
-``LEVEL.spef``              parasitics extracted by sign-off, which timed the level on them
-``LEVEL_MODE_CORNER.sdc``   constraints of mode ``func``, ``shift`` or ``bist`` at a corner
-``pin_order.csv``           pin order of ``rtf_top``, described below
-``bump_plan.csv``           bump plan of ``rtf_top``, described below
-==========================  =============================================================
+=========================  ===============================================================
+file                       contents
+=========================  ===============================================================
+``NAME.gds``               layout, with its date stamps cleared
+``NAME.lef``               abstract
+``NAME_CORNER.lib``        timing view at ``slow``, ``typical`` and ``fast``
+``NAME.v``                 final netlist
+``NAME.spef``              parasitics extracted by sign-off, which timed the level on them
+``NAME_MODE_CORNER.sdc``   constraints of mode ``func``, ``shift`` or ``bist`` at a corner
+``pin_order.csv``          pin order of ``rtf_top``, described below
+``bump_plan.csv``          bump plan of ``rtf_top``, described below
+=========================  ===============================================================
 
-Each SDC is the level's constraints with ``timing_mode`` set, as sign-off times that mode, and
-reads no other file. Sign-off counts every port budget from the clock pin of the register nearest
-the mean clock arrival, which differs by corner, so each SDC names the register that sign-off
-chose at its corner as ``-reference_pin``, on the final netlist and sign-off's own extraction.
-``LEVEL.spef`` is that extraction, the same bytes at every corner. ``make handoff`` times each
-level, mode and corner in OpenSTA from the hand-off folder and the kit's Liberty alone, with
-clocks propagated, and holds the worst setup and hold slack to within 1 ps of sign-off's. Like
-sign-off, it reads the kit's clock gates without the condition on their falling arc, which in
-``shift`` stops OpenSTA passing a rising edge through a gate held open. A timer that counts an
-output budget from the reference pin's early clock arrival in setup reads up to 22 ps less
-setup slack than sign-off on the partition and up to 51 ps less on the top.
+``NAME`` is ``rtf_partition`` or ``rtf_top_eco``, so the top's netlist is ``rtf_top_eco.v`` and
+its constraints in ``func`` at the slow corner are ``rtf_top_eco_func_slow.sdc``. The two tables
+are in the top's folder. Each SDC is the level's constraints with ``timing_mode`` set, as
+sign-off times that mode, and reads no other file. Sign-off counts every port budget from the
+clock pin of the register nearest the mean clock arrival, which differs by corner, so each SDC
+names the register that sign-off chose at its corner as ``-reference_pin``, on the final netlist
+and sign-off's own extraction. ``NAME.spef`` is that extraction, the same bytes at every corner.
+``make handoff`` times each level, mode and corner in OpenSTA from the hand-off folder and the
+kit's Liberty alone, with clocks propagated, and holds the worst setup and hold slack to within
+1 ps of sign-off's. Like sign-off, it reads the kit's clock gates without the condition on their
+falling arc, which in ``shift`` stops OpenSTA passing a rising edge through a gate held open. A
+timer that counts an output budget from the reference pin's early clock arrival in setup reads
+up to 22 ps less setup slack than sign-off on the partition and up to 51 ps less on the top.
 
 Clocks
 ======

@@ -5,6 +5,7 @@ import argparse
 import csv
 import hashlib
 import json
+import os
 import re
 import shutil
 import sys
@@ -29,6 +30,18 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def shown(path):
+    """A path as the manifest and the log give it: from the working folder when it lies below it."""
+    relative = os.path.relpath(Path(path).absolute())
+    return Path(relative).as_posix() if not relative.startswith("..") else Path(path).as_posix()
+
+
+def print_digest(path, digest=None, note=""):
+    digest = digest or sha256(path)
+    print(f"  sha256 {digest[:16]}  {shown(path)}{note}")
+    return digest
+
+
 def judged_inputs(reports):
     """Hashes of every input that the named sign-off runs read, by path, with each run's own extraction."""
     inputs = {}
@@ -37,6 +50,7 @@ def judged_inputs(reports):
             report = json.loads(Path(path).read_text())
         except (OSError, ValueError) as error:
             raise Missing(f"sign-off report of run {run} ({path}) is unreadable: {error}")
+        print_digest(path, note=f", sign-off report of run {run}")
         for name, digest in report.get("inputs", {}).items():
             inputs.setdefault(name, []).append((run, digest))
         # The run's timing read the parasitics that the run extracted beside its report
@@ -57,20 +71,30 @@ def signoff_extraction(parasitics):
     if len(set(digests.values())) != 1:
         raise Missing("sign-off's corner extractions differ, so one hand-off file cannot stand for them: "
                       + ", ".join(f"{name} {digest[:16]}" for name, digest in digests.items()))
-    print(f"  sign-off's extraction {', '.join(digests)} hold the same bytes ({next(iter(digests.values()))[:16]})")
+    for path in files:
+        print_digest(path, digests[path.name], ", sign-off's extraction, the same bytes at every corner")
     return files[0]
 
 
-def views(level, build, constraints, parasitics):
-    """Each hand-off file with the file that it copies; SDC files are written instead."""
-    level_build = build / level
-    files = [(f"{level}.gds", level_build / "views" / f"{level}.gds"),
-             (f"{level}.lef", level_build / "views" / f"{level}.lef")]
-    files += [(f"{level}_{corner}.lib", level_build / "views" / f"{level}_{corner}.lib") for corner in CORNERS]
-    files += [(f"{level}.v", level_build / "final.v"),
-              (f"{level}.spef", parasitics)]
-    files += [(f"{level}_{mode}_{corner}.sdc", constraints / f"{level}.sdc") for mode in MODES for corner in CORNERS]
+def views(level, name, view_folder, netlist, constraints, parasitics):
+    """Each hand-off file, named after the hand-off, with the module's file that it copies; SDC files are written
+    instead."""
+    files = [(f"{name}.gds", view_folder / f"{level}.gds"),
+             (f"{name}.lef", view_folder / f"{level}.lef")]
+    files += [(f"{name}_{corner}.lib", view_folder / f"{level}_{corner}.lib") for corner in CORNERS]
+    files += [(f"{name}.v", netlist),
+              (f"{name}.spef", parasitics)]
+    files += [(f"{name}_{mode}_{corner}.sdc", constraints / f"{level}.sdc") for mode in MODES for corner in CORNERS]
     return files
+
+
+def signed_off_layout(paths, run, judged):
+    """Fail unless each file holds the bytes of a file that the level's own sign-off run read."""
+    for path in paths:
+        digest = sha256(path)
+        if not any(reader == run and expected == digest for entries in judged.values() for reader, expected in entries):
+            raise Missing(f"{shown(path)} ({digest[:16]}) is not the layout that sign-off run {run} read")
+        print_digest(path, digest, f", the layout that sign-off run {run} read")
 
 
 def tcl_words(text):
@@ -110,6 +134,7 @@ def signoff_references(effective):
     """Reference pins by clock in sign-off's effective constraints, to compare with the resolved ones."""
     if not effective.is_file():
         raise Missing(f"sign-off's effective constraints {effective} are missing")
+    print_digest(effective)
     found = {}
     for text in effective.read_text().splitlines():
         if not text.startswith(("set_input_delay", "set_output_delay")):
@@ -154,7 +179,7 @@ def exact_pin(name):
     return "[get_pins {" + name.replace("[", "\\[").replace("]", "\\]") + "}]"
 
 
-def mode_sdc(level, mode, corner, source, helper, calls, run, signoff):
+def mode_sdc(stem, level, mode, corner, source, helper, calls, run, signoff):
     """The level's constraints with the mode set and the port budgets' references of this corner resolved."""
     lines = source.read_text().splitlines()
     start, block = budget_block(lines, helper)
@@ -190,27 +215,32 @@ def mode_sdc(level, mode, corner, source, helper, calls, run, signoff):
     text = "\n".join(header + body) + "\n"
     left = standalone(text, helper)
     if left:
-        raise Missing(f"{level}_{mode}_{corner}.sdc still reads another file or asks the helper: {'; '.join(left)}")
+        raise Missing(f"{stem}_{mode}_{corner}.sdc still reads another file or asks the helper: {'; '.join(left)}")
     return text
 
 
 def collect(args):
-    build = Path(args.build)
+    name = args.name or args.level
     out = Path(args.out)
-    print(f"handoff: {args.level} from run {args.run}, commit {args.commit}")
+    print(f"handoff: {name} (module {args.level}) from run {args.run}, commit {args.commit}")
 
     # Check that every view is there before anything is copied
     try:
         parasitics = signoff_extraction(Path(args.parasitics))
-        files = views(args.level, build, Path(args.constraints), parasitics)
+        files = views(args.level, name, Path(args.views), Path(args.netlist), Path(args.constraints), parasitics)
         files += [(Path(table).name, Path(table)) for table in args.table]
-        missing = [str(source) for _, source in files if not source.is_file()]
+        missing = [str(source) for _, source in files + [("layout", Path(args.layout))] if not source.is_file()]
         if missing:
             raise Missing(f"{len(missing)} views missing: {', '.join(missing)}")
         reports = [item.split("=", 1) for item in args.judged]
         if any(len(item) != 2 for item in reports):
             raise Missing(f"--judged takes RUN=REPORT, not {' '.join(args.judged)}")
+        if args.run not in dict(reports):
+            raise Missing(f"no sign-off report is given for run {args.run}")
         judged = judged_inputs(reports)
+
+        # Hand off only the layout that the level's own run signed off
+        signed_off_layout([Path(args.layout), dict(files)[f"{name}.gds"]], args.run, judged)
 
         # Write each mode's and corner's constraints in memory first, so that a bad block leaves no hand-off behind
         written = {}
@@ -222,10 +252,10 @@ def collect(args):
                     effective = Path(args.signoff_timing) / mode / KIT_CORNERS[corner] / "effective.sdc"
                     signoff = signoff_references(effective)
                 source = Path(args.constraints) / f"{args.level}.sdc"
-                written[f"{args.level}_{mode}_{corner}.sdc"] = mode_sdc(args.level, mode, corner, source,
-                                                                        args.helper, calls, args.run, signoff)
+                written[f"{name}_{mode}_{corner}.sdc"] = mode_sdc(name, args.level, mode, corner, source,
+                                                                  args.helper, calls, args.run, signoff)
     except Missing as error:
-        print(f"handoff: FAIL {args.level}: {error}")
+        print(f"handoff: FAIL {name}: {error}")
         return 1
 
     # Copy the views and write each mode's and corner's constraints
@@ -234,10 +264,10 @@ def collect(args):
     out.mkdir(parents=True)
     rows = []
     failures = []
-    for name, source in files:
-        target = out / name
-        if name in written:
-            target.write_text(written[name])
+    for file_name, source in files:
+        target = out / file_name
+        if file_name in written:
+            target.write_text(written[file_name])
         else:
             shutil.copyfile(source, target)
         digest = sha256(target)
@@ -246,18 +276,20 @@ def collect(args):
         # The constraints count by their source, because the header sets the mode that the run set and the budget block
         # names the registers that the run's helper chose.
         location = source.absolute().as_posix()
-        compared = sha256(source) if name in written else digest
+        compared = sha256(source) if file_name in written else digest
         readers = set()
         for path, entries in judged.items():
             for run, expected in entries:
                 if expected == compared:
                     readers.add(run)
                 elif location.endswith("/" + path):
-                    failures.append(f"{name} differs from {path} as sign-off run {run} read it")
-        rows.append({"file": name, "bytes": target.stat().st_size, "sha256": digest, "run": args.run,
-                     "commit": args.commit, "source": source.as_posix(),
+                    failures.append(f"{file_name} differs from {path} as sign-off run {run} read it")
+        rows.append({"file": file_name, "bytes": target.stat().st_size, "sha256": digest, "run": args.run,
+                     "commit": args.commit, "source": shown(source),
                      "read_by_signoff": " ".join(sorted(readers)) or "-"})
-        print(f"  {name:32} {digest[:16]}  {'read by sign-off run ' + ', '.join(sorted(readers)) if readers else ''}")
+        origin = f"written from {shown(source)} ({compared[:16]})" if file_name in written else f"from {shown(source)}"
+        print(f"  {file_name:32} {digest[:16]}  {origin}"
+              + (f", read by sign-off run {', '.join(sorted(readers))}" if readers else ""))
 
     # Write the manifest
     with open(out / "MANIFEST.csv", "w", newline="") as handle:
@@ -267,9 +299,9 @@ def collect(args):
     print(f"handoff: wrote {len(rows)} files and {out / 'MANIFEST.csv'}")
 
     if failures:
-        print(f"handoff: FAIL {args.level}: {'; '.join(failures)}")
+        print(f"handoff: FAIL {name}: {'; '.join(failures)}")
         return 1
-    print(f"handoff: {args.level} PASS")
+    print(f"handoff: {name} PASS")
     return 0
 
 
@@ -296,12 +328,14 @@ def session_figures(result):
 
 def check(args):
     results = Path(args.results)
+    modules = dict(item.partition("=")[::2] for item in args.module)
     reports = {}
     failures = []
     for item in args.signoff:
         level, _, path = item.partition("=")
         try:
             reports[level] = json.loads(Path(path).read_text())["checks"]["slack"]["figures"]
+            print_digest(path, note=f", sign-off report of {level}")
         except (OSError, ValueError, KeyError) as error:
             failures.append(f"{level}: sign-off report {path} has no slack figures ({error})")
 
@@ -333,7 +367,8 @@ def check(args):
                 if not problems:
                     try:
                         figures = session_figures(base.with_suffix(".txt"))
-                        if (figures.get("level"), figures.get("mode"), figures.get("corner")) != (level, mode, corner):
+                        module = modules.get(level, level)
+                        if (figures.get("level"), figures.get("mode"), figures.get("corner")) != (module, mode, corner):
                             problems.append(f"result names {figures.get('level')} {figures.get('mode')} "
                                             f"{figures.get('corner')}")
                     except Missing as error:
@@ -378,8 +413,11 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     gather = commands.add_parser("collect", help="collect one level's hand-off views and write their manifest")
-    gather.add_argument("--level", required=True)
-    gather.add_argument("--build", required=True, help="build folder with a folder for each level")
+    gather.add_argument("--level", required=True, help="module of the level")
+    gather.add_argument("--name", help="name of the hand-off folder and its files; the module's name if not given")
+    gather.add_argument("--netlist", required=True, help="final netlist of the level")
+    gather.add_argument("--layout", required=True, help="final DEF of the level, which its sign-off run must have read")
+    gather.add_argument("--views", required=True, help="folder of the module's GDS, abstract and timing views")
     gather.add_argument("--constraints", required=True, help="folder of the levels' SDC files")
     gather.add_argument("--parasitics", required=True,
                         help="sign-off's extraction of the level, one SPEF a corner (SS, TT, FF)")
@@ -399,6 +437,8 @@ def main():
     timing.add_argument("--results", required=True, help="folder of the sessions, LEVEL/MODE/CORNER.txt and .status")
     timing.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT",
                         help="sign-off report.json of a level")
+    timing.add_argument("--module", action="append", default=[], metavar="LEVEL=MODULE",
+                        help="module of a level whose hand-off has a name of its own")
     timing.add_argument("--levels", nargs="+", required=True)
     timing.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     timing.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
