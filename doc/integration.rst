@@ -9,8 +9,10 @@ block and what it expects of its neighbours. The ports and registers are specifi
 *Barmouth-RTF ports and registers*, and the design in *Barmouth-RTF specification*.
 
 The figures below come from run partition-5 (the partition) and run top-21 (the top) of release
-1.2, each named where it is used. Both
-levels passed their whole sign-off runs. The power and drop figures, and every slow and fast corner figure through a
+1.2, each named where it is used. Release 1.3's top, run eco-5, is run top-21 with a functional
+ECO of 23 cells, and every figure of this guide holds for it unchanged (clock latency, port timing,
+pins, grid and drop), apart from those the hand-off section names. All three runs passed their
+whole sign-off runs. The power and drop figures, and every slow and fast corner figure through a
 bank, rest on the bank Liberty of the kit, which is typical only. They are estimates.
 
 Hand-off views
@@ -216,6 +218,11 @@ Control
 
 AXI4-Lite runs on ``clk_cfg``. The registers are listed in *Barmouth-RTF ports and registers*,
 section Registers. Accesses to core-side registers answer SLVERR while the core is in reset.
+Release 1.3 changes one register: BIST_RESULT reads 0 until the memory test that a start began is
+done, where release 1.2 could return the previous result for a few cycles after the start. A
+driver that polls BIST_RESULT alone therefore reads a finished test's word only. The read data
+registers of BIST_RESULT's bits now take a gate from the core's done flag, a ``clk_core`` to
+``clk_cfg`` path timed like the other core-side reads.
 
 Test
 ====

@@ -7,18 +7,19 @@ from pathlib import Path
 
 from PIL import Image
 
-# Width in pixels of each level's picture
-WIDTHS = {"rtf_partition": 480, "rtf_top": 900}
+# Width in pixels of each level's picture, and where the flow leaves it under the build folder
+WIDTHS = {"rtf_partition": 480, "rtf_top": 900, "rtf_top_eco": 900}
+SOURCES = {"rtf_top_eco": "rtf_top_eco/layout/reports/6_final.png"}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Shrink each level's final layout picture for the documents")
-    parser.add_argument("--build", default="build", help="build folder with LEVEL/reports/6_final.png")
+    parser.add_argument("--build", default="build", help="build folder with each level's final picture")
     parser.add_argument("--out", default="doc/images", help="folder for LEVEL.png")
     args = parser.parse_args()
 
     for level, width in WIDTHS.items():
-        source = Path(args.build) / level / "reports" / "6_final.png"
+        source = Path(args.build) / SOURCES.get(level, f"{level}/reports/6_final.png")
         if not source.is_file():
             print(f"layout pictures: {source} is missing", file=sys.stderr)
             return 1
