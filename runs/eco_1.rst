@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Runs eco-1 to eco-5: BIST_RESULT gating ECO
-==========================================
+===========================================
 
 Release 1.3 makes BIST_RESULT read 0 whenever STATUS.bist_done reads 0 (design review R20). The
 change is an ECO on the routed database of run top-21, which ``make`` rebuilds bit for bit. The
