@@ -139,7 +139,7 @@ cell counts among the hold cells. The clock tree, the pins and the straps are th
 Function
 ========
 
-``make eco-equivalence`` proves the ECO's netlist equal to the patched RTL (eqcheck, scan_en held
+``make eco-equivalence`` proves the ECO's netlist equal to the patched RTL (the equivalence checker, scan_en held
 at 0, scan outputs left off), and ``make eco-equivalence-fault`` shows the same proof failing on
 release 1.2's netlist (first difference at ``s_axil_rdata[18]``). Sign-off's ``equiv`` compares
 the ECO's netlist with the patched RTL synthesized alone (``build/rtf_top_eco/synth.v``) and

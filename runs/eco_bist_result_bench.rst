@@ -21,7 +21,7 @@ one during probes after a finished test, both dropped, and resets the core while
 Release 1.2's RTL
 =================
 
-``make eco-bench-stale`` runs the patched bench's new run in Poppy (seed 1) on the unpatched
+``make eco-bench-stale`` runs the patched bench's new run in the simulator (seed 1) on the unpatched
 ``rtl/`` and passes only when every failure that the run reports is the stale word. It failed at
 offsets 2, 3 and 4::
 
@@ -37,7 +37,7 @@ offsets. The same target run by hand on the patched RTL failed, as it must, beca
 simulation passed.
 
 The STATUS column below comes from a trial copy of the bench that read STATUS in place of
-BIST_RESULT on the 1.2 RTL (Poppy, seed 1). That copy is not kept. It confirms that bist_done
+BIST_RESULT on the 1.2 RTL (the simulator, seed 1). That copy is not kept. It confirms that bist_done
 clears at offset 2, as the ports and registers document states.
 
 ======  ===================  ================  ================
@@ -81,7 +81,7 @@ the bench's patch. The new run took 0.6 and 1.0 s of processor time, and the twe
 3.9 s together. ``make function-top-eco`` took 728 and 755 s with four threads, against 807 s
 for ``make function-top``, most of it in the mutant check. Both arms of the gate are covered.
 The mutant draw put no mutant in the gate, so four were made by hand in a copy of the patched
-RTL and run in Poppy against all twelve runs. Each was caught:
+RTL and run in the simulator against all twelve runs. Each was caught:
 
 ==========================  =============================================================
 gate mutant                 caught by
