@@ -10,7 +10,6 @@ include tools/flow.mk
 -include flow/sources.mk
 -include tools/targets.mk
 -include flow/breakdown.mk
--include tools/eco.mk
 
 SIGNOFF_JOBS ?= 4
 
@@ -21,10 +20,10 @@ CHECK_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p
   $(LEF_DIR)/fakeram_256x64.lef
 
 .PHONY: test model-test function function-partition function-top early early-partition early-top \
-  floorplan-check floorplan-check-fault lock eco-model-test function-top-eco
+  floorplan-check floorplan-check-fault lock
 
 # Run the integration tests
-test: model-test lock function eco-sources eco-model-test function-top-eco eco-bench-stale partition-global-place \
+test: model-test lock function partition-global-place \
   partition-equivalence early partition-place floorplan-check floorplan-check-fault
 	@echo "make test: every step passed"
 
@@ -32,13 +31,6 @@ test: model-test lock function eco-sources eco-model-test function-top-eco eco-b
 model-test:
 	@echo "== reference model"
 	python3 -m unittest -v model.test_rtf_model
-
-# Test the ECO's patched copy of the reference model
-# Link the committed vector cases beside the copy, because its tests compare them with the model.
-eco-model-test: eco-sources
-	@echo "== reference model of the ECO"
-	ln -sfn $(FLOW_ROOT)/tests $(ECO_SOURCES)/tests
-	cd $(ECO_SOURCES) && python3 -m unittest -v model.test_rtf_model
 
 # Compare the locked limits
 lock:
@@ -55,12 +47,6 @@ function-partition:
 function-top:
 	@echo "== sign-off function checks of rtf_top"
 	signoff run signoff/rtf_top.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/rtf_top.function
-
-# Run the same checks on the ECO's patched RTL and bench
-function-top-eco: eco-sources
-	@echo "== sign-off function checks of the ECO's rtf_top"
-	signoff run signoff/rtf_top_eco.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/rtf_top_eco.function
 
 # Judge constraints and taps before routing
 early: early-partition early-top
@@ -94,13 +80,12 @@ floorplan-check-fault: partition-place
 	grep -q "FAIL  bank 1 orientation" build/checks/turned_bank.log
 	@echo "floorplan check failed on the turned bank, as it must"
 
-.PHONY: signoff signoff-partition signoff-top signoff-top-eco checks handoff handoff-fault
+.PHONY: signoff signoff-partition signoff-top checks handoff handoff-fault
 
-# Rebuild both levels to GDS, apply the ECO to the top, then run the whole sign-off of the partition and of the ECO's
-# top and the project's own checks
+# Rebuild both levels to GDS, then run the whole sign-off of each level and the project's own checks
 # Give RECORD=--record to write a passing run's figures to runs/signoff.csv, and RELEASE=--release for the release
-# bars, under which nothing may stay open. signoff-top still signs off release 1.2's top on its own.
-signoff: signoff-partition signoff-top-eco checks eco-equivalence eco-equivalence-fault
+# bars, under which nothing may stay open.
+signoff: signoff-partition signoff-top checks
 
 signoff-partition: partition-views partition-sources
 	@echo "== whole sign-off of rtf_partition"
@@ -111,12 +96,7 @@ signoff-top: signoff-partition top-views
 	@echo "== whole sign-off of rtf_top"
 	signoff run signoff/rtf_top.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top
 
-signoff-top-eco: signoff-partition eco-views eco-synth
-	@echo "== whole sign-off of the ECO's rtf_top"
-	signoff run signoff/rtf_top_eco.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top_eco
-
-# The own checks judge release 1.3's top, the functional ECO in build/rtf_top_eco, unless TOP_RESULT=1.2 names
-# run top-21's. Flat timing runs before the targets check, which reads its reports.
+# Flat timing runs before the targets check, which reads its reports
 checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat-timing-signoff flat-timing-fault \
   targets targets-fault ir-map ir-map-fault
 
@@ -125,8 +105,8 @@ checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat
 # The partition's views are the ones that the top's sign-off read, and each view that a sign-off run read must still
 # have its bytes. Each SDC names the port budgets' reference registers that sign-off counted from, resolved first in
 # timer sessions of their own, and the check compares the hand-off's slack with sign-off's figures (tools/handoff.mk).
-# The top is release 1.3's functional ECO, handed off as rtf_top_eco from its own layout and sign-off run. The
-# HANDOFF_TOP_* variables of tools/handoff.mk name its files, and the layout must be the one that its run read.
+# The HANDOFF_TOP_* variables of tools/handoff.mk name the top's files, and the layout must be the one that its run
+# read.
 # Give the runs' names and commit when the build came from another checkout.
 include tools/handoff.mk
 HANDOFF = build/handoff
@@ -149,8 +129,7 @@ handoff_level = python3 scripts/handoff.py collect --level $(1) --name $(2) --ru
   $(4) --constraints constraints --resolved $(HANDOFF_WORK)/$(2) --out $(5) $(HANDOFF_REPORTS) $(6)
 handoff_make = $(MAKE) --no-print-directory -f tools/handoff.mk
 
-# Build the ECO's views first, and give HANDOFF_TOP_PREREQUISITES=top-views with release 1.2's top
-HANDOFF_TOP_PREREQUISITES ?= eco-views
+HANDOFF_TOP_PREREQUISITES ?= top-views
 
 handoff: partition-views $(HANDOFF_TOP_PREREQUISITES)
 	@echo "== hand-off views of rtf_partition (run $(HANDOFF_PARTITION_RUN)) and of rtf_top as $(HANDOFF_TOP_NAME)" \

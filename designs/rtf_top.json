@@ -68,7 +68,8 @@
       "+test=bist +mode=bist +bank_fault=6,2,200,63",
       "+test=bist +bank_fault=2,6,77,13:2,1,77,13:5,0,3,40",
       "+test=registers",
-      "+test=collide"
+      "+test=collide",
+      "+test=bist_result +bank_fault=4,3,150,9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -382,14 +382,27 @@ class Filter:
 
     # Memory test
 
-    def start_bist(self, core_idle=True):
-        """Request a BIST; it runs to completion at once or is dropped."""
-        if not core_idle:
+    def start_bist(self, core_idle=True, finish=True):
+        """Request a BIST; it is dropped, or runs to completion at once unless finish is False."""
+        if not core_idle or self.state == STATE_BIST:
             self.bist_rejected = True
             return False
 
-        # Run the march and record the first failure
+        # Clear the flags and the set, and hold the streams
         self.bist_rejected = False
+        self.bist_done = False
+        self.bist_fail = False
+        self._empty_set()
+        self.layout.clear_banks()
+        self.state = STATE_BIST
+        if finish:
+            self.finish_bist()
+        return True
+
+    def finish_bist(self):
+        """End the running BIST and record the first failure."""
+        if self.state != STATE_BIST:
+            raise ProtocolError("no BIST runs")
         failing = 0
         first_bank = 0
         first_address = 0
@@ -402,11 +415,7 @@ class Filter:
         self.bist_result = failing | (first_bank << 8) | (first_address << 16)
         self.bist_fail = failing != 0
         self.bist_done = True
-
-        # Leave the set empty
-        self._empty_set()
-        self.layout.clear_banks()
-        return True
+        self.state = STATE_EMPTY
 
     # Register block
 
@@ -437,7 +446,7 @@ class Filter:
             "ID": ID_VALUE,
             "CONTROL": 0,
             "STATUS": self.status_word(),
-            "BIST_RESULT": self.bist_result,
+            "BIST_RESULT": self.bist_result if self.bist_done else 0,
             "BUILD_COUNT": self.build_count,
             "PROBE_BEATS": self.probe_beats,
             "MASK_BEATS": self.mask_beats,

@@ -444,6 +444,41 @@ class RegisterTests(unittest.TestCase):
         self.assertEqual(self.read(model, "BIST_RESULT")[0], 1 << 5 | 6 << 8 | 0x9C << 16)
         say("bank fault in partition 5 bank 6 address 0x9C: fail, BIST_RESULT 0x009C0620")
 
+    def test_bist_result_follows_done(self):
+        model = rtf.Filter()
+        model.bank_fault = (4, 3, 150, 9)
+        word = 1 << 4 | 3 << 8 | 150 << 16
+        model.write(rtf.REGISTERS["CONTROL"], rtf.CONTROL_BIST_START)
+        self.assertEqual(self.read(model, "BIST_RESULT"), (word, rtf.OKAY))
+        say(f"failing test: BIST_RESULT {word:#010x}")
+
+        # Start the next test and ask for another while it runs
+        self.assertTrue(model.start_bist(finish=False))
+        self.assertEqual(self.read(model, "STATUS")[0], rtf.STATE_BIST | 1 << 3)
+        self.assertEqual(self.read(model, "BIST_RESULT"), (0, rtf.OKAY))
+        model.write(rtf.REGISTERS["CONTROL"], rtf.CONTROL_BIST_START)
+        self.assertEqual(self.read(model, "STATUS")[0], rtf.STATE_BIST | 1 << 3 | 1 << 6)
+        self.assertEqual(self.read(model, "BIST_RESULT"), (0, rtf.OKAY))
+        say("while a test runs: bist_done 0 and BIST_RESULT 0, a second start dropped")
+
+        # Keep the finished word over a dropped start
+        model.finish_bist()
+        self.assertEqual(self.read(model, "STATUS")[0], 1 << 4 | 1 << 5 | 1 << 6)
+        self.assertEqual(self.read(model, "BIST_RESULT"), (word, rtf.OKAY))
+        model.write(rtf.REGISTERS["CONTROL"], rtf.CONTROL_BIST_START, core_idle=False)
+        self.assertEqual(self.read(model, "STATUS")[0], 1 << 4 | 1 << 5 | 1 << 6)
+        self.assertEqual(self.read(model, "BIST_RESULT"), (word, rtf.OKAY))
+        say("finished test: word kept over a start dropped on a busy core")
+
+        # Reset the core while a test runs
+        model.start_bist(finish=False)
+        model.reset_core()
+        self.assertEqual(self.read(model, "STATUS"), (0, rtf.OKAY))
+        self.assertEqual(self.read(model, "BIST_RESULT"), (0, rtf.OKAY))
+        with self.assertRaises(rtf.ProtocolError):
+            model.finish_bist()
+        say("core reset during a test: STATUS and BIST_RESULT 0, no test left running")
+
 
 class VectorTests(unittest.TestCase):
     def test_format_round_trip(self):
