@@ -4,18 +4,10 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_PARTITION_NETLIST ?= $(CHECKS_ROOT)/build/rtf_partition/final.v
-
-# Top under check: eco for release 1.3's functional ECO, the default, or 1.2 for run top-21
-TOP_RESULT ?= eco
-ifeq ($(filter eco 1.2,$(TOP_RESULT)),)
-$(error TOP_RESULT is '$(TOP_RESULT)', give eco or 1.2)
-endif
-for_top_result = $(if $(filter eco,$(TOP_RESULT)),$(1),$(2))
-CHECKS_ECO = $(CHECKS_ROOT)/build/rtf_top_eco
-CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks$(call for_top_result,/rtf_top_eco)
-CHECKS_TOP_NETLIST ?= $(call for_top_result,$(CHECKS_ECO),$(CHECKS_ROOT)/build/rtf_top)/final.v
-CHECKS_TOP_RTL ?= $(call for_top_result,$(CHECKS_ECO)/src/rtl,$(CHECKS_ROOT)/rtl)
-CHECKS_TB ?= $(call for_top_result,$(CHECKS_ECO)/src/tb,$(CHECKS_ROOT)/tb)
+CHECKS_TOP_NETLIST ?= $(CHECKS_ROOT)/build/rtf_top/final.v
+CHECKS_TOP_RTL ?= $(CHECKS_ROOT)/rtl
+CHECKS_TB ?= $(CHECKS_ROOT)/tb
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
 CHECKS_SEED ?= 1
 CHECKS_TIMEOUT ?= 600
 
@@ -29,7 +21,7 @@ CHECKS_SCAN_SHIFT = python3 $(CHECKS_ROOT)/scripts/checks/scan_shift.py $(CHECKS
 CHECKS_FOUR_STATE = python3 $(CHECKS_ROOT)/scripts/checks/four_state.py $(CHECKS_OPTIONS)
 CHECKS_FAULT = python3 $(CHECKS_ROOT)/scripts/checks/netlist_fault.py
 
-.PHONY: scan-shift scan-shift-top scan-shift-fault four-state four-state-top four-state-fault
+.PHONY: scan-shift scan-shift-top scan-shift-fault scan-shift-spare-fault four-state four-state-top four-state-fault
 
 # Shift through every chain of the partition, then of the top
 scan-shift:
@@ -39,7 +31,7 @@ scan-shift:
 	@$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/checks.mk scan-shift-top
 
 scan-shift-top:
-	@echo "== scan shift through the chains of rtf_top ($(TOP_RESULT))"
+	@echo "== scan shift through the chains of rtf_top"
 	$(CHECKS_SCAN_SHIFT) --level rtf_top --netlist $(CHECKS_TOP_NETLIST) \
 	  --partition-netlist $(CHECKS_PARTITION_NETLIST) --out $(CHECKS_BUILD)/scan_shift/rtf_top
 
@@ -55,18 +47,33 @@ scan-shift-fault:
 	grep -q "^SCAN SHIFT FAIL: .*chain 5 delivers no stream" $(CHECKS_BUILD)/scan_shift_fault/check.log
 	@echo "scan shift failed on the broken chain, as it must"
 
+# Show that the scan shift check fails, before it simulates, on a spare flop linked into chain 5
+scan-shift-spare-fault:
+	@echo "== scan shift on a partition netlist with a spare flop linked into chain 5, which must fail"
+	rm -rf $(CHECKS_BUILD)/scan_shift_spare_fault
+	$(CHECKS_FAULT) spare-link --netlist $(CHECKS_PARTITION_NETLIST) --chain 5 \
+	  --out $(CHECKS_BUILD)/scan_shift_spare_fault/final.v
+	{ $(CHECKS_SCAN_SHIFT) --level rtf_partition --netlist $(CHECKS_BUILD)/scan_shift_spare_fault/final.v \
+	  --out $(CHECKS_BUILD)/scan_shift_spare_fault/run; echo $$? > $(CHECKS_BUILD)/scan_shift_spare_fault/status; } \
+	  | tee $(CHECKS_BUILD)/scan_shift_spare_fault/check.log
+	test "$$(cat $(CHECKS_BUILD)/scan_shift_spare_fault/status)" -eq 1
+	grep -qE "^SCAN SHIFT FAIL: rtf_partition: spare flop spare_\S+ on chain 5, SI driven by .*, not by a tie cell, QN drives " \
+	  $(CHECKS_BUILD)/scan_shift_spare_fault/check.log
+	! test -e $(CHECKS_BUILD)/scan_shift_spare_fault/run/simulation.log
+	@echo "scan shift failed on the linked spare flop, as it must"
+
 # Run the partition netlist from unknown through reset, alone and inside the top RTL, then the top netlist
 four-state:
 	@echo "== four-state reset check of rtf_partition"
 	$(CHECKS_FOUR_STATE) --level rtf_partition --partition-netlist $(CHECKS_PARTITION_NETLIST) \
 	  --out $(CHECKS_BUILD)/four_state/rtf_partition
-	@echo "== four-state reset check of the rtf_top RTL ($(TOP_RESULT)) with the partition netlist"
+	@echo "== four-state reset check of the rtf_top RTL with the partition netlist"
 	$(CHECKS_FOUR_STATE) --level rtf_top --rtl $(CHECKS_TOP_RTL) --partition-netlist $(CHECKS_PARTITION_NETLIST) \
 	  --out $(CHECKS_BUILD)/four_state/rtf_top_rtl
 	@$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/checks.mk four-state-top
 
 four-state-top:
-	@echo "== four-state reset check of the rtf_top netlist ($(TOP_RESULT))"
+	@echo "== four-state reset check of the rtf_top netlist"
 	$(CHECKS_FOUR_STATE) --level rtf_top --top-netlist $(CHECKS_TOP_NETLIST) \
 	  --partition-netlist $(CHECKS_PARTITION_NETLIST) --out $(CHECKS_BUILD)/four_state/rtf_top
 

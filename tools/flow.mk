@@ -35,7 +35,8 @@ define flow_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-# Stage rules of one level: $(1) target prefix, $(2) level, $(3) constraints, $(4) floorplan scripts, $(5) placement scripts
+# Stage rules of one level: $(1) target prefix, $(2) level, $(3) constraints, $(4) floorplan scripts, $(5) placement
+# scripts, $(6) scripts and settings of detailed placement alone
 define flow_level
 $(1)_STAMPS = $(BUILD_ROOT)/$(2)/stamps
 $(1)_RESULTS = $(BUILD_ROOT)/$(2)/results
@@ -47,8 +48,8 @@ $(1)-floorplan: $$($(1)_STAMPS)/floorplan.done
 $(1)-global-place: $$($(1)_STAMPS)/global_place.done
 $(1)-place: $$($(1)_STAMPS)/place.done
 
-$(1)-equivalence: $$($(1)_STAMPS)/global_place.done
-	$$(call flow_orfs,$(2),$(3)) eqcheck-netlist EQCHECK_STAGE=3_3_place_gp EQCHECK_DIR=$$$$(realpath $(BUILD_ROOT)/$(2))/eqcheck
+$(1)-equivalence: $$($(1)_STAMPS)/place.done
+	$$(call flow_orfs,$(2),$(3)) eqcheck-netlist EQCHECK_STAGE=3_place EQCHECK_DIR=$$$$(realpath $(BUILD_ROOT)/$(2))/eqcheck
 
 $$($(1)_STAMPS)/synth.stamp: flow-force
 	$$(call flow_stamp,$$@,$$(FLOW_RTL) $(3) $$($(1)_CONFIG) $(FLOW_ROOT)/tools/synthesis.tcl $(FLOW_ROOT)/tools/orfs.mk,$$(FLOW_TOOLS) $$(FLOW_DONT_USE))
@@ -88,7 +89,7 @@ $$($(1)_STAMPS)/global_place.done: $$($(1)_STAMPS)/global_place.stamp
 	@touch $$@
 
 $$($(1)_STAMPS)/place.stamp: $$($(1)_STAMPS)/global_place.done flow-force
-	$$(call flow_stamp,$$@,$$($(1)_STAMPS)/global_place.stamp $$($(1)_CONFIG) $(5),$$(FLOW_TOOLS))
+	$$(call flow_stamp,$$@,$$($(1)_STAMPS)/global_place.stamp $$($(1)_CONFIG) $(5) $(6),$$(FLOW_TOOLS))
 
 $$($(1)_STAMPS)/place.done: $$($(1)_STAMPS)/place.stamp
 	@echo "flow: detailed placement of $(2)"
@@ -96,6 +97,7 @@ $$($(1)_STAMPS)/place.done: $$($(1)_STAMPS)/place.stamp
 	$$(call flow_orfs,$(2),$(3)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$$(call flow_orfs,$(2),$(3)) stage-reports REPORT_STAGE=3_place REPORT_SDC=3_place.sdc REPORT_TIMING=1
 	cp $$($(1)_RESULTS)/3_place.def $(BUILD_ROOT)/$(2)/placed.def
+	cp $$($(1)_RESULTS)/spare_cells.csv $(BUILD_ROOT)/$(2)/spare_cells.csv
 	$$(call flow_orfs,$(2),$(3)) layout-picture PICTURE_STAGE=3_place
 	@echo "flow: detailed placement of $(2) took $$$$(( $$$$(date +%s) - $$$$(cat $$@.start) )) s"
 	@touch $$@
@@ -252,12 +254,13 @@ flow-force:
 PARTITION_FLOORPLAN_SCRIPTS = $(FLOW_ROOT)/flow/floorplan.py \
   $(addprefix $(FLOW_ROOT)/flow/scripts/,pins.tcl macros.tcl pdn.tcl scan_swap.tcl reports.tcl wire_rc.tcl)
 PARTITION_PLACEMENT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl reports.tcl picture.tcl)
+PARTITION_SPARE_SCRIPTS = $(FLOW_ROOT)/flow/scripts/spare_cells.tcl $(FLOW_ROOT)/flow/rtf_partition/spares.mk
 PARTITION_CLOCK_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_tree_start.tcl clock_tree_finish.tcl reports.tcl \
   picture.tcl)
 PARTITION_ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,global_route_repair.tcl reports.tcl congestion.tcl)
 PARTITION_FINAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,reports.tcl picture.tcl)
 PARTITION_VIEW_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,timing_view.tcl abstract_view.tcl) \
   $(FLOW_ROOT)/constraints/rtf_partition_views.sdc $(PARTITION_SDC)
-$(eval $(call flow_level,partition,rtf_partition,$(PARTITION_SDC),$(PARTITION_FLOORPLAN_SCRIPTS),$(PARTITION_PLACEMENT_SCRIPTS)))
+$(eval $(call flow_level,partition,rtf_partition,$(PARTITION_SDC),$(PARTITION_FLOORPLAN_SCRIPTS),$(PARTITION_PLACEMENT_SCRIPTS),$(PARTITION_SPARE_SCRIPTS)))
 $(eval $(call flow_closing,partition,rtf_partition,$(PARTITION_SDC),$(PARTITION_CLOCK_SCRIPTS),$(PARTITION_ROUTE_SCRIPTS),$(PARTITION_FINAL_SCRIPTS),$(PARTITION_VIEW_SCRIPTS)))
 $(eval $(call flow_eco,partition,rtf_partition,$(PARTITION_SDC),))

@@ -11,15 +11,13 @@ HANDOFF_HELPER ?= /opt/signoff/sdc.tcl
 HANDOFF_MODES = func shift bist
 HANDOFF_CORNERS = slow typical fast
 
-# The top's inputs, by default those of release 1.3's functional ECO
-# Its hand-off keeps a name of its own, so that its files are not taken for release 1.2's, while the design in them is
-# still module rtf_top. Give HANDOFF_TOP_BUILD=build/rtf_top and HANDOFF_TOP_SIGNOFF=build/signoff/rtf_top for 1.2's.
-HANDOFF_TOP_NAME ?= rtf_top_eco
-HANDOFF_TOP_BUILD ?= $(HANDOFF_BUILD)/rtf_top_eco
+# Top's inputs
+HANDOFF_TOP_NAME ?= rtf_top
+HANDOFF_TOP_BUILD ?= $(HANDOFF_BUILD)/rtf_top
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_BUILD)/final.v
 HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_BUILD)/final.def
 HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_BUILD)/views
-HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/rtf_top_eco
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/rtf_top
 HANDOFF_TOP_PARASITICS ?= $(HANDOFF_TOP_SIGNOFF)/parasitics
 
 # Module, netlist, sign-off folder and extraction of a level: $(1) its hand-off name
@@ -100,7 +98,7 @@ HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
 
 # Resolve the references of one level in every mode and corner:
 # make -f tools/handoff.mk handoff-resolve HANDOFF_LEVEL=LEVEL, into build/handoff_sdc/LEVEL/MODE/CORNER.ref
-# LEVEL is the level's hand-off name (rtf_partition, or rtf_top_eco for the top).
+# LEVEL is the level's hand-off name, rtf_partition or rtf_top.
 HANDOFF_LEVEL ?= rtf_partition
 HANDOFF_RESOLVED ?= $(HANDOFF_WORK)/$(HANDOFF_LEVEL)
 HANDOFF_RESOLVE_SPEFS = $(foreach corner,$(HANDOFF_CORNERS), \

@@ -111,24 +111,28 @@ sim-partition-poppy-all:
 		echo "poppy partition $$name: $$(grep -oE 'BENCH (PASS|FAIL).*' $(SIM_BUILD)/partition_poppy/run.$$name.log | head -1), exit $$status"; \
 	done
 
-# Show that the ECO's BIST_RESULT run fails on release 1.2's RTL
-# The run is taken from the ECO's design file and its bench from the patched copy that eco-sources makes. Each failure
-# that the run reports must be the previous test's word read while bist_done reads 0, so another failure fails here.
-SIM_ECO_DESIGN = $(SIM_ROOT)/designs/rtf_top_eco.json
-SIM_STALE_RUN = $(shell python3 -c 'import json, sys; [print(entry) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"] if entry.split()[0] == "+test=bist_result"]' $(SIM_ECO_DESIGN))
-SIM_STALE_LOG = $(SIM_BUILD)/poppy/eco_stale.log
-SIM_STALE_LINE = BENCH FAIL bist_result at cycle [0-9]+ .*: bist_result offset [0-9]: BIST_RESULT reads [0-9a-f]{8} [0-9] clk_cfg cycles after an accepted start, where bist_done reads 0
+# Show that the bist_result run fails on release 1.2's RTL
+# That RTL is rtl/ with eco/rtl.patch taken back, in a copy. Every failure that the run reports must be the previous
+# test's word read while bist_done reads 0, at offsets 2, 3 and 4 and nowhere else, so any other failure fails here.
+# Take the patch back with --force, since patch would otherwise apply it forwards to a copy that already lacks it.
+SIM_STALE = $(SIM_BUILD)/stale
+SIM_STALE_RTL = $(addprefix $(SIM_STALE)/rtl/,$(notdir $(SIM_RTL)))
+SIM_STALE_RUN = $(shell python3 -c 'import json, sys; [print(entry) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"] if entry.split()[0] == "+test=bist_result"]' $(SIM_DESIGN))
+SIM_STALE_LOG = $(SIM_STALE)/run.log
+SIM_STALE_LINE = BENCH FAIL bist_result at cycle [0-9]+ .*: bist_result offset ([0-9]): BIST_RESULT reads [0-9a-f]{8} \1 clk_cfg cycles after an accepted start, where bist_done reads 0
 
-.PHONY: eco-bench-stale
+.PHONY: bench-stale-fault
 
-eco-bench-stale: eco-sources
-	@echo "== ECO bench's BIST_RESULT run on release 1.2's RTL, which must fail"
+bench-stale-fault:
+	@echo "== bist_result run on release 1.2's RTL, which must fail"
 	test -n "$(SIM_STALE_RUN)"
-	mkdir -p $(SIM_BUILD)/poppy
-	cd $(SIM_ROOT) && poppy sim $(POPPY_FLAGS) --seed $(SEED) $(SIM_RTL) $(SIM_MODELS) $(ECO_SOURCES)/tb/rtf_tb.sv $(SIM_CELLS) \
+	rm -rf $(SIM_STALE) && mkdir -p $(SIM_STALE)
+	cp -r $(SIM_ROOT)/rtl $(SIM_STALE)/rtl
+	patch -R -p1 --force --no-backup-if-mismatch -d $(SIM_STALE) < $(SIM_ROOT)/eco/rtl.patch
+	cd $(SIM_ROOT) && poppy sim $(POPPY_FLAGS) --seed $(SEED) $(SIM_STALE_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_CELLS) \
 		$(SIM_STALE_RUN) +period_ns=$(PERIOD_NS) > $(SIM_STALE_LOG) 2>&1; test $$? -eq 1
 	grep -E 'BIST_RESULT read|BENCH FAIL' $(SIM_STALE_LOG)
-	grep -qE '^BENCH FAIL bist_result: [0-9]+ errors' $(SIM_STALE_LOG)
-	grep -qE '$(SIM_STALE_LINE)' $(SIM_STALE_LOG)
+	grep -qE '^BENCH FAIL bist_result: 3 errors' $(SIM_STALE_LOG)
+	test "$$(grep -oE '$(SIM_STALE_LINE)' $(SIM_STALE_LOG) | sed -E 's/.* offset ([0-9]):.*/\1/' | tr '\n' ' ')" = "2 3 4 "
 	test "$$(grep -c 'BENCH FAIL bist_result at' $(SIM_STALE_LOG))" -eq "$$(grep -cE '$(SIM_STALE_LINE)' $(SIM_STALE_LOG))"
-	@echo "the BIST_RESULT run failed on release 1.2's RTL on the previous test's word, as it must"
+	@echo "the bist_result run failed on release 1.2's RTL on the previous test's word at offsets 2, 3 and 4, as it must"

@@ -1,4 +1,4 @@
-# Own checks of the final layouts: flat timing, layout targets and drop maps
+# Own checks of the final layouts: flat timing, layout targets, footprints and drop maps
 
 SHELL := /bin/bash
 
@@ -9,31 +9,23 @@ FLOW_HOME ?= /opt/orfs/flow
 TARGETS_LAYPNR ?= $(shell command -v laypnr)
 TARGETS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-# Top under check: eco for release 1.3's functional ECO, the default, or 1.2 for run top-21
-TOP_RESULT ?= eco
-ifeq ($(filter eco 1.2,$(TOP_RESULT)),)
-$(error TOP_RESULT is '$(TOP_RESULT)', give eco or 1.2)
-endif
-for_top_result = $(if $(filter eco,$(TOP_RESULT)),$(1),$(2))
-TARGETS_ECO = $(TARGETS_BUILD)/rtf_top_eco
-TARGETS_RESULT_CHECKS ?= $(TARGETS_CHECKS)$(call for_top_result,/rtf_top_eco)
-TARGETS_TOP_SIGNOFF ?= $(TARGETS_BUILD)/signoff/$(call for_top_result,rtf_top_eco,rtf_top)
+# Whole sign-off runs of both levels
+TARGETS_TOP_SIGNOFF ?= $(TARGETS_BUILD)/signoff/rtf_top
 TARGETS_PARTITION_SIGNOFF ?= $(TARGETS_BUILD)/signoff/rtf_partition
 
 # Inputs of both levels
-# The ECO keeps release 1.2's scan chains, so the chain table stays run top-21's.
 TARGETS_TOP = $(TARGETS_BUILD)/rtf_top
 TARGETS_PARTITION = $(TARGETS_BUILD)/rtf_partition
-FLAT_TOP_NETLIST ?= $(call for_top_result,$(TARGETS_ECO),$(TARGETS_TOP))/final.v
-FLAT_TOP_SPEF ?= $(call for_top_result,$(TARGETS_ECO)/final.spef,$(TARGETS_TOP)/results/6_final.spef)
+FLAT_TOP_NETLIST ?= $(TARGETS_TOP)/final.v
+FLAT_TOP_SPEF ?= $(TARGETS_TOP)/results/6_final.spef
 FLAT_PARTITION_NETLIST ?= $(TARGETS_PARTITION)/final.v
 FLAT_PARTITION_SPEF ?= $(TARGETS_PARTITION)/results/6_final.spef
 FLAT_SDC ?= $(TARGETS_ROOT)/constraints/rtf_top.sdc
-FLAT_OUT ?= $(TARGETS_RESULT_CHECKS)/flat_timing
+FLAT_OUT ?= $(TARGETS_CHECKS)/flat_timing
 
 # Sign-off's own extraction of both levels, one file a corner, from the whole sign-off runs: $(1) sign-off folder
 FLAT_SIGNOFF_PARASITICS = $(1)/parasitics/$(2).spef
-FLAT_SIGNOFF_OUT ?= $(TARGETS_RESULT_CHECKS)/flat_timing_signoff
+FLAT_SIGNOFF_OUT ?= $(TARGETS_CHECKS)/flat_timing_signoff
 
 # Cell libraries of one corner in all three thresholds, as the platform names them, with the bank: $(1) SS or FF
 FLAT_CELL_LIBRARIES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
@@ -76,20 +68,20 @@ endef
 # Layout targets
 TARGETS_LEFS = $(wildcard $(TARGETS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(TARGETS_PLATFORM)/lef/fakeram_256x64.lef $(TARGETS_PARTITION)/views/rtf_partition.lef
-TARGETS_OUT ?= $(TARGETS_RESULT_CHECKS)/targets
-TARGETS_TOP_DEF ?= $(call for_top_result,$(TARGETS_ECO),$(TARGETS_TOP))/final.def
+TARGETS_OUT ?= $(TARGETS_CHECKS)/targets
+TARGETS_TOP_DEF ?= $(TARGETS_TOP)/final.def
+TARGETS_PARTITION_DEF ?= $(TARGETS_PARTITION)/final.def
 TARGETS_PARTITION_CHAINS ?= $(TARGETS_PARTITION)/results/3_3_scan_chains.txt
+TARGETS_PARTITION_SPARES ?= $(TARGETS_PARTITION)/spare_cells.csv
+TARGETS_TOP_SPARES ?= $(TARGETS_TOP)/spare_cells.csv
 
-# Release 1.3's targets of the ECO, against release 1.2's figures of run top-21
-# The sign-off record holds run top-21's recorded figures, and the table the rest.
-TARGETS_START_DEF ?= $(call for_top_result,$(TARGETS_ECO)/start.def,$(TARGETS_TOP)/final.def)
-TARGETS_ECO_CELLS ?= $(TARGETS_ROOT)/eco/cells.csv
-TARGETS_RELEASE_OPTIONS = --eco-cells $(TARGETS_ECO_CELLS) --start-def $(TARGETS_START_DEF) \
-  --top-netlist $(FLAT_TOP_NETLIST) --flat-timing $(FLAT_OUT) --flat-timing-signoff $(FLAT_SIGNOFF_OUT) \
-  --release-record $(TARGETS_ROOT)/runs/signoff.csv --release-figures $(TARGETS_ROOT)/runs/top_21_figures.csv \
-  --release-run top-21
-TARGETS_CHECK = python3 $(TARGETS_ROOT)/scripts/check_targets.py $(call for_top_result,$(TARGETS_RELEASE_OPTIONS)) \
-  --partition-def $(TARGETS_PARTITION)/final.def \
+# Release 1.4's targets of both levels, against release 1.3's figures of runs partition-5 and eco-5
+TARGETS_RELEASE_OPTIONS = --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PARTITION_NETLIST) \
+  --flat-timing $(FLAT_OUT) --flat-timing-signoff $(FLAT_SIGNOFF_OUT) \
+  --release-figures $(TARGETS_ROOT)/runs/release_1_3_figures.csv --release-partition-run partition-5 \
+  --release-top-run eco-5 --partition-spares $(TARGETS_PARTITION_SPARES) --top-spares $(TARGETS_TOP_SPARES)
+TARGETS_CHECK = python3 $(TARGETS_ROOT)/scripts/check_targets.py $(TARGETS_RELEASE_OPTIONS) \
+  --partition-def $(TARGETS_PARTITION_DEF) \
   --partition-floorplan-summary $(TARGETS_PARTITION)/reports/2_floorplan.summary.txt \
   --partition-limits $(TARGETS_ROOT)/signoff/rtf_partition.limits.toml \
   --top-def $(TARGETS_TOP_DEF) --top-chains $(TARGETS_TOP)/results/3_3_scan_chains.txt \
@@ -104,12 +96,12 @@ TARGETS_PARTITION_REPORT ?= $(TARGETS_PARTITION_SIGNOFF)/report.json
 
 # Time the top and its eight partitions flat at SS and FF in every mode
 flat-timing:
-	@echo "== flat timing of rtf_top ($(TOP_RESULT)) with the eight partitions, at SS and FF in func, shift and bist"
+	@echo "== flat timing of rtf_top with the eight partitions, at SS and FF in func, shift and bist"
 	$(call flat_run,$(FLAT_PARTITION_SPEF),$(FLAT_OUT))
 
 # Time them again on sign-off's extraction of both levels, each corner with its own, after the whole sign-off runs
 flat-timing-signoff:
-	@echo "== flat timing of rtf_top ($(TOP_RESULT)) on sign-off's extraction, at SS and FF in func, shift and bist"
+	@echo "== flat timing of rtf_top on sign-off's extraction, at SS and FF in func, shift and bist"
 	$(call flat_run,$(call FLAT_SIGNOFF_PARASITICS,$(TARGETS_PARTITION_SIGNOFF),SS),$(FLAT_SIGNOFF_OUT),$(call \
 	  FLAT_SIGNOFF_PARASITICS,$(TARGETS_PARTITION_SIGNOFF),FF),$(call \
 	  FLAT_SIGNOFF_PARASITICS,$(TARGETS_TOP_SIGNOFF),SS),$(call FLAT_SIGNOFF_PARASITICS,$(TARGETS_TOP_SIGNOFF),FF))
@@ -136,11 +128,13 @@ flat-timing-fault:
 
 # Hold both final layouts to the utilization, channel, threshold, scan and size targets
 targets:
-	@echo "== layout targets of rtf_partition and rtf_top ($(TOP_RESULT))"
+	@echo "== layout targets of rtf_partition and rtf_top"
 	$(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) --top-signoff-report $(TARGETS_TOP_REPORT) \
 	  --report $(TARGETS_OUT)/report.txt
 
-# Show that the targets check fails on a partition chain that runs on through the next one's flops
+# Show that the targets check fails on a partition chain that runs on through the next one's flops, on delay cells,
+# a raised drop and a moved pin at the top, and on a partition layout without its spare cells
+# The copy without spare cells keeps the nets that name them, because the check reads only the components.
 targets-fault:
 	@echo "== layout targets with partition chain 1 run on from chain 0, which must fail"
 	mkdir -p $(TARGETS_OUT)_fault
@@ -184,38 +178,85 @@ targets-fault:
 	grep -q "^  FAIL  rtf_top pin order table: 1345 rows, 1 off the layout's pins (first s_build_tdata\[3\])" \
 	  $(TARGETS_OUT)_fault/pin_check.log
 	@echo "targets check failed on the moved pin, as it must"
-	@echo "== release 1.3 targets on release 1.2's layout, which lacks the ECO's gating cells and must fail"
-	{ $(TARGETS_CHECK) $(TARGETS_RELEASE_OPTIONS) --top-def $(TARGETS_TOP)/final.def \
-	  --partition-chains $(TARGETS_PARTITION_CHAINS) --top-signoff-report $(TARGETS_TOP_REPORT) \
-	  --report $(TARGETS_OUT)_fault/gating_report.txt; echo $$? > $(TARGETS_OUT)_fault/gating_status; } \
-	  | tee $(TARGETS_OUT)_fault/gating_check.log
-	test "$$(cat $(TARGETS_OUT)_fault/gating_status)" -eq 1
-	grep -q "^  FAIL  rtf_top ECO cells: 0 of [1-9][0-9]* of .* with their masters, first wrong .* absent$$" \
-	  $(TARGETS_OUT)_fault/gating_check.log
-	@echo "targets check failed on the missing gating cells, as it must"
+	@echo "== layout targets with every spare cell taken out of the partition's layout, which must fail"
+	awk 'NR == FNR { if (/^COMPONENTS /) inside = 1; else if (/^END COMPONENTS/) inside = 0; \
+	    else if (inside && $$1 == "-" && $$2 ~ /^spare_/) removed++; next } \
+	  /^COMPONENTS / { inside = 1; print "COMPONENTS " $$2 - removed " ;"; next } \
+	  /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" { skip = ($$2 ~ /^spare_/) } \
+	  skip { if (/;[[:space:]]*$$/) skip = 0; next } \
+	  { print } \
+	  END { exit !removed }' $(TARGETS_PARTITION_DEF) $(TARGETS_PARTITION_DEF) > $(TARGETS_OUT)_fault/no_spares.def
+	{ $(TARGETS_CHECK) --partition-def $(TARGETS_OUT)_fault/no_spares.def --partition-chains $(TARGETS_PARTITION_CHAINS) \
+	  --top-signoff-report $(TARGETS_TOP_REPORT) --report $(TARGETS_OUT)_fault/spare_report.txt; \
+	  echo $$? > $(TARGETS_OUT)_fault/spare_status; } | tee $(TARGETS_OUT)_fault/spare_check.log
+	test "$$(cat $(TARGETS_OUT)_fault/spare_status)" -eq 1
+	grep -q "^  FAIL  rtf_partition spare area: 0.00 um2 in 0 spare cells" $(TARGETS_OUT)_fault/spare_check.log
+	grep -q "^  FAIL  rtf_partition spare reach: no spare cluster" $(TARGETS_OUT)_fault/spare_check.log
+	grep -q "^  FAIL  rtf_partition spare list: 0 of [1-9][0-9]* cells .*, first wrong spare_.* absent$$" \
+	  $(TARGETS_OUT)_fault/spare_check.log
+	@echo "targets check failed on the layout without spare cells, as it must"
+
+# Outlines, pins and pin order of both levels, against the footprints of release 1.3's final layouts
+FOOTPRINT_OUT ?= $(TARGETS_CHECKS)/footprint
+FOOTPRINT_CASES = $(TARGETS_ROOT)/tests/cases
+FOOTPRINT_CHECK = python3 $(TARGETS_ROOT)/scripts/footprint.py check
+
+.PHONY: footprint footprint-fault
+
+# Hold each level's final layout to its release 1.3 footprint
+footprint:
+	@echo "== outlines, pins and pin order of rtf_partition and rtf_top against release 1.3's"
+	mkdir -p $(FOOTPRINT_OUT)
+	{ status=0; \
+	  $(FOOTPRINT_CHECK) --def $(TARGETS_PARTITION_DEF) --footprint $(FOOTPRINT_CASES)/footprint_rtf_partition_1_3.csv \
+	    || status=1; \
+	  $(FOOTPRINT_CHECK) --def $(TARGETS_TOP_DEF) --footprint $(FOOTPRINT_CASES)/footprint_rtf_top_1_3.csv || status=1; \
+	  echo $$status > $(FOOTPRINT_OUT)/status; } | tee $(FOOTPRINT_OUT)/report.txt
+	test "$$(cat $(FOOTPRINT_OUT)/status)" -eq 0
+
+# Show that the footprint check fails on a partition pin moved east by one M5 track of 48 nm
+footprint-fault:
+	@echo "== footprint with the partition's pin build_data[3] moved by one track, which must fail"
+	mkdir -p $(FOOTPRINT_OUT)_fault
+	awk -v name='build_data[3]' -v step=48 ' \
+	  /^PINS / { pins = 1 } \
+	  /^END PINS/ { pins = 0 } \
+	  pins && $$1 == "-" { moving = ($$2 == name) } \
+	  moving && ($$2 == "FIXED" || $$2 == "PLACED") && $$3 == "(" { $$4 += step; moving = 0; moved++ } \
+	  { print } \
+	  END { exit !moved }' $(TARGETS_PARTITION_DEF) > $(FOOTPRINT_OUT)_fault/moved_pin.def
+	! cmp -s $(TARGETS_PARTITION_DEF) $(FOOTPRINT_OUT)_fault/moved_pin.def
+	{ $(FOOTPRINT_CHECK) --def $(FOOTPRINT_OUT)_fault/moved_pin.def \
+	  --footprint $(FOOTPRINT_CASES)/footprint_rtf_partition_1_3.csv; echo $$? > $(FOOTPRINT_OUT)_fault/status; } \
+	  | tee $(FOOTPRINT_OUT)_fault/check.log
+	test "$$(cat $(FOOTPRINT_OUT)_fault/status)" -eq 1
+	grep -q "^FOOTPRINT FAIL rtf_partition: .*: pin build_data\[3\] INPUT SIGNAL on north .*, 1 of [0-9]* pins differ$$" \
+	  $(FOOTPRINT_OUT)_fault/check.log
+	@echo "footprint check failed on the moved pin, as it must"
 
 # Drop maps at 1.25 times the virus power, drawn from each level's whole sign-off run
 # Static drop is linear in current, so the maps scale the runs' own drops. The figures against the 1.25 times split
 # are information, because the sign-off runs already judge the limit at the virus power.
-IR_OUT ?= $(TARGETS_RESULT_CHECKS)/ir
+IR_OUT ?= $(TARGETS_CHECKS)/ir
 IR_PARTITION_SIGNOFF ?= $(TARGETS_PARTITION_SIGNOFF)
 IR_TOP_SIGNOFF ?= $(TARGETS_TOP_SIGNOFF)
 IR_PARTITION_RUN ?= partition-5
-# The ECO's run goes by its sign-off folder's name until the run table names it
-IR_TOP_RUN ?= $(call for_top_result,eco-5,top-21)
+# The top's run goes by its sign-off folder's name until the run table names it
+IR_TOP_RUN ?= rtf_top
 IR_PICTURES ?= $(IR_OUT)
 # The maps need Matplotlib: give PICTURE_PYTHON a Python 3 that has it where the first python3 on the path has not
 PICTURE_PYTHON ?= python3
 IR_MAPS = $(PICTURE_PYTHON) $(TARGETS_ROOT)/scripts/ir_maps.py --scale 1.25 --supply 0.7 --limit 3.0 \
   --run rtf_partition=$(IR_PARTITION_RUN) --run rtf_top=$(IR_TOP_RUN) \
-  --def rtf_partition=$(TARGETS_PARTITION)/final.def --def rtf_top=$(TARGETS_TOP_DEF) \
+  --def rtf_partition=$(TARGETS_PARTITION_DEF) --def rtf_top=$(TARGETS_TOP_DEF) \
   --share rtf_partition=0.625 --share rtf_top=2.375
 
 .PHONY: ir-map ir-map-fault
 
 # Draw both rails of both levels and add the partition's worst drop to the top's drop at each copy
 ir-map:
-	@echo "== drop maps of rtf_partition and rtf_top ($(TOP_RESULT)) at 1.25 times the virus power, from the sign-off runs"
+	@echo "== drop maps of rtf_partition and rtf_top at 1.25 times the virus power, from the sign-off runs"
 	@$(PICTURE_PYTHON) -c 'import matplotlib' 2>/dev/null || { echo "ir-map: $(PICTURE_PYTHON) has no Matplotlib;" \
 	  "install it with '$(PICTURE_PYTHON) -m pip install matplotlib' or give PICTURE_PYTHON a Python 3 that has it"; \
 	  exit 1; }

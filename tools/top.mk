@@ -16,6 +16,7 @@ TOP_FLOORPLAN_SCRIPTS = $(TOP_PLANNERS) \
   $(addprefix $(FLOW_ROOT)/flow/scripts/,top_floorplan.tcl top_pdn.tcl top_strip_grid.tcl top_grid_check.tcl reports.tcl)
 TOP_PLACEMENT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_global_place.tcl scan_stitch.tcl wire_rc.tcl top_wire_rc.tcl \
   reports.tcl picture.tcl)
+TOP_SPARE_SCRIPTS = $(FLOW_ROOT)/flow/scripts/spare_cells.tcl $(FLOW_ROOT)/flow/rtf_top/spares.mk
 TOP_CLOCK_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_clock_tree_finish.tcl reports.tcl picture.tcl) \
   $(TOP_SDC)
 TOP_ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,global_route_repair.tcl reports.tcl congestion.tcl)
@@ -85,7 +86,7 @@ $(TOP_STAMPS)/global_place.done: $(TOP_STAMPS)/global_place.stamp
 	@touch $@
 
 $(TOP_STAMPS)/place.stamp: $(TOP_STAMPS)/global_place.done flow-force
-	$(call flow_stamp,$@,$(TOP_STAMPS)/global_place.stamp $(TOP_CONFIG) $(TOP_PLACEMENT_SCRIPTS),$(FLOW_TOOLS))
+	$(call flow_stamp,$@,$(TOP_STAMPS)/global_place.stamp $(TOP_CONFIG) $(TOP_PLACEMENT_SCRIPTS) $(TOP_SPARE_SCRIPTS),$(FLOW_TOOLS))
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.stamp
 	@echo "flow: detailed placement of rtf_top"
@@ -93,6 +94,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.stamp
 	$(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(top_orfs) stage-reports REPORT_STAGE=3_place REPORT_SDC=3_place.sdc REPORT_TIMING=1
 	cp $(TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
+	cp $(TOP_RESULTS)/spare_cells.csv $(TOP_BUILD)/spare_cells.csv
 	$(top_orfs) layout-picture PICTURE_STAGE=3_place
 	@echo "flow: detailed placement of rtf_top took $$(( $$(date +%s) - $$(cat $@.start) )) s"
 	@touch $@
