@@ -20,11 +20,11 @@ CHECK_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p
   $(LEF_DIR)/fakeram_256x64.lef
 
 .PHONY: test model-test function function-partition function-top early early-partition early-top \
-  floorplan-check floorplan-check-fault lock
+  floorplan-check floorplan-check-fault floorplan-check-spare-fault lock
 
 # Run the integration tests
-test: model-test lock function partition-global-place \
-  partition-equivalence early partition-place floorplan-check floorplan-check-fault
+test: model-test lock function bench-stale-fault partition-global-place \
+  partition-equivalence early partition-place floorplan-check floorplan-check-fault floorplan-check-spare-fault
 	@echo "make test: every step passed"
 
 # Test the reference model
@@ -80,6 +80,20 @@ floorplan-check-fault: partition-place
 	grep -q "FAIL  bank 1 orientation" build/checks/turned_bank.log
 	@echo "floorplan check failed on the turned bank, as it must"
 
+# Show that the check fails on a spare flop linked into a chain, from the flop before it to the flop after it
+floorplan-check-spare-fault: partition-place
+	@echo "== floorplan check on a spare flop linked into a chain, which must fail"
+	python3 scripts/checks/layout_fault.py spare-link --def build/rtf_partition/placed.def \
+	  --out build/checks/spare_link.def
+	python3 scripts/check_floorplan.py --level rtf_partition --def build/checks/spare_link.def \
+	  --floorplan build/rtf_partition/floorplan.def --config flow/rtf_partition/config.mk \
+	  $(addprefix --lef ,$(CHECK_LEFS)) > build/checks/spare_link.log; test $$? -eq 1
+	grep "spare flops" build/checks/spare_link.log
+	grep -qE "^  FAIL  spare flops: 1 of [0-9]+ linked into a chain, first spare_\S+: on the chain from scan_in\[" \
+	  build/checks/spare_link.log
+	grep -q "^FLOORPLAN CHECK FAIL: .*spare flops" build/checks/spare_link.log
+	@echo "floorplan check failed on the linked spare flop, as it must"
+
 .PHONY: signoff signoff-partition signoff-top checks handoff handoff-fault
 
 # Rebuild both levels to GDS, then run the whole sign-off of each level and the project's own checks
@@ -97,8 +111,8 @@ signoff-top: signoff-partition top-views
 	signoff run signoff/rtf_top.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top
 
 # Flat timing runs before the targets check, which reads its reports
-checks: scan-shift scan-shift-fault four-state four-state-fault flat-timing flat-timing-signoff flat-timing-fault \
-  targets targets-fault ir-map ir-map-fault
+checks: scan-shift scan-shift-fault scan-shift-spare-fault four-state four-state-fault flat-timing flat-timing-signoff \
+  flat-timing-fault targets targets-fault footprint footprint-fault ir-map ir-map-fault
 
 # Collect the hand-off views of each level: GDS, abstract, timing views, netlist, sign-off's parasitics and the
 # constraints of each mode and corner, then time every level, mode and corner from the hand-off alone
@@ -132,7 +146,7 @@ handoff_make = $(MAKE) --no-print-directory -f tools/handoff.mk
 HANDOFF_TOP_PREREQUISITES ?= top-views
 
 handoff: partition-views $(HANDOFF_TOP_PREREQUISITES)
-	@echo "== hand-off views of rtf_partition (run $(HANDOFF_PARTITION_RUN)) and of rtf_top as $(HANDOFF_TOP_NAME)" \
+	@echo "== hand-off views of rtf_partition (run $(HANDOFF_PARTITION_RUN)) and of $(HANDOFF_TOP_NAME)" \
 	  "(run $(HANDOFF_TOP_RUN))"
 	@missing="$(strip $(foreach file,$(HANDOFF_TOP_INPUTS),$(if $(wildcard $(file)),,$(file))))"; \
 	  test -z "$$missing" || { echo "handoff: FAIL $(HANDOFF_TOP_NAME): missing $$missing"; exit 1; }

@@ -18,6 +18,8 @@ EDGE_TOLERANCE_UM = 1.0
 ROUTING_LAYER = {"rtf_partition": "M6", "rtf_top": "M7"}
 SCAN_CHAINS = {"rtf_partition": 16, "rtf_top": 20}
 PAIR_ORIENT = {0: "FN", 1: "N", 2: "FN", 3: "N"}
+SPARE_PREFIX = "spare_"
+TIE_MASTERS = ("TIELO", "TIEHI")
 
 
 class Failures:
@@ -33,6 +35,14 @@ class Failures:
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def is_scan_flop(master):
+    return master.startswith("SDF")
+
+
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
 
 
 def read_lef_sizes(paths):
@@ -192,7 +202,7 @@ def trace_chains(layout, lef_pins, ports_in, ports_out):
                     return ("port", pin)
             for inst, pin in sink_of.get(current, []):
                 master = components[inst][0]
-                if master.startswith("SDF") and pin == "SI":
+                if is_scan_flop(master) and pin == "SI":
                     return ("flop", inst)
                 if master.startswith(("BUF", "INV", "HB")):
                     pending.extend(output_net.get(inst, []))
@@ -200,25 +210,68 @@ def trace_chains(layout, lef_pins, ports_in, ports_out):
 
     chains = {}
     for port in ports_in:
-        flops = 0
+        flops = []
         net = port
         reached = None
-        seen = set()
         while True:
             kind, stop = next_stop(net)
             if kind == "port":
                 reached = stop
                 break
-            if kind is None or stop in seen:
+            if kind is None or stop in flops:
                 break
-            seen.add(stop)
-            flops += 1
+            flops.append(stop)
             outputs = output_net.get(stop, [])
             if not outputs:
                 break
             net = outputs[0]
         chains[port] = (flops, reached)
     return chains
+
+
+def spare_links(layout, lef_pins, chains):
+    """Return the spare scan flops, and what links each linked one into a chain.
+
+    A spare flop is linked when a traced chain passes it, when its SI is driven by anything but one tie cell, or when
+    its QN drives any pin.
+    """
+    components = layout["components"]
+    net_of = {}
+    for net, terms in layout["nets"].items():
+        for term in terms:
+            net_of[term] = net
+    on_chain = {flop: port for port, (flops, _) in chains.items() for flop in flops}
+
+    def name_of(inst, pin):
+        return pin if inst == "PIN" else f"{inst} {pin}"
+
+    spares = sorted(name for name, (master, _) in components.items() if is_spare(name) and is_scan_flop(master))
+    links = {}
+    for name in spares:
+        reasons = []
+        if name in on_chain:
+            reasons.append(f"on the chain from {on_chain[name]}")
+
+        # Check that one tie cell drives SI
+        net = net_of.get((name, "SI"))
+        drivers = [(inst, pin) for inst, pin in layout["nets"].get(net, [])
+                   if inst == "PIN" or lef_pins.get(components.get(inst, ("",))[0], {}).get(pin) == "OUTPUT"]
+        tied = (len(drivers) == 1 and drivers[0][0] != "PIN"
+                and components.get(drivers[0][0], ("",))[0].startswith(TIE_MASTERS))
+        if net is None:
+            reasons.append("SI on no net")
+        elif not tied:
+            reasons.append(f"SI on net {net} driven by "
+                           + (", ".join(name_of(*driver) for driver in drivers[:3]) if drivers else "nothing"))
+
+        # Check that QN is left open
+        net = net_of.get((name, "QN"))
+        loads = [term for term in layout["nets"].get(net, []) if term != (name, "QN")]
+        if loads:
+            reasons.append(f"QN drives {', '.join(name_of(*load) for load in loads[:3])}")
+        if reasons:
+            links[name] = reasons
+    return spares, links
 
 
 def main():
@@ -374,16 +427,24 @@ def main():
             ports_in = [f"scan_in[{128 + index}]" for index in range(count)]
         ports_out = {name.replace("in", "out") for name in ports_in}
         chains = trace_chains(layout, lef_pins, ports_in, ports_out)
-        lengths = [flops for flops, _ in chains.values()]
+        lengths = [len(flops) for flops, _ in chains.values()]
         broken = [port for port, (_, reached) in chains.items() if reached != port.replace("in", "out")]
-        scan_flops = sum(1 for master, _ in components.values() if master.startswith("SDF"))
+        scan_flops = sum(1 for name, (master, _) in components.items() if is_scan_flop(master) and not is_spare(name))
+        covered = sum(1 for flops, _ in chains.values() for name in flops if not is_spare(name))
         failures.check(not broken, "chain ends", f"{count - len(broken)} of {count} reach their scan_out")
         failures.check(max(lengths) <= CHAIN_MAX_FLOPS, "chain length",
                        f"longest {max(lengths)}, limit {CHAIN_MAX_FLOPS}")
         failures.check(max(lengths) - min(lengths) <= CHAIN_SPREAD_MAX, "chain balance",
                        f"{min(lengths)} to {max(lengths)} flops")
-        failures.check(sum(lengths) == scan_flops, "chain coverage",
-                       f"{sum(lengths)} of {scan_flops} scan flops on chains")
+        failures.check(covered == scan_flops, "chain coverage",
+                       f"{covered} of {scan_flops} scan flops on chains, spare flops left out")
+
+        # Check that no spare flop is linked into a chain
+        spares, links = spare_links(layout, lef_pins, chains)
+        first = next(iter(links.items()), None)
+        failures.check(not links, "spare flops",
+                       f"{len(links)} of {len(spares)} linked into a chain, first {first[0]}: {'; '.join(first[1])}"
+                       if first else f"{len(spares)} spare scan flops, none linked into a chain")
 
     if failures.items:
         print(f"FLOORPLAN CHECK FAIL: {', '.join(failures.items)}")

@@ -15,38 +15,50 @@ from check_floorplan import (CHAIN_MAX_FLOPS, CHAIN_SPREAD_MAX, CHANNEL_MAX_UM, 
 from digests import SHORT, print_digests, read_digests
 
 PARTITIONS = 8
-# Planned sizes as the specification corrects them from the routed levels, taps, hold and repair cells counted
+LEVELS = ("rtf_partition", "rtf_top")
+# Planned sizes as the specification corrects them from the routed levels, taps, hold and repair cells counted,
+# to which the spare cells of each level are added
 PLAN_PARTITION_INSTANCES = 25700
 PLAN_TOP_INSTANCES = 31100
 PLAN_INSTANCES = PARTITIONS * PLAN_PARTITION_INSTANCES + PLAN_TOP_INSTANCES
 INSTANCE_TOLERANCE = 0.10
-# Release 1.1: hold cells and repair buffers of the top, against release 1.0's figures (runs top-9 and partition-4)
-TOP_HOLD_CELLS_MAX = 3000
-TOP_HOLD_CELLS_1_0 = 7312
+# Hold cells of each level, and release 1.1's bar on the top's repair buffers
+HOLD_CELLS_MAX = {"rtf_partition": 600, "rtf_top": 3000}
 TOP_REPAIR_BUFFERS_BELOW = 4811
-PARTITION_HOLD_CELLS_1_0 = 964
 HOLD_NAME = re.compile(r"(hold|eco_hold)\d")
 REPAIR_NAME = re.compile(r"(rebuffer|load_slew|max_length)\d")
-# Release 1.2: the top's static drop at the virus power, a tenth of its 1.9% share held back, against release 1.1's
-# figures (runs top-20 and partition-5); the partition's own drop may not rise above release 1.1's
-TOP_DROP_PCT_MAX = 1.71
-TOP_DROP_PCT_1_1 = {"VDD": 1.7744, "VSS": 1.864}
-PARTITION_DROP_PCT_MAX = 0.5
-PARTITION_DROP_PCT_1_1 = {"VDD": 0.34771, "VSS": 0.24871}
+# Static drop of each level at the virus power
+DROP_PCT_MAX = {"rtf_partition": 0.40, "rtf_top": 1.71}
+RAILS = ("VDD", "VSS")
 DROP_ITEM = re.compile(r"drop/(VDD|VSS)$")
 DROP_TEXT = re.compile(r"\s*([\d.]+) %")
 SLVT_SHARE_MAX = 0.35
 UTILIZATION_TARGET = 0.52
-# Release 1.3: the functional ECO on the routed top, against release 1.2's figures
-ECO_SETUP_PS_MIN = 25.0
-ECO_HOLD_PS_MIN = 4.0
-ECO_CLOCK_PS_WITHIN = 0.5
-STORAGE_MASTER = re.compile(r"(DFF|SDF|DHL|DLL)")
+# Timing of each level and of the whole block
+SETUP_PS_MIN = 25.0
+HOLD_PS_MIN = 4.0
+SKEW_PS_MAX = 100.0
+SPREAD_PS_MAX = 50.0
+# Spare cells, judged on each level's own layout
+SPARE_PREFIX = "spare_"
+SPARE_CLUSTER = re.compile(r"(spare_c\d+)_\S+$")
+SPARE_SHARE = (0.01, 0.03)
+SPARE_REACH_UM = 30.0
+SPARE_LIST_COLUMNS = ("instance", "master", "x_dbu", "y_dbu", "orientation")
+NOT_OWN_CELLS = ("FILLER", "TAPCELL", "DECAP")
+FLOP_MASTER = re.compile(r"(DFF|SDF|DHL|DLL)")
 SLACK_FIGURE = re.compile(r"(setup|hold)_slack_(\w+)_(SS|TT|FF)_ns$")
 FLAT_SLACK = re.compile(r"\s+(slow|fast)\s+(\w+)\s+setup\s+(-?[\d.]+) ps\s+hold\s+(-?[\d.]+) ps$")
 FLAT_SPREAD = re.compile(r"\s+(slow|fast)\s+(\w+)\s+clk_core\s+spread\s+([\d.]+) ps over \d+ flops$")
 FLAT_MODES = ("func", "shift", "bist")
 EXTRACTIONS = {"flow": "the flow's extraction", "signoff": "sign-off's extraction"}
+RELEASE_FIGURES = {
+    "rtf_partition": ("setup_SS_ps", "hold_FF_ps", "hold_SS_ps", "drop_VDD_pct", "drop_VSS_pct", "power_mw",
+                      "cell_area_um2", "hold_cells", "placed_instances"),
+    "rtf_top": ("setup_SS_ps", "hold_FF_ps", "hold_SS_ps", "drop_VDD_pct", "drop_VSS_pct", "own_power_mw",
+                "cell_area_um2", "hold_cells", "repair_buffers", "placed_instances", "clock_skew_ps",
+                *(f"flat_{kind}_{figure}" for kind in EXTRACTIONS
+                  for figure in ("setup_SS_ps", "hold_SS_ps", "hold_FF_ps", "clk_core_spread_SS_ps")))}
 
 
 class Findings(Failures):
@@ -65,6 +77,9 @@ class Findings(Failures):
 
 class Unreadable(Exception):
     pass
+
+
+READ_ERRORS = (Unreadable, OSError, ValueError, KeyError, IndexError, TypeError, ZeroDivisionError)
 
 
 def need(path, what):
@@ -122,7 +137,21 @@ def read_components(path):
                         (location[0] * scale, location[1] * scale, location[2]))
                  for name, (master, location) in components.items()}
     return {"die": [value * scale for value in die], "rows": [(x * scale, y * scale) for x, y in rows],
-            "components": locations}
+            "components": locations, "units": units}
+
+
+def read_macro_classes(paths):
+    """The first CLASS of each macro, which some abstracts give ahead of the SIZE that read_lef_sizes waits for."""
+    classes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) > 1 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) > 1 and words[0] == "CLASS" and macro not in classes:
+                classes[macro] = words[1]
+    return classes
 
 
 def read_summary(path, label):
@@ -156,10 +185,21 @@ def count_cells(layout, sizes):
     slvt = 0
     cell_area = 0.0
     macro_area = 0.0
-    for master, location in layout["components"].values():
+    spares = 0
+    spare_area = 0.0
+    own_area = 0.0
+    for name, (master, location) in layout["components"].items():
         if master not in sizes:
             raise Unreadable(f"no LEF view of {master}")
         width, height, kind = sizes[master]
+
+        # Split the spare cells from the level's own standard cells
+        if name.startswith(SPARE_PREFIX):
+            spares += 1
+            spare_area += width * height
+        elif kind != "BLOCK" and not master.startswith(NOT_OWN_CELLS):
+            own_area += width * height
+
         if master.startswith(("FILLER", "DECAP")):
             continue
         if location is None:
@@ -176,7 +216,8 @@ def count_cells(layout, sizes):
         if master.endswith("_SL"):
             slvt += 1
     return {"placed": placed, "unplaced": unplaced, "cells": cells, "slvt": slvt,
-            "cell_area": cell_area, "macro_area": macro_area}
+            "cell_area": cell_area, "macro_area": macro_area, "spares": spares, "spare_area": spare_area,
+            "own_area": own_area}
 
 
 def read_pending(path):
@@ -197,11 +238,14 @@ def read_pending(path):
 
 def count_kinds(layout, level):
     """Count the hold cells and repair buffers of a level as the census of runs/hold_census_1.rst does: at the top
-    every delay cell and every buffer named by hold repair, in the partition the cells named by hold repair."""
+    every delay cell and every buffer named by hold repair, in the partition the cells named by hold repair. Spare
+    cells never count."""
     hold = 0
     repair = 0
     for name, (master, _) in layout["components"].items():
         name = unescape(name)
+        if name.startswith(SPARE_PREFIX):
+            continue
         if (level == "rtf_top" and master.startswith("HB")) or \
                 (HOLD_NAME.match(name) and master.startswith(("HB", "BUF"))):
             hold += 1
@@ -240,7 +284,9 @@ def gaps_between(boxes, axis):
 
 
 def check_chains(findings, level, chains, layout):
-    scan_flops = {name for name, (master, _) in layout["components"].items() if master.startswith("SDF")}
+    # Leave out the spare flops, which are on no chain
+    scan_flops = {name for name, (master, _) in layout["components"].items()
+                  if master.startswith("SDF") and not name.startswith(SPARE_PREFIX)}
     wanted = SCAN_CHAINS[level]
     findings.check(len(chains) == wanted, f"{level} chain count", f"{len(chains)} chains, wanted {wanted}")
     miscounted = [chain["port"] for chain in chains if chain["length"] != len(chain["flops"])]
@@ -298,8 +344,6 @@ def check_partition(findings, args, sizes, figures):
     # Check the scan chains against the final layout
     check_chains(findings, level, read_chains(args.partition_chains), layout)
     counts["hold"], counts["repair"] = count_kinds(layout, level)
-    findings.note(f"{level} hold cells {counts['hold']} (release 1.0: {PARTITION_HOLD_CELLS_1_0}), "
-                  f"repair buffers {counts['repair']}")
     figures[level] = counts
 
 
@@ -333,14 +377,27 @@ def check_top(findings, args, sizes, figures):
     check_chains(findings, level, read_chains(args.top_chains), layout)
     counts["placed"] -= len(blocks)
 
-    # Check release 1.1's hold cells and repair buffers
     counts["hold"], counts["repair"] = count_kinds(layout, level)
-    findings.check(counts["hold"] <= TOP_HOLD_CELLS_MAX, f"{level} hold cells",
-                   f"{counts['hold']}, at most {TOP_HOLD_CELLS_MAX} wanted (release 1.0: {TOP_HOLD_CELLS_1_0})")
-    findings.check(counts["repair"] < TOP_REPAIR_BUFFERS_BELOW, f"{level} repair buffers",
-                   f"{counts['repair']}, fewer than {TOP_REPAIR_BUFFERS_BELOW} wanted (release 1.0: "
-                   f"{TOP_REPAIR_BUFFERS_BELOW})")
     figures[level] = counts
+
+
+def check_cells(findings, args, sizes, figures):
+    release = read_release(args)
+
+    # Check each level's hold cells, spare cells left out
+    for level in LEVELS:
+        counts = figures[level]
+        limit = HOLD_CELLS_MAX[level]
+        findings.check(counts["hold"] <= limit, f"{level} hold cells",
+                       f"{counts['hold']}, at most {limit} wanted (release 1.3: "
+                       f"{release[level]['hold_cells']:.0f}, run {args.release_runs[level]})")
+
+    # Report the repair buffers, with release 1.1's bar at the top
+    findings.note(f"rtf_partition repair buffers {figures['rtf_partition']['repair']}")
+    repair = figures["rtf_top"]["repair"]
+    findings.check(repair < TOP_REPAIR_BUFFERS_BELOW, "rtf_top repair buffers",
+                   f"{repair}, fewer than {TOP_REPAIR_BUFFERS_BELOW} wanted by release 1.1 (release 1.3: "
+                   f"{release['rtf_top']['repair_buffers']:.0f}, run {args.release_runs['rtf_top']})")
 
 
 @functools.lru_cache(maxsize=4)
@@ -370,25 +427,22 @@ def read_drops(path, level):
             raise Unreadable(f"{path}: item {item.get('name')} is not understood: {item.get('text')}")
         if name:
             drops[name.group(1)] = float(figure.group(1))
-    missing = sorted(set(TOP_DROP_PCT_1_1) - set(drops))
+    missing = sorted(set(RAILS) - set(drops))
     if missing:
         raise Unreadable(f"{path} has no drop item for {', '.join(missing)}")
     return drops
 
 
 def check_drops(findings, args, sizes, figures):
-    # Check release 1.2's drop at the top and the partition's own drop, rail by rail
-    top = read_drops(args.top_signoff_report, "rtf_top")
-    partition = read_drops(args.partition_signoff_report, "rtf_partition")
-    for net in sorted(top):
-        findings.check(top[net] <= TOP_DROP_PCT_MAX, f"rtf_top drop {net}",
-                       f"{top[net]:.3f}% at the virus power, at most {TOP_DROP_PCT_MAX}% wanted "
-                       f"(release 1.1: {TOP_DROP_PCT_1_1[net]:.3f}%)")
-    for net in sorted(partition):
-        limit = min(PARTITION_DROP_PCT_MAX, PARTITION_DROP_PCT_1_1[net])
-        findings.check(partition[net] <= limit, f"rtf_partition drop {net}",
-                       f"{partition[net]:.3f}% at the virus power, at most {limit:.3f}% wanted "
-                       f"(within {PARTITION_DROP_PCT_MAX}% and release 1.1's {PARTITION_DROP_PCT_1_1[net]:.3f}%)")
+    # Check each level's own drop, rail by rail
+    release = read_release(args)
+    for level in LEVELS:
+        drops = read_drops(level_inputs(args, level)["report"], level)
+        limit = DROP_PCT_MAX[level]
+        for net in RAILS:
+            findings.check(drops[net] <= limit, f"{level} drop {net}",
+                           f"{drops[net]:.3f}% at the virus power, at most {limit:.2f}% wanted "
+                           f"(release 1.3: {release[level][f'drop_{net}_pct']:.3f}%, run {args.release_runs[level]})")
 
 
 def read_pins(path):
@@ -436,20 +490,29 @@ def check_instances(findings, args, figures):
     # Read the limits files, which must parse even though their cell limits bound synthesized cells, not placed ones
     for path in (args.partition_limits, args.top_limits):
         tomllib.loads(need(path, "limits").read_text())
+    release = read_release(args)
     for level, plan in (("rtf_partition", PLAN_PARTITION_INSTANCES), ("rtf_top", PLAN_TOP_INSTANCES)):
         placed = figures[level]["placed"]
-        findings.note(f"{level} placed instances {placed}, plan about {plan} ({100 * (placed / plan - 1):+.1f}%)"
-                      + (f", {figures[level]['unplaced']} unplaced" if figures[level]["unplaced"] else ""))
+        plan += figures[level]["spares"]
+        findings.note(f"{level} placed instances {placed}, plan about {plan} with {figures[level]['spares']} spare "
+                      f"cells ({100 * (placed / plan - 1):+.1f}%)"
+                      + (f", {figures[level]['unplaced']} unplaced" if figures[level]["unplaced"] else "")
+                      + f" (release 1.3: {release[level]['placed_instances']:.0f}, run {args.release_runs[level]})")
         if figures[level]["unplaced"]:
             findings.check(False, f"{level} placement", f"{figures[level]['unplaced']} instances unplaced")
 
-    # Hold the whole design to the planned 236,700, read as within 10%
+    # Hold the whole design to the planned 236,700 and its spare cells, read as within 10%
     total = PARTITIONS * figures["rtf_partition"]["placed"] + figures["rtf_top"]["placed"]
-    deviation = total / PLAN_INSTANCES - 1
+    spares = PARTITIONS * figures["rtf_partition"]["spares"] + figures["rtf_top"]["spares"]
+    plan = PLAN_INSTANCES + spares
+    deviation = total / plan - 1
+    before = PARTITIONS * release["rtf_partition"]["placed_instances"] + release["rtf_top"]["placed_instances"]
     findings.check(abs(deviation) <= INSTANCE_TOLERANCE, "placed instances of the whole design",
                    f"{PARTITIONS} x {figures['rtf_partition']['placed']} + {figures['rtf_top']['placed']} = {total}, "
-                   f"{100 * deviation:+.1f}% against about {PLAN_INSTANCES}, within "
-                   f"{100 * INSTANCE_TOLERANCE:.0f}% wanted")
+                   f"{100 * deviation:+.1f}% against about {PLAN_INSTANCES} + {PARTITIONS} x "
+                   f"{figures['rtf_partition']['spares']} + {figures['rtf_top']['spares']} spare cells = {plan}, "
+                   f"within {100 * INSTANCE_TOLERANCE:.0f}% wanted (release 1.3: {before:.0f}, runs "
+                   f"{args.release_runs['rtf_partition']} and {args.release_runs['rtf_top']})")
     cells = PARTITIONS * figures["rtf_partition"]["cells"] + figures["rtf_top"]["cells"]
     slvt = PARTITIONS * figures["rtf_partition"]["slvt"] + figures["rtf_top"]["slvt"]
     findings.check(slvt <= SLVT_SHARE_MAX * cells, "SLVT share of the whole design",
@@ -465,22 +528,25 @@ def read_csv_rows(path, what, columns):
 
 
 def read_release(args):
-    """Release 1.2's figures: the top-21 rows of the sign-off record, and the run's table for the rest."""
-    figures = {}
-    for row in read_csv_rows(args.release_record, "sign-off record", ("name", "figure", "value")):
-        figures[f"{row['name']}/{row['figure']}"] = float(row["value"])
+    """Release 1.3's figures of each level, from the rows of its run in the release figures."""
+    figures = {level: {} for level in LEVELS}
+    runs = {run: level for level, run in args.release_runs.items()}
     for row in read_csv_rows(args.release_figures, "release figures", ("run", "figure", "value", "generator")):
-        if row["run"] == args.release_run:
-            figures[row["figure"]] = float(row["value"])
-    wanted = ["rtf_top/setup_slack_ns", "rtf_top/hold_slack_ns", "rtf_top/power_mw", "rtf_top/cell_area_um2",
-              "rtf_partition/power_mw", "hold_slack_SS_ps", "clock_skew_ps"]
-    wanted += [f"flat_{kind}_{figure}" for kind in EXTRACTIONS
-               for figure in ("setup_SS_ps", "hold_SS_ps", "hold_FF_ps", "clk_core_spread_SS_ps")]
-    missing = [name for name in wanted if name not in figures]
+        if row["run"] in runs:
+            figures[runs[row["run"]]][row["figure"]] = float(row["value"])
+    missing = [f"{args.release_runs[level]} {name}" for level in LEVELS for name in RELEASE_FIGURES[level]
+               if name not in figures[level]]
     if missing:
-        raise Unreadable(f"no release {args.release_run} figure {', '.join(missing)} in {args.release_record} "
-                         f"or {args.release_figures}")
+        raise Unreadable(f"{args.release_figures} has no release 1.3 figure {', '.join(missing)}")
     return figures
+
+
+def level_inputs(args, level):
+    if level == "rtf_partition":
+        return {"def": args.partition_def, "report": args.partition_signoff_report, "spares": args.partition_spares,
+                "netlist": args.partition_netlist}
+    return {"def": args.top_def, "report": args.top_signoff_report, "spares": args.top_spares,
+            "netlist": args.top_netlist}
 
 
 def signoff_slack(report, path, check, corner):
@@ -520,113 +586,193 @@ def read_flat(folder):
             "clk_core_spread_FF_ps": max(spreads["fast", mode] for mode in FLAT_MODES)}
 
 
-def storage_cells(path):
-    return {name: master for name, (master, _) in read_components(need(path, "layout"))["components"].items()
-            if STORAGE_MASTER.match(master)}
-
-
-def check_eco_signoff(findings, args, sizes, figures):
-    level = "rtf_top"
-    run = args.release_run
-    release = read_release(args)
-    path = args.top_signoff_report
+def check_level_signoff(findings, args, level, release):
+    inputs = level_inputs(args, level)
+    run = args.release_runs[level]
+    path = inputs["report"]
     report = read_report(path, level)
 
     # Check that the sign-off run read this layout
-    layout = args.digests.get(args.top_def)
-    read = layout in report.get("inputs", {}).values()
+    layout = args.digests.get(inputs["def"])
+    read = layout is not None and layout in report.get("inputs", {}).values()
     findings.check(read, f"{level} sign-off run of this layout",
                    f"{report.get('name')} ({report.get('verdict')}) {'read' if read else 'did not read'} "
-                   f"{args.top_def}, sha256 {str(layout)[:SHORT]}")
+                   f"{inputs['def']}, sha256 {str(layout)[:SHORT]}")
 
     # Hold setup and hold to their margins
-    for what, value, limit, before in (
-            ("setup at SS", signoff_slack(report, path, "setup", "SS"), ECO_SETUP_PS_MIN,
-             1000 * release["rtf_top/setup_slack_ns"]),
-            ("hold at FF", signoff_slack(report, path, "hold", "FF"), ECO_HOLD_PS_MIN,
-             1000 * release["rtf_top/hold_slack_ns"]),
-            ("hold at SS", signoff_slack(report, path, "hold", "SS"), ECO_HOLD_PS_MIN, release["hold_slack_SS_ps"])):
+    for what, check, corner, limit in (("setup at SS", "setup", "SS", SETUP_PS_MIN),
+                                       ("hold at FF", "hold", "FF", HOLD_PS_MIN),
+                                       ("hold at SS", "hold", "SS", HOLD_PS_MIN)):
+        value = signoff_slack(report, path, check, corner)
+        before = release[level][f"{check}_{corner}_ps"]
         findings.check(value >= limit, f"{level} {what}", f"{value:+.1f} ps in sign-off, at least {limit:+.0f} ps "
-                       f"wanted (release 1.2: {before:+.1f} ps, run {run})")
-
-    # Hold the clock skew to release 1.2's
-    skew = 1000 * signoff_figure(report, path, "clock_skew_ns")
-    findings.check(abs(skew - release["clock_skew_ps"]) <= ECO_CLOCK_PS_WITHIN, f"{level} clock skew",
-                   f"{skew:.1f} ps in sign-off, within {ECO_CLOCK_PS_WITHIN} ps of release 1.2's "
-                   f"{release['clock_skew_ps']:.1f} ps wanted (run {run})")
-
-    # Report the top's own power and cell area beside release 1.2's
-    partition = read_report(args.partition_signoff_report, "rtf_partition")
-    own = signoff_figure(report, path, "power_mw") - PARTITIONS * signoff_figure(
-        partition, args.partition_signoff_report, "power_mw")
-    own_before = release["rtf_top/power_mw"] - PARTITIONS * release["rtf_partition/power_mw"]
-    findings.note(f"{level} own virus power {own:.2f} mW, the block's less its {PARTITIONS} partition copies "
-                  f"(release 1.2: {own_before:.2f} mW, run {run})")
-    area = signoff_figure(report, path, "cell_area_um2")
-    findings.note(f"{level} cell area {area:.1f} um2 in sign-off (release 1.2: "
-                  f"{release['rtf_top/cell_area_um2']:.1f} um2, run {run})")
+                       f"wanted (release 1.3: {before:+.1f} ps, run {run})")
 
 
-def check_eco_flat(findings, args, sizes, figures):
-    run = args.release_run
+def check_signoff(findings, args, sizes, figures):
     release = read_release(args)
+    for level in LEVELS:
+        try:
+            check_level_signoff(findings, args, level, release)
+        except READ_ERRORS as error:
+            findings.check(False, f"{level} sign-off inputs", str(error))
+
+    # Hold the top's clock skew
+    path = args.top_signoff_report
+    report = read_report(path, "rtf_top")
+    run = args.release_runs["rtf_top"]
+    skew = 1000 * signoff_figure(report, path, "clock_skew_ns")
+    findings.check(skew <= SKEW_PS_MAX, "rtf_top clock skew",
+                   f"{skew:.1f} ps in sign-off, at most {SKEW_PS_MAX:.0f} ps wanted "
+                   f"(release 1.3: {release['rtf_top']['clock_skew_ps']:.1f} ps, run {run})")
+
+    # Report the power and cell area of both levels beside release 1.3's
+    partition = read_report(args.partition_signoff_report, "rtf_partition")
+    partition_power = signoff_figure(partition, args.partition_signoff_report, "power_mw")
+    own = signoff_figure(report, path, "power_mw") - PARTITIONS * partition_power
+    findings.note(f"rtf_top own virus power {own:.2f} mW, the block's less its {PARTITIONS} partition copies "
+                  f"(release 1.3: {release['rtf_top']['own_power_mw']:.2f} mW, run {run})")
+    findings.note(f"rtf_partition virus power {partition_power:.2f} mW (release 1.3: "
+                  f"{release['rtf_partition']['power_mw']:.2f} mW, run {args.release_runs['rtf_partition']})")
+    for level, level_report, level_path in (("rtf_top", report, path),
+                                            ("rtf_partition", partition, args.partition_signoff_report)):
+        area = signoff_figure(level_report, level_path, "cell_area_um2")
+        findings.note(f"{level} cell area {area:.1f} um2 in sign-off (release 1.3: "
+                      f"{release[level]['cell_area_um2']:.1f} um2, run {args.release_runs[level]})")
+
+
+def check_flat(findings, args, sizes, figures):
+    run = args.release_runs["rtf_top"]
+    release = read_release(args)["rtf_top"]
     for kind, folder in (("flow", args.flat_timing), ("signoff", args.flat_timing_signoff)):
         where = EXTRACTIONS[kind]
 
-        # Check that the run timed this netlist
-        wanted = args.digests.get(args.top_netlist)
+        # Check that the run timed these netlists
         record = read_digests(need(Path(folder) / "inputs.sha256", "flat timing input record"))
-        read = record.get(str(Path(args.top_netlist).resolve()))
-        findings.check(read is not None and read == wanted, f"flat timing on {where} of this netlist",
-                       f"{folder} timed {args.top_netlist} with sha256 {str(read)[:SHORT]}, "
-                       f"the file has sha256 {str(wanted)[:SHORT]}")
+        for level in LEVELS:
+            netlist = level_inputs(args, level)["netlist"]
+            wanted = args.digests.get(netlist)
+            read = record.get(str(Path(netlist).resolve()))
+            findings.check(read is not None and read == wanted, f"flat timing on {where} of this {level} netlist",
+                           f"{folder} timed {netlist} with sha256 {str(read)[:SHORT]}, "
+                           f"the file has sha256 {str(wanted)[:SHORT]}")
 
-        # Hold setup and hold to their margins, and the clock spread to release 1.2's
+        # Hold setup, hold and the clock spread to their margins
         flat = read_flat(folder)
-        for check, corner, limit in (("setup", "SS", ECO_SETUP_PS_MIN), ("hold", "FF", ECO_HOLD_PS_MIN),
-                                     ("hold", "SS", ECO_HOLD_PS_MIN)):
+        for check, corner, limit in (("setup", "SS", SETUP_PS_MIN), ("hold", "FF", HOLD_PS_MIN),
+                                     ("hold", "SS", HOLD_PS_MIN)):
             value = flat[f"{check}_{corner}_ps"]
             before = release[f"flat_{kind}_{check}_{corner}_ps"]
             findings.check(value >= limit, f"flat {check} at {corner} on {where}",
                            f"{value:+.1f} ps, at least {limit:+.0f} ps wanted "
-                           f"(release 1.2: {before:+.1f} ps, run {run})")
+                           f"(release 1.3: {before:+.1f} ps, run {run})")
         spread = flat["clk_core_spread_SS_ps"]
         before = release[f"flat_{kind}_clk_core_spread_SS_ps"]
-        findings.check(abs(spread - before) <= ECO_CLOCK_PS_WITHIN, f"flat clk_core spread at SS on {where}",
-                       f"{spread:.1f} ps, within {ECO_CLOCK_PS_WITHIN} ps of release 1.2's {before:.1f} ps wanted "
-                       f"(run {run})")
-        before = release.get(f"flat_{kind}_clk_core_spread_FF_ps")
-        findings.note(f"flat clk_core spread at FF on {where} {flat['clk_core_spread_FF_ps']:.1f} ps"
-                      + (f" (release 1.2: {before:.1f} ps, run {run})" if before is not None else ""))
+        findings.check(spread <= SPREAD_PS_MAX, f"flat clk_core spread at SS on {where}",
+                       f"{spread:.1f} ps, at most {SPREAD_PS_MAX:.0f} ps wanted (release 1.3: {before:.1f} ps, "
+                       f"run {run})")
+        findings.note(f"flat clk_core spread at FF on {where} {flat['clk_core_spread_FF_ps']:.1f} ps")
 
 
-def check_eco_cells(findings, args, sizes, figures):
-    level = "rtf_top"
+def box_centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
-    # Check that the ECO added no flop or latch to the layout that it started from
-    start = storage_cells(args.start_def)
-    final = storage_cells(args.top_def)
-    added = sorted(set(final) - set(start))
-    removed = sorted(set(start) - set(final))
-    findings.check(not added and not removed, f"{level} flops and latches",
-                   f"{len(final)} in the layout and {len(start)} in its start {args.start_def}, "
-                   f"{len(added)} added, {len(removed)} removed"
-                   + (f", first added {added[0]}" if added else "")
-                   + (f", first removed {removed[0]}" if removed else ""))
 
-    # Check that every cell of the ECO's list is in the layout with its master
-    cells = read_csv_rows(args.eco_cells, "ECO cell list", ("instance", "master", "connections", "reason"))
-    components = read_components(need(args.top_def, "top layout"))["components"]
+def check_level_spares(findings, args, level, sizes):
+    inputs = level_inputs(args, level)
+    layout = read_components(need(inputs["def"], f"{level} layout"))
+    components = layout["components"]
+    counts = count_cells(layout, sizes)
+
+    # Hold the spare area to its share of the level's own standard cells
+    if counts["own_area"] <= 0:
+        raise Unreadable(f"{inputs['def']} has no standard cells of its own")
+    share = counts["spare_area"] / counts["own_area"]
+    low, high = SPARE_SHARE
+    findings.check(low <= share <= high, f"{level} spare area",
+                   f"{counts['spare_area']:.2f} um2 in {counts['spares']} spare cells, {100 * share:.2f}% of the "
+                   f"level's own {counts['own_area']:.1f} um2 of standard cells, {100 * low:.0f} to "
+                   f"{100 * high:.0f}% wanted")
+
+    # Find each cluster's centre from the box around its cells
+    boxes = {}
+    loose = []
+    for name, (master, location) in sorted(components.items()):
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        cluster = SPARE_CLUSTER.match(name)
+        if cluster is None or location is None:
+            loose.append(name)
+            continue
+        boxes.setdefault(cluster.group(1), []).append(instance_box(location, sizes[master]))
+    centres = {cluster: box_centre((min(box[0] for box in group), min(box[1] for box in group),
+                                    max(box[2] for box in group), max(box[3] for box in group)))
+               for cluster, group in boxes.items()}
+    findings.check(bool(centres) and not loose, f"{level} spare clusters",
+                   f"{len(centres)} placed clusters of {counts['spares'] - len(loose)} cells"
+                   + (f", {len(loose)} spare cells unplaced or outside a spare_cNN_ cluster (first {loose[0]})"
+                      if loose else ""))
+
+    # Measure each flop's distance to the nearest cluster
+    flops = [(name, box_centre(instance_box(location, sizes[master])))
+             for name, (master, location) in components.items()
+             if location and FLOP_MASTER.match(master) and not name.startswith(SPARE_PREFIX)]
+    if not flops:
+        raise Unreadable(f"{inputs['def']} has no placed flops")
+    if centres:
+        worst = (-1.0, None, None)
+        beyond = 0
+        for name, (x, y) in flops:
+            distance, cluster = min((abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in centres.items())
+            beyond += distance > SPARE_REACH_UM
+            worst = max(worst, (distance, name, cluster))
+        findings.check(worst[0] <= SPARE_REACH_UM, f"{level} spare reach",
+                       f"worst flop {worst[1]} {worst[0]:.1f} um (Manhattan) from the centre of {worst[2]}, "
+                       f"{beyond} of {len(flops)} flops beyond {SPARE_REACH_UM:.0f} um, every flop within "
+                       f"{SPARE_REACH_UM:.0f} um wanted")
+    else:
+        findings.check(False, f"{level} spare reach", f"no spare cluster near any of {len(flops)} flops, every flop "
+                       f"within {SPARE_REACH_UM:.0f} um wanted")
+
+    # Match the layout's spare cells to the generator's list
+    rows = read_csv_rows(inputs["spares"], f"{level} spare list", SPARE_LIST_COLUMNS)
+    units = layout["units"]
     wrong = []
-    for row in cells:
+    for row in rows:
         name = row["instance"].strip()
         master = row["master"].strip()
+        place = (int(row["x_dbu"]), int(row["y_dbu"]), row["orientation"].strip())
         found = components.get(name)
-        if found is None or found[0] != master:
-            wrong.append(f"{name} {master}" + (f" placed as {found[0]}" if found else " absent"))
-    findings.check(not wrong, f"{level} ECO cells",
-                   f"{len(cells) - len(wrong)} of {len(cells)} of {args.eco_cells} in the layout with their masters"
-                   + (f", first wrong {wrong[0]}" if wrong else ""))
+        if found is None:
+            wrong.append(f"{name} absent")
+        elif found[0] != master:
+            wrong.append(f"{name} placed as {found[0]}, listed as {master}")
+        elif found[1] is None:
+            wrong.append(f"{name} unplaced")
+        elif (round(found[1][0] * units), round(found[1][1] * units), found[1][2]) != place:
+            wrong.append(f"{name} at ({round(found[1][0] * units)}, {round(found[1][1] * units)}) {found[1][2]}, "
+                         f"listed at ({place[0]}, {place[1]}) {place[2]}")
+    listed = {row["instance"].strip() for row in rows}
+    unlisted = sorted(name for name in components if name.startswith(SPARE_PREFIX) and name not in listed)
+    findings.check(not wrong and not unlisted, f"{level} spare list",
+                   f"{len(rows) - len(wrong)} of {len(rows)} cells of {inputs['spares']} in the layout with their "
+                   f"masters, places and orientations, {len(unlisted)} spare cells of the layout not listed"
+                   + (f", first wrong {wrong[0]}" if wrong else "")
+                   + (f", first unlisted {unlisted[0]}" if unlisted else ""))
+
+    # Report what is not measured
+    findings.note(f"{level} spare power not measured (release 1.3 has no spare cells)")
+    if level == "rtf_partition":
+        findings.note(f"rtf_partition spare cells judged on the partition's own layout; each of the {PARTITIONS} "
+                      f"copies at the top carries the same {counts['spares']}")
+
+
+def check_spares(findings, args, sizes, figures):
+    for level in LEVELS:
+        try:
+            check_level_spares(findings, args, level, sizes)
+        except READ_ERRORS as error:
+            findings.check(False, f"{level} spare inputs", str(error))
 
 
 def main():
@@ -635,9 +781,15 @@ def main():
     parser.add_argument("--partition-floorplan-summary", required=True, help="summary of the partition's floorplan")
     parser.add_argument("--partition-chains", required=True, help="chain order of the partition")
     parser.add_argument("--partition-limits", required=True)
+    parser.add_argument("--partition-netlist", required=True, help="final netlist of the partition")
+    parser.add_argument("--partition-spares", required=True,
+                        help="generator's list of the partition's spare cells, with the columns instance, master, "
+                             "x_dbu, y_dbu and orientation, the placement as the DEF gives it")
     parser.add_argument("--top-def", required=True, help="final layout of the top")
     parser.add_argument("--top-chains", required=True, help="chain order of the top")
     parser.add_argument("--top-limits", required=True)
+    parser.add_argument("--top-netlist", required=True, help="final netlist of the top")
+    parser.add_argument("--top-spares", required=True, help="generator's list of the top's spare cells")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", help="pending list whose targets:ITEM rows leave those items open")
@@ -645,33 +797,25 @@ def main():
     parser.add_argument("--top-signoff-report", required=True, help="report.json of the top's whole sign-off run")
     parser.add_argument("--partition-signoff-report", required=True,
                         help="report.json of the partition's whole sign-off run")
-    eco = parser.add_argument_group("release 1.3", "the functional ECO of the routed top, against release 1.2")
-    eco.add_argument("--eco-cells", help="the ECO's list of added cells: instance,master,connections,reason")
-    eco.add_argument("--start-def", help="the layout that the ECO started from")
-    eco.add_argument("--top-netlist", help="final netlist of the top, which flat timing must have read")
-    eco.add_argument("--flat-timing", help="output folder of flat timing on the flow's extraction")
-    eco.add_argument("--flat-timing-signoff", help="output folder of flat timing on sign-off's extraction")
-    eco.add_argument("--release-record", help="sign-off record with the rows of release 1.2's runs")
-    eco.add_argument("--release-figures", help="table of release 1.2's figures that the record does not hold")
-    eco.add_argument("--release-run", default="top-21", help="release 1.2's run of the top")
+    parser.add_argument("--flat-timing", required=True, help="output folder of flat timing on the flow's extraction")
+    parser.add_argument("--flat-timing-signoff", required=True,
+                        help="output folder of flat timing on sign-off's extraction")
+    parser.add_argument("--release-figures", required=True,
+                        help="release 1.3's figures of both levels: run,figure,value,generator")
+    parser.add_argument("--release-partition-run", default="partition-5", help="release 1.3's run of the partition")
+    parser.add_argument("--release-top-run", default="eco-5", help="release 1.3's run of the top")
     args = parser.parse_args()
-    eco_options = ("eco_cells", "start_def", "top_netlist", "flat_timing", "flat_timing_signoff", "release_record",
-                   "release_figures")
-    given = [name for name in eco_options if getattr(args, name)]
-    if given and len(given) != len(eco_options):
-        parser.error("the release 1.3 targets need every one of "
-                     + ", ".join("--" + name.replace("_", "-") for name in eco_options))
+    args.release_runs = {"rtf_partition": args.release_partition_run, "rtf_top": args.release_top_run}
 
     # Print the digests of every input
     inputs = [args.partition_def, args.partition_floorplan_summary, args.partition_chains, args.partition_limits,
-              args.top_def, args.top_chains, args.top_limits, *args.lef, args.pin_order, args.top_signoff_report,
-              args.partition_signoff_report]
+              args.partition_netlist, args.partition_spares, args.top_def, args.top_chains, args.top_limits,
+              args.top_netlist, args.top_spares, *args.lef, args.pin_order, args.top_signoff_report,
+              args.partition_signoff_report, args.release_figures]
+    inputs += [str(Path(folder) / name) for folder in (args.flat_timing, args.flat_timing_signoff)
+               for name in ("inputs.sha256", "report.txt")]
     if args.pending:
         inputs.append(args.pending)
-    if given:
-        inputs += [args.start_def, args.eco_cells, args.top_netlist, args.release_record, args.release_figures]
-        inputs += [str(Path(folder) / name) for folder in (args.flat_timing, args.flat_timing_signoff)
-                   for name in ("inputs.sha256", "report.txt")]
     args.digests = print_digests(inputs)
 
     findings = Findings()
@@ -680,21 +824,23 @@ def main():
     missing = [path for path in args.lef if not Path(path).is_file()]
     if missing:
         findings.check(False, "LEF views", f"{len(missing)} missing, first {missing[0]}")
-    sizes, _ = read_lef_sizes([path for path in args.lef if path not in missing])
+    found = [path for path in args.lef if path not in missing]
+    sizes, _ = read_lef_sizes(found)
+    classes = read_macro_classes(found)
+    sizes = {master: (width, height, kind or classes.get(master)) for master, (width, height, kind) in sizes.items()}
 
-    # Check each level, the ECO when given, then the whole design
-    steps = [check_partition, check_top, check_pin_order, check_drops]
-    if given:
-        steps += [check_eco_signoff, check_eco_flat, check_eco_cells]
+    # Check each level, then the whole design
+    steps = [check_partition, check_top, check_cells, check_pin_order, check_drops, check_signoff, check_flat,
+             check_spares]
     for step in steps:
         try:
             step(findings, args, sizes, figures)
-        except (Unreadable, OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        except READ_ERRORS as error:
             findings.check(False, step.__name__.replace("check_", "") + " inputs", str(error))
     if len(figures) == 2:
         try:
             check_instances(findings, args, figures)
-        except (Unreadable, OSError, tomllib.TOMLDecodeError) as error:
+        except READ_ERRORS + (tomllib.TOMLDecodeError,) as error:
             findings.check(False, "instance inputs", str(error))
     else:
         findings.check(False, "whole design", "not counted: a level could not be read")

@@ -6,7 +6,8 @@ partition are the buffers named hold*. Port buffers that the flow sized as delay
 add no instance. The stage that inserted a cell is read from the layouts that the flow kept after each stage. Each
 cell's worst hold path, and the delay that the cells add on it, come from flow/scripts/hold_census.tcl, one session a
 corner and extraction. The slack that a class's endpoints would have without their cells is that path's slack less
-the cells' delay. The output is a CSV of every cell and a text report of the tables.
+the cells' delay. The output is a CSV of every cell and a text report of the tables. Spare cells (spare_*) are
+left out of every count, spare delay cells among them.
 """
 
 import argparse
@@ -84,6 +85,8 @@ def def_components(path):
 def hold_cells(level, instances):
     cells = {}
     for name, (master, _) in instances.items():
+        if name.startswith("spare_"):
+            continue
         delay = master.startswith("HB")
         named = name.startswith("hold") or name.startswith("eco_hold")
         if level == "rtf_top" and delay or named:

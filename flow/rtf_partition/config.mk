@@ -41,6 +41,10 @@ export SCAN_CHAIN_LIMIT = 400
 export SCAN_FIRST_PORT = 0
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
 
+# Spare cells, placed and fixed after scan stitching, ahead of the design repair and legalization
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+include $(PROJECT_ROOT)/flow/rtf_partition/spares.mk
+
 # Clock tree of low-threshold buffers, priced on M5
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L

@@ -115,6 +115,10 @@ export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
 # 114.5 ps over the flops of the whole block (runs/top_10.rst).
 export SCAN_GROUP_CLOCK_NETS = 0
 
+# Spare cells, placed and fixed after scan stitching, ahead of the design repair and legalization
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+include $(PROJECT_ROOT)/flow/rtf_top/spares.mk
+
 # Wires priced on M5 before routing, and a clock tree of low-threshold buffers
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_wire_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L

@@ -38,6 +38,9 @@ set hold_buffers 0
 set clock_buffers 0
 set cell_area 0
 set macro_area 0
+set spares 0
+set spare_flops 0
+set spare_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -51,6 +54,12 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr { $cell_area + $area }]
   if { [$master getType] eq "CORE_WELLTAP" } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr spares
+    if { [string match SDF* $name] } { incr spare_flops }
+    set spare_area [expr { $spare_area + $area }]
     continue
   }
   incr cells
@@ -68,9 +77,10 @@ set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
 
 set summary [list \
   [format "core                %.3f x %.3f um" [expr { double([$core dx]) / $dbu }] [expr { double([$core dy]) / $dbu }]] \
-  [format "cells               %d, taps, fill and macros apart" $cells] \
+  [format "cells               %d, taps, fill, macros and spares apart" $cells] \
   [format "scan flops          %d" $flops] \
   [format "clock gates         %d" $gates] \
+  [format "spare cells         %d (%d flops), %.1f um2" $spares $spare_flops $spare_area] \
   [format "SLVT share          %.1f%%" [expr { 100.0 * $slvt / $cells }]] \
   [format "cell area           %.1f um2, taps included" $cell_area] \
   [format "macro area          %.1f um2" $macro_area] \

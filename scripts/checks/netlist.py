@@ -10,6 +10,8 @@ BUFFER_CELL = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER_CELL = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP_CELL = re.compile(r"^SDF[HL]x\d")
 STORAGE_CELL = re.compile(r"^(DFF|SDF|DHL|DLL)")
+TIE_CELL = re.compile(r"^TIE(LO|HI)x\d")
+SPARE_PREFIX = "spare_"
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[{}\[\]:,()]")
@@ -318,8 +320,55 @@ def scan_ends(wiring, net, inverting, block_chains):
     return ends
 
 
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
 def scan_flops(module):
-    return [instance.name for instance in module.instances if SCAN_FLOP_CELL.match(base_cell(instance.cell))]
+    """Return the scan flops of a module that belong on a chain, which leaves the spare flops out."""
+    return [instance.name for instance in module.instances
+            if SCAN_FLOP_CELL.match(base_cell(instance.cell)) and not is_spare(instance.name)]
+
+
+def spare_flops(module):
+    return [instance for instance in module.instances
+            if SCAN_FLOP_CELL.match(base_cell(instance.cell)) and is_spare(instance.name)]
+
+
+def spare_links(module, wiring, chains):
+    """Return a line for each spare flop that is linked into a chain, and the number of spare flops.
+
+    A spare flop is linked when a traced chain passes it, when its SI is driven by anything but one tie cell, or when
+    its QN drives any pin.
+    """
+    on_chain = {name: chain.index for chain in chains for name in chain.flops}
+    spares = spare_flops(module)
+    links = []
+    for instance in spares:
+        reasons = []
+        if instance.name in on_chain:
+            reasons.append(f"on chain {on_chain[instance.name]}")
+
+        # Check that one tie cell drives SI
+        if not instance.pins.get("SI"):
+            reasons.append("SI unconnected")
+        else:
+            net = wiring.net_of(instance, "SI")
+            drivers = wiring.drivers.get(net, [])
+            tied = (len(drivers) == 1 and drivers[0][0] is not None
+                    and TIE_CELL.match(base_cell(drivers[0][0].cell)))
+            if not tied:
+                names = ", ".join(describe(driver + (None,)) for driver in drivers[:3])
+                reasons.append(f"SI driven by {names or net}, not by a tie cell")
+
+        # Check that QN is left open
+        if instance.pins.get("QN"):
+            loads = wiring.loads.get(wiring.net_of(instance, "QN"), [])
+            if loads:
+                reasons.append("QN drives " + ", ".join(describe(load + (None,)) for load in loads[:3]))
+        if reasons:
+            links.append(f"spare flop {instance.name} " + ", ".join(reasons))
+    return links, len(spares)
 
 
 def storage_without_scan(module):

@@ -11,10 +11,11 @@ import netlist
 
 def arguments():
     parser = argparse.ArgumentParser(description="Write a copy of a netlist with one fault in it.")
-    parser.add_argument("fault", choices=["scan-enable", "held-flop"])
+    parser.add_argument("fault", choices=["scan-enable", "held-flop", "spare-link"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--module", default="rtf_partition")
-    parser.add_argument("--chain", type=int, default=5, help="chain whose middle flop loses scan_en")
+    parser.add_argument("--chain", type=int, default=5,
+                        help="chain whose middle flop loses scan_en, or gets a spare flop before it")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--port", default="probe_credit", help="output whose flop keeps its own value")
     parser.add_argument("--out", required=True)
@@ -49,6 +50,13 @@ def driving_flop(module, port):
         raise netlist.NetlistError(f"{port} is driven by {instance.name} ({instance.cell}), not by a flop")
 
 
+def declare_wire(text, module, name):
+    """Declare a wire at the top of a module's body."""
+    module_start = re.search(r"\bmodule\s+\\?" + re.escape(module) + r"\b", text).start()
+    header_end = text.index(";", module_start) + 1
+    return text[:header_end] + f"\n wire {name};" + text[header_end:]
+
+
 def main():
     options = arguments()
     source = Path(options.netlist)
@@ -72,6 +80,33 @@ def main():
             raise netlist.NetlistError(f"{name} has no SE connection")
         text = text[:start] + statement + text[end:]
         print(f"fault: SE of {name} tied low, flop {position + 1} of {chain.length} in chain {options.chain}")
+    elif options.fault == "spare-link":
+        # Put the first spare flop between the chain's middle flop and the flop before it
+        chains, _ = netlist.trace_chains(module, options.chains)
+        chain = chains[options.chain]
+        spares = sorted(netlist.spare_flops(module), key=lambda instance: instance.name)
+        if chain.problem or not chain.flops:
+            raise netlist.NetlistError(f"chain {options.chain} {chain.problem or 'is empty'}")
+        if not spares:
+            raise netlist.NetlistError(f"{options.module} holds no spare scan flop")
+        spare = spares[0].name
+        position = len(chain.flops) // 2
+        name = chain.flops[position]
+        start, end = statement_span(text, name)
+        statement = text[start:end]
+        before = re.search(r"\.SI\(([^)]*)\)", statement)
+        if not before:
+            raise netlist.NetlistError(f"{name} has no SI connection")
+        text = text[:start] + statement.replace(before.group(0), ".SI(fault_spare_qn)") + text[end:]
+        start, end = statement_span(text, spare)
+        statement, count = re.subn(r"\.SI\([^)]*\)", lambda _: f".SI({before.group(1)})", text[start:end])
+        if count != 1:
+            raise netlist.NetlistError(f"{spare} has no SI connection")
+        statement, count = re.subn(r"\.QN\([^)]*\)", ".QN(fault_spare_qn)", statement)
+        if count == 0:
+            statement = re.sub(r"\(", "(.QN(fault_spare_qn),\n    ", statement, count=1)
+        text = declare_wire(text[:start] + statement + text[end:], options.module, "fault_spare_qn")
+        print(f"fault: {spare} linked before {name}, flop {position + 1} of {chain.length} in chain {options.chain}")
     else:
         # Feed the flop behind the port from its own output, as if its reset had been removed
         flop = driving_flop(module, options.port)

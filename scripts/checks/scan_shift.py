@@ -42,7 +42,7 @@ def fail(level, reasons):
     sys.exit(1)
 
 
-def trace(options, reasons):
+def trace(options, reasons, links):
     """Trace the chains of the level, through the partition's own chains at the top."""
     level = options.level
     count = LEVELS[level]["chains"]
@@ -56,16 +56,25 @@ def trace(options, reasons):
         print(f"scan shift: reading {options.partition_netlist}", flush=True)
         library = netlist.read_netlist(options.partition_netlist)
         partition = library["rtf_partition"]
-        inner, _ = netlist.trace_chains(partition, PARTITION_CHAINS)
+        inner, inner_wiring = netlist.trace_chains(partition, PARTITION_CHAINS)
         block_chains["rtf_partition"] = {chain.index: chain for chain in inner}
         for chain in inner:
             if chain.problem:
                 reasons.append(f"partition chain {chain.index} {chain.problem}")
+        inner_links, inner_spares = netlist.spare_links(partition, inner_wiring, inner)
+        links.extend(f"partition {link}" for link in inner_links)
+        print(f"scan shift: {inner_spares} spare flops in rtf_partition, {len(inner_links)} linked into a chain",
+              flush=True)
     module = modules[level]
-    chains, _ = netlist.trace_chains(module, count, library=library, block_chains=block_chains)
+    chains, wiring = netlist.trace_chains(module, count, library=library, block_chains=block_chains)
+
+    # Find the spare flops linked into a chain
+    level_links, spares = netlist.spare_links(module, wiring, chains)
+    links.extend(level_links)
+    print(f"scan shift: {spares} spare flops in {level}, {len(level_links)} linked into a chain", flush=True)
 
     # Every scan flop of the level must sit on one chain
-    on_chains = {name for chain in chains for name in chain.flops}
+    on_chains = {name for chain in chains for name in chain.flops if not netlist.is_spare(name)}
     flops = netlist.scan_flops(module)
     off_chains = [name for name in flops if name not in on_chains]
     if off_chains:
@@ -103,10 +112,15 @@ def main():
         fail(level, [f"cannot run: {name} is missing" for name in missing])
 
     # Trace the chains in the netlist
+    links = []
     try:
-        chains = trace(options, reasons)
+        chains = trace(options, reasons, links)
     except (netlist.NetlistError, KeyError, ValueError) as error:
         fail(level, [f"cannot trace the netlist: {error}"])
+
+    # Stop before the simulation when a spare flop is linked, because the bench would shift through it as a member
+    if links:
+        fail(level, links + reasons)
     traced = [chain for chain in chains if not chain.problem]
     longest = max((chain.length for chain in traced), default=0)
     if longest == 0:

@@ -1,0 +1,9 @@
+# Top spare cells
+
+# Reach in um of the farthest point of the north strip, spine and west margin from a cluster
+export SPARE_REACH_UM = 28
+
+# Read data registers of the AXI4-Lite port, which take clusters at a finer pitch within the margin of their span
+export SPARE_BANK_REGISTERS = u_axil_registers.s_axil_rdata*
+export SPARE_BANK_PITCH_UM = 10
+export SPARE_BANK_MARGIN_UM = 10
