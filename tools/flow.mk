@@ -202,6 +202,7 @@ $$($(1)_STAMPS)/views.done: $$($(1)_STAMPS)/views.stamp
 	@date +%s > $$@.start
 	$$(call flow_orfs,$(2),$(3)) timing-views
 	$$(call flow_orfs,$(2),$(3)) abstract-view
+	$$(call flow_orfs,$(2),$(3)) spare-power
 	mkdir -p $(BUILD_ROOT)/$(2)/views
 	cp $$($(1)_RESULTS)/$(2)_*.lib $$($(1)_RESULTS)/$(2).lef $(BUILD_ROOT)/$(2)/views/
 	cp $$($(1)_RESULTS)/6_final.gds $(BUILD_ROOT)/$(2)/views/$(2).gds
@@ -259,7 +260,7 @@ PARTITION_CLOCK_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_tree_star
   picture.tcl)
 PARTITION_ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,global_route_repair.tcl reports.tcl congestion.tcl)
 PARTITION_FINAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,reports.tcl picture.tcl)
-PARTITION_VIEW_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,timing_view.tcl abstract_view.tcl) \
+PARTITION_VIEW_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,timing_view.tcl abstract_view.tcl spare_power.tcl) \
   $(FLOW_ROOT)/constraints/rtf_partition_views.sdc $(PARTITION_SDC)
 $(eval $(call flow_level,partition,rtf_partition,$(PARTITION_SDC),$(PARTITION_FLOORPLAN_SCRIPTS),$(PARTITION_PLACEMENT_SCRIPTS),$(PARTITION_SPARE_SCRIPTS)))
 $(eval $(call flow_closing,partition,rtf_partition,$(PARTITION_SDC),$(PARTITION_CLOCK_SCRIPTS),$(PARTITION_ROUTE_SCRIPTS),$(PARTITION_FINAL_SCRIPTS),$(PARTITION_VIEW_SCRIPTS)))

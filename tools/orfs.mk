@@ -79,6 +79,13 @@ timing-views:
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
+# Report the spare cells' power at the typical corner, where sign-off reads power
+.PHONY: spare-power
+spare-power:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	CORNERS=typical $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/spare_power.tcl 2>&1 | tee $(LOG_DIR)/7_spare_power.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # Write a partition's abstract
 .PHONY: abstract-view
 abstract-view:

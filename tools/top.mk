@@ -17,11 +17,12 @@ TOP_FLOORPLAN_SCRIPTS = $(TOP_PLANNERS) \
 TOP_PLACEMENT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_global_place.tcl scan_stitch.tcl wire_rc.tcl top_wire_rc.tcl \
   reports.tcl picture.tcl)
 TOP_SPARE_SCRIPTS = $(FLOW_ROOT)/flow/scripts/spare_cells.tcl $(FLOW_ROOT)/flow/rtf_top/spares.mk
-TOP_CLOCK_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_clock_tree_finish.tcl reports.tcl picture.tcl) \
+TOP_CLOCK_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,spare_clock_detach.tcl spare_clock_hang.tcl top_clock_tree_finish.tcl \
+  reports.tcl picture.tcl) \
   $(TOP_SDC)
 TOP_ROUTE_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,global_route_repair.tcl reports.tcl congestion.tcl)
 TOP_FINAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,top_final_report.tcl reports.tcl picture.tcl)
-TOP_VIEW_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,timing_view.tcl abstract_view.tcl) \
+TOP_VIEW_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/scripts/,timing_view.tcl abstract_view.tcl spare_power.tcl) \
   $(FLOW_ROOT)/constraints/rtf_top_views.sdc $(TOP_SDC)
 top_orfs = $(call flow_orfs,rtf_top,$(TOP_SDC)) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
 
