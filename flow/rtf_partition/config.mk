@@ -77,7 +77,10 @@ export GLOBAL_ROUTE_REPAIR_DESIGN = 1
 export ECO_HOLD_MARGIN_PS = 10
 export ECO_HOLD_GUARD_PS = 10
 export ECO_SETUP_ROOM_PS = 36
-export ECO_SETUP_FLOOR_PS = 5
+# The floor keeps the specification's 25 ps of setup at sign-off, which read the partition 5.6 ps above the flow in
+# release 1.3 (run partition-5, +32.3 ps against +26.7 ps), with 5 ps in hand. A cell that would leave setup under it
+# moves up the hold path to a pin with room.
+export ECO_SETUP_FLOOR_PS = 25
 export ECO_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export ECO_PAD_CELLS = 3
 export ECO_ROUNDS = 2

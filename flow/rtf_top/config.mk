@@ -123,6 +123,9 @@ include $(PROJECT_ROOT)/flow/rtf_top/spares.mk
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_wire_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
+# Spare flops off the tree builder, then hung on the nearest ungated leaf of their clock
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/spare_clock_detach.tcl
+
 # Timing repair after the tree, with the constraints read again
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -184,7 +187,10 @@ export ECO_HOLD_MARGIN_PS = 12
 # top-19, +3.4 ps against +11.9 ps or more)
 export ECO_SCAN_HOLD_MARGIN_PS = 16
 export ECO_SETUP_ROOM_PS = 36
-export ECO_SETUP_FLOOR_PS = 5
+# The floor is the specification's 25 ps of setup at sign-off plus the 10 ps by which sign-off read the top below the
+# flow in release 1.3 (run eco-5, +42.1 ps against +51.8 ps). A cell that would leave setup under it moves up the
+# hold path to a pin with room.
+export ECO_SETUP_FLOOR_PS = 35
 
 # A hold cell is taken back where hold keeps the margin and this guard in ps without it; the pad pass then restores
 # the margin where one delay cell serves in place of a chain of buffers

@@ -7,3 +7,8 @@ export SPARE_REACH_UM = 28
 export SPARE_BANK_REGISTERS = u_axil_registers.s_axil_rdata*
 export SPARE_BANK_PITCH_UM = 10
 export SPARE_BANK_MARGIN_UM = 10
+
+# Grid points with no working flop within this distance in um are left out
+# The north strip's and the spine's east ends and the west margin's south half hold no logic, and their spare flops
+# hung 100 to 156 um from the nearest clock leaf (run top-23).
+export SPARE_FLOP_REACH_UM = 30

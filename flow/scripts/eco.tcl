@@ -48,6 +48,43 @@ proc pin_slack { pin check } {
   return $slack
 }
 
+# Return the worst slack of the paths through a pin, over both corners
+proc through_slack { pin check } {
+  set slack 1e30
+  foreach corner { slow fast } {
+    set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay $check -corner $corner] 0]
+    if { $path ne "" } {
+      set slack [expr { min($slack, [get_property $path slack]) }]
+    }
+  }
+  return $slack
+}
+
+# Return the cell input nearest the endpoint on its worst hold path whose setup keeps the slack, or nothing
+proc upstream_pin { pin needed } {
+  set worst ""
+  foreach corner { slow fast } {
+    set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay min -corner $corner] 0]
+    if { $path ne "" && ($worst eq "" || [get_property $path slack] < [get_property $worst slack]) } {
+      set worst $path
+    }
+  }
+  if { $worst eq "" } {
+    return ""
+  }
+  foreach point [lreverse [get_property $worst points]] {
+    set name [get_full_name [get_property $point pin]]
+    set iterm [[ord::get_db_block] findITerm $name]
+    if { $name eq $pin || $iterm eq "NULL" || ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [through_slack $name max] >= $needed } {
+      return $name
+    }
+  }
+  return ""
+}
+
 # Open the routing for edits
 remove_fillers
 global_route -start_incremental
@@ -410,22 +447,31 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
       if { [group_slack $group min] >= [group_margin $group] } {
         break
       }
+      # Move the cell up the hold path where the endpoint's setup has no room for it
+      # The cell then delays only the branch that the short path takes, and every path through that pin keeps the
+      # room and the floor (run top-22: a cell on the probe ready flop's input took its setup from 51 to 23 ps).
+      set load_pins $group
       set setup [group_slack $group max]
-      if { $setup < $setup_room } {
-        lappend skipped $pin
-        puts [format "eco: %s keeps its hold miss, setup slack %.1f ps" $pin $setup]
-        break
+      if { $setup < $setup_room + $::env(ECO_SETUP_FLOOR_PS) } {
+        set load_pins [upstream_pin $pin [expr { $setup_room + $::env(ECO_SETUP_FLOOR_PS) }]]
+        if { $load_pins eq "" } {
+          lappend skipped $pin
+          puts [format "eco: %s keeps its hold miss, setup slack %.1f ps" $pin $setup]
+          break
+        }
+        puts [format "eco: %s padded at %s up its hold path, setup slack %.1f ps there" $pin $load_pins \
+          [through_slack $load_pins max]]
       }
-      set box [[$block findITerm $pin] getBBox]
+      set box [[$block findITerm [lindex $load_pins 0]] getBBox]
       set location [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-      lappend touched_nets [[[$block findITerm $pin] getNet] getName]
-      set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $group] \
+      lappend touched_nets [[[$block findITerm [lindex $load_pins 0]] getNet] getName]
+      set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $load_pins] \
         -location [list [expr { double([lindex $location 0]) / $dbu }] [expr { double([lindex $location 1]) / $dbu }]] \
         -buffer_name eco_hold -net_name eco_hold]
       set inst [$block findInst [get_full_name $buffer]]
       lappend new_insts $inst
       incr padded
-      lappend touched_nets [[[$block findITerm $pin] getNet] getName]
+      lappend touched_nets [[[$block findITerm [lindex $load_pins 0]] getNet] getName]
       foreach cell [lrange $delay_cells 1 end] {
         if { [group_slack $group min] >= [group_margin $group] } {
           break

@@ -30,7 +30,7 @@ foreach cells $rows_of_cells {
   foreach cell $cells {
     set master [$db findMaster [lindex $cell 1]]
     if { $master eq "NULL" } {
-      utl::error FLW 940 "Spare cell [lindex $cell 1] is not in the library."
+      utl::error FLW 950 "Spare cell [lindex $cell 1] is not in the library."
     }
     incr width [$master getWidth]
   }
@@ -161,6 +161,32 @@ foreach rectangle [lsort -index 1 -integer [lsort -index 0 -integer $rectangles]
 }
 puts "spares: [llength $targets] clusters over [llength $rectangles] rectangles"
 
+# Leave out the grid points that no working flop lies near, where the level asks for it
+# A cluster serves the logic within its reach, and a cluster in a strip without logic would need a long clock wire.
+set working_flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
+    set box [$inst getBBox]
+    lappend working_flops [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+}
+set flop_reach [expr { $::env(SPARE_FLOP_REACH_UM) eq "" ? 0 : $::env(SPARE_FLOP_REACH_UM) * $dbu }]
+if { $flop_reach > 0 } {
+  set kept {}
+  foreach target $targets {
+    lassign $target x y
+    foreach working $working_flops {
+      if { abs([lindex $working 1] - $x) + abs([lindex $working 2] - $y) <= $flop_reach } {
+        lappend kept $target
+        break
+      }
+    }
+  }
+  puts "spares: [expr { [llength $targets] - [llength $kept] }] grid points have no working flop within\
+    $::env(SPARE_FLOP_REACH_UM) um and are left out"
+  set targets $kept
+}
+
 # Mark the sites of fixed cells, so that no cluster overlaps a tap or another cluster
 set taken [dict create]
 proc take_sites { taken_name box } {
@@ -257,7 +283,7 @@ foreach target $targets {
     }
   }
   if { $found eq "" } {
-    utl::error FLW 941 "No free sites for a spare cluster near ([expr { $x_centre / $dbu }], [expr { $y_centre / $dbu }]) um."
+    utl::error FLW 951 "No free sites for a spare cluster near ([expr { $x_centre / $dbu }], [expr { $y_centre / $dbu }]) um."
   }
   lassign $found x y
   set prefix [format "spare_c%02d" $cluster]
@@ -327,13 +353,6 @@ proc clock_root { iterm } {
     set net [$input getNet]
   }
   return $net
-}
-set working_flops {}
-foreach inst [$block getInsts] {
-  if { [string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
-    set box [$inst getBBox]
-    lappend working_flops [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-  }
 }
 set clock_counts [dict create]
 foreach flop $spare_flops {
