@@ -126,21 +126,28 @@ flat-timing-fault:
 	grep -q "^FLAT TIMING FAIL: .*func clk_core spread" $(FLAT_OUT)_fault/check.log
 	@echo "flat timing failed on the heavy clock leaf, as it must"
 
-# Hold both final layouts to the utilization, channel, threshold, scan and size targets
+# Spare power of both levels from the views stage
+TARGETS_PARTITION_SPARE_POWER ?= $(TARGETS_PARTITION)/reports/6_final.spare_power.summary.txt
+TARGETS_TOP_SPARE_POWER ?= $(TARGETS_TOP)/reports/6_final.spare_power.summary.txt
+TARGETS_SPARE_POWER = --spare-power rtf_partition=$(TARGETS_PARTITION_SPARE_POWER) \
+  --spare-power rtf_top=$(TARGETS_TOP_SPARE_POWER)
+
+# Hold both final layouts to the utilization, channel, threshold, scan and size targets, and report their spare power
 targets:
 	@echo "== layout targets of rtf_partition and rtf_top"
 	$(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) --top-signoff-report $(TARGETS_TOP_REPORT) \
-	  --report $(TARGETS_OUT)/report.txt
+	  $(TARGETS_SPARE_POWER) --report $(TARGETS_OUT)/report.txt
 
 # Show that the targets check fails on a partition chain that runs on through the next one's flops, on delay cells,
-# a raised drop and a moved pin at the top, and on a partition layout without its spare cells
+# a raised drop and a moved pin at the top, on a partition layout without its spare cells and on the partition's spare
+# power summary without its total line
 # The copy without spare cells keeps the nets that name them, because the check reads only the components.
 targets-fault:
 	@echo "== layout targets with partition chain 1 run on from chain 0, which must fail"
 	mkdir -p $(TARGETS_OUT)_fault
 	sed '/^chain 1 clock /d' $(TARGETS_PARTITION_CHAINS) > $(TARGETS_OUT)_fault/3_3_scan_chains.txt
 	! cmp -s $(TARGETS_PARTITION_CHAINS) $(TARGETS_OUT)_fault/3_3_scan_chains.txt
-	{ $(TARGETS_CHECK) --partition-chains $(TARGETS_OUT)_fault/3_3_scan_chains.txt \
+	{ $(TARGETS_CHECK) --partition-chains $(TARGETS_OUT)_fault/3_3_scan_chains.txt $(TARGETS_SPARE_POWER) \
 	  --top-signoff-report $(TARGETS_TOP_REPORT) --report $(TARGETS_OUT)_fault/report.txt; echo $$? > $(TARGETS_OUT)_fault/status; } \
 	  | tee $(TARGETS_OUT)_fault/check.log
 	test "$$(cat $(TARGETS_OUT)_fault/status)" -eq 1
@@ -150,7 +157,8 @@ targets-fault:
 	sed -E 's/^( +- rebuffer[0-9]+) BUF[^ ]+/\1 HB1xp67_ASAP7_75t_R/' $(TARGETS_TOP_DEF) > $(TARGETS_OUT)_fault/top.def
 	! cmp -s $(TARGETS_TOP_DEF) $(TARGETS_OUT)_fault/top.def
 	{ $(TARGETS_CHECK) --top-def $(TARGETS_OUT)_fault/top.def --partition-chains $(TARGETS_PARTITION_CHAINS) \
-	  --top-signoff-report $(TARGETS_TOP_REPORT) --report $(TARGETS_OUT)_fault/top_report.txt; echo $$? > $(TARGETS_OUT)_fault/top_status; } \
+	  $(TARGETS_SPARE_POWER) --top-signoff-report $(TARGETS_TOP_REPORT) --report $(TARGETS_OUT)_fault/top_report.txt; \
+	  echo $$? > $(TARGETS_OUT)_fault/top_status; } \
 	  | tee $(TARGETS_OUT)_fault/top_check.log
 	test "$$(cat $(TARGETS_OUT)_fault/top_status)" -eq 1
 	grep -q "^  FAIL  rtf_top hold cells: [0-9]*, at most 3000 wanted" $(TARGETS_OUT)_fault/top_check.log
@@ -160,7 +168,7 @@ targets-fault:
 	  items = [item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VSS"]; \
 	  items[0]["text"] = re.sub(r"^\s*[\d.]+ %", "1.864 %", items[0]["text"]); \
 	  json.dump(report, open(sys.argv[2], "w"))' $(TARGETS_TOP_REPORT) $(TARGETS_OUT)_fault/top_report.json
-	{ $(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) \
+	{ $(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) $(TARGETS_SPARE_POWER) \
 	  --top-signoff-report $(TARGETS_OUT)_fault/top_report.json --report $(TARGETS_OUT)_fault/drop_report.txt; \
 	  echo $$? > $(TARGETS_OUT)_fault/drop_status; } | tee $(TARGETS_OUT)_fault/drop_check.log
 	test "$$(cat $(TARGETS_OUT)_fault/drop_status)" -eq 1
@@ -172,7 +180,8 @@ targets-fault:
 	  $(TARGETS_PIN_ORDER) > $(TARGETS_OUT)_fault/pin_order.csv
 	! cmp -s $(TARGETS_PIN_ORDER) $(TARGETS_OUT)_fault/pin_order.csv
 	{ $(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) --top-signoff-report $(TARGETS_TOP_REPORT) \
-	  --pin-order $(TARGETS_OUT)_fault/pin_order.csv --report $(TARGETS_OUT)_fault/pin_report.txt; \
+	  $(TARGETS_SPARE_POWER) --pin-order $(TARGETS_OUT)_fault/pin_order.csv \
+	  --report $(TARGETS_OUT)_fault/pin_report.txt; \
 	  echo $$? > $(TARGETS_OUT)_fault/pin_status; } | tee $(TARGETS_OUT)_fault/pin_check.log
 	test "$$(cat $(TARGETS_OUT)_fault/pin_status)" -eq 1
 	grep -q "^  FAIL  rtf_top pin order table: 1345 rows, 1 off the layout's pins (first s_build_tdata\[3\])" \
@@ -188,7 +197,7 @@ targets-fault:
 	  { print } \
 	  END { exit !removed }' $(TARGETS_PARTITION_DEF) $(TARGETS_PARTITION_DEF) > $(TARGETS_OUT)_fault/no_spares.def
 	{ $(TARGETS_CHECK) --partition-def $(TARGETS_OUT)_fault/no_spares.def --partition-chains $(TARGETS_PARTITION_CHAINS) \
-	  --top-signoff-report $(TARGETS_TOP_REPORT) --report $(TARGETS_OUT)_fault/spare_report.txt; \
+	  $(TARGETS_SPARE_POWER) --top-signoff-report $(TARGETS_TOP_REPORT) --report $(TARGETS_OUT)_fault/spare_report.txt; \
 	  echo $$? > $(TARGETS_OUT)_fault/spare_status; } | tee $(TARGETS_OUT)_fault/spare_check.log
 	test "$$(cat $(TARGETS_OUT)_fault/spare_status)" -eq 1
 	grep -q "^  FAIL  rtf_partition spare area: 0.00 um2 in 0 spare cells" $(TARGETS_OUT)_fault/spare_check.log
@@ -196,6 +205,17 @@ targets-fault:
 	grep -q "^  FAIL  rtf_partition spare list: 0 of [1-9][0-9]* cells .*, first wrong spare_.* absent$$" \
 	  $(TARGETS_OUT)_fault/spare_check.log
 	@echo "targets check failed on the layout without spare cells, as it must"
+	@echo "== layout targets with the total line taken out of the partition's spare power summary, which must fail"
+	sed '/, total [0-9.]* uW$$/d' $(TARGETS_PARTITION_SPARE_POWER) > $(TARGETS_OUT)_fault/spare_power.summary.txt
+	! cmp -s $(TARGETS_PARTITION_SPARE_POWER) $(TARGETS_OUT)_fault/spare_power.summary.txt
+	{ $(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) --top-signoff-report $(TARGETS_TOP_REPORT) \
+	  --spare-power rtf_partition=$(TARGETS_OUT)_fault/spare_power.summary.txt \
+	  --spare-power rtf_top=$(TARGETS_TOP_SPARE_POWER) --report $(TARGETS_OUT)_fault/power_report.txt; \
+	  echo $$? > $(TARGETS_OUT)_fault/power_status; } | tee $(TARGETS_OUT)_fault/power_check.log
+	test "$$(cat $(TARGETS_OUT)_fault/power_status)" -eq 1
+	grep -q "^  FAIL  rtf_partition spare power: .*/spare_power.summary.txt has no total line$$" \
+	  $(TARGETS_OUT)_fault/power_check.log
+	@echo "targets check failed on the spare power summary without its total line, as it must"
 
 # Outlines, pins and pin order of both levels, against the footprints of release 1.3's final layouts
 FOOTPRINT_OUT ?= $(TARGETS_CHECKS)/footprint
