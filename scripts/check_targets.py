@@ -45,6 +45,11 @@ SPARE_CLUSTER = re.compile(r"(spare_c\d+)_\S+$")
 SPARE_SHARE = (0.01, 0.03)
 SPARE_REACH_UM = 30.0
 SPARE_LIST_COLUMNS = ("instance", "master", "x_dbu", "y_dbu", "orientation")
+SPARE_POWER_LINES = {
+    "count": re.compile(r"spares: (\d+) cells, (\d+) flops at the (\w+) corner$"),
+    "total": re.compile(r"spares: internal ([\d.]+) uW, switching ([\d.]+) uW, leakage ([\d.]+) uW, "
+                        r"total ([\d.]+) uW$"),
+    "clock pin": re.compile(r"spares: ([\d.]+) fF of clock pins on the tree$")}
 NOT_OWN_CELLS = ("FILLER", "TAPCELL", "DECAP")
 FLOP_MASTER = re.compile(r"(DFF|SDF|DHL|DLL)")
 SLACK_FIGURE = re.compile(r"(setup|hold)_slack_(\w+)_(SS|TT|FF)_ns$")
@@ -760,11 +765,62 @@ def check_level_spares(findings, args, level, sizes):
                    + (f", first wrong {wrong[0]}" if wrong else "")
                    + (f", first unlisted {unlisted[0]}" if unlisted else ""))
 
-    # Report what is not measured
-    findings.note(f"{level} spare power not measured (release 1.3 has no spare cells)")
     if level == "rtf_partition":
         findings.note(f"rtf_partition spare cells judged on the partition's own layout; each of the {PARTITIONS} "
                       f"copies at the top carries the same {counts['spares']}")
+
+
+def spare_power_files(args):
+    files = {}
+    for item in args.spare_power:
+        level, _, path = item.partition("=")
+        if level not in LEVELS or not path:
+            raise Unreadable(f"--spare-power takes LEVEL=FILE with a level of {', '.join(LEVELS)}, not {item}")
+        if level in files:
+            raise Unreadable(f"--spare-power names {level} twice")
+        files[level] = path
+    return files
+
+
+def read_spare_power(path):
+    """The spares' cell and flop counts, power in uW and clock pin load in fF, from the views stage's summary."""
+    found = {}
+    for number, line in enumerate(need(path, "spare power summary").read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        kinds = [(kind, match) for kind, pattern in SPARE_POWER_LINES.items() if (match := pattern.match(line.strip()))]
+        if not kinds:
+            raise Unreadable(f"{path}:{number}: line not understood: {line.strip()}")
+        kind, match = kinds[0]
+        if kind in found:
+            raise Unreadable(f"{path}:{number}: a second {kind} line")
+        found[kind] = match.groups()
+    missing = [kind for kind in SPARE_POWER_LINES if kind not in found]
+    if missing:
+        raise Unreadable(f"{path} has no {' or '.join(missing)} line")
+    cells, flops, corner = found["count"]
+    internal, switching, leakage, total = (float(value) for value in found["total"])
+    return {"cells": int(cells), "flops": int(flops), "corner": corner, "internal_uw": internal,
+            "switching_uw": switching, "leakage_uw": leakage, "total_uw": total,
+            "clock_ff": float(found["clock pin"][0])}
+
+
+def check_spare_power(findings, args, sizes, figures):
+    files = spare_power_files(args)
+
+    # Report each level's spare power beside release 1.3's, which had no spare cells
+    for level in LEVELS:
+        try:
+            if level not in files:
+                raise Unreadable(f"no --spare-power {level}=FILE given")
+            power = read_spare_power(files[level])
+        except READ_ERRORS as error:
+            findings.check(False, f"{level} spare power", str(error))
+            continue
+        findings.note(f"{level} spare power {power['total_uw']:.1f} uW in all, internal {power['internal_uw']:.1f} uW, "
+                      f"leakage {power['leakage_uw']:.3f} uW, clock pin load {power['clock_ff']:.1f} fF, "
+                      f"{power['cells']} cells with {power['flops']} flops at the {power['corner']} corner from "
+                      f"{files[level]} (release 1.3: none (no spares), run {args.release_runs[level]})")
 
 
 def check_spares(findings, args, sizes, figures):
@@ -804,6 +860,8 @@ def main():
                         help="release 1.3's figures of both levels: run,figure,value,generator")
     parser.add_argument("--release-partition-run", default="partition-5", help="release 1.3's run of the partition")
     parser.add_argument("--release-top-run", default="eco-5", help="release 1.3's run of the top")
+    parser.add_argument("--spare-power", action="append", default=[], metavar="LEVEL=FILE",
+                        help="spare power summary of a level from the views stage, one for each level")
     args = parser.parse_args()
     args.release_runs = {"rtf_partition": args.release_partition_run, "rtf_top": args.release_top_run}
 
@@ -814,6 +872,7 @@ def main():
               args.partition_signoff_report, args.release_figures]
     inputs += [str(Path(folder) / name) for folder in (args.flat_timing, args.flat_timing_signoff)
                for name in ("inputs.sha256", "report.txt")]
+    inputs += [item.partition("=")[2] for item in args.spare_power]
     if args.pending:
         inputs.append(args.pending)
     args.digests = print_digests(inputs)
@@ -830,8 +889,8 @@ def main():
     sizes = {master: (width, height, kind or classes.get(master)) for master, (width, height, kind) in sizes.items()}
 
     # Check each level, then the whole design
-    steps = [check_partition, check_top, check_cells, check_pin_order, check_drops, check_signoff, check_flat,
-             check_spares]
+    steps = [check_partition, check_top, check_cells, check_pin_order, check_drops, check_signoff, check_spare_power,
+             check_flat, check_spares]
     for step in steps:
         try:
             step(findings, args, sizes, figures)

@@ -16,6 +16,8 @@ CORNERS = ("slow", "typical", "fast")
 # Sign-off names the corners as the kit's libraries do
 KIT_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 HELPER = "/opt/signoff/sdc.tcl"
+SPARE_PREFIX = "spare_"
+SPARE_COLUMNS = ("instance", "cell", "x_um", "y_um", "orientation")
 
 
 class Missing(Exception):
@@ -95,6 +97,60 @@ def signed_off_layout(paths, run, judged):
         if not any(reader == run and expected == digest for entries in judged.values() for reader, expected in entries):
             raise Missing(f"{shown(path)} ({digest[:16]}) is not the layout that sign-off run {run} read")
         print_digest(path, digest, f", the layout that sign-off run {run} read")
+
+
+def spare_table(layout, name):
+    """The spare cells of a final DEF with their placement as the DEF gives it, as the hand-off's CSV text."""
+    units = None
+    declared = None
+    read = 0
+    rows = []
+    statement = ""
+    inside = False
+    with open(layout, errors="replace") as handle:
+        for line in handle:
+            if not inside:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(line.split()[3])
+                elif line.startswith("COMPONENTS "):
+                    declared = int(line.split()[1])
+                    inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += " " + line.strip()
+            if not statement.endswith(";"):
+                continue
+            component = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*);$", statement)
+            statement = ""
+            if not component:
+                raise Missing(f"{shown(layout)}: a component of the layout is not understood")
+            read += 1
+            instance, cell, rest = component.groups()
+            if not instance.startswith(SPARE_PREFIX):
+                continue
+            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+            if not place:
+                raise Missing(f"{shown(layout)}: spare cell {instance} is not placed")
+            rows.append((instance, cell, int(place.group(1)), int(place.group(2)), place.group(3)))
+    if units is None or declared is None:
+        raise Missing(f"{shown(layout)} has no units or no components section")
+    if read != declared:
+        raise Missing(f"{shown(layout)}: {read} components read of {declared} declared")
+    if not rows:
+        raise Missing(f"{shown(layout)} has no {SPARE_PREFIX} component, so there is no spare cell table to hand off")
+
+    # Give each coordinate as many decimals as one database unit needs
+    decimals = next((digits for digits in range(7) if 10 ** digits % units == 0), None)
+    if decimals is None:
+        raise Missing(f"{shown(layout)}: {units} database units a micron is not a DEF value")
+    lines = [f"# {name} spare cells, written from the layout {shown(layout)} (sha256 {sha256(layout)}), each with "
+             f"the lower-left corner of its placement in um and its DEF orientation",
+             ",".join(SPARE_COLUMNS)]
+    lines += [f"{instance},{cell},{x / units:.{decimals}f},{y / units:.{decimals}f},{orientation}"
+              for instance, cell, x, y, orientation in rows]
+    print(f"  {len(rows)} spare cells in {shown(layout)}")
+    return "\n".join(lines) + "\n"
 
 
 def tcl_words(text):
@@ -228,8 +284,10 @@ def collect(args):
     try:
         parasitics = signoff_extraction(Path(args.parasitics))
         files = views(args.level, name, Path(args.views), Path(args.netlist), Path(args.constraints), parasitics)
+        files += [(f"{name}_spare_cells.csv", Path(args.layout))]
         files += [(Path(table).name, Path(table)) for table in args.table]
-        missing = [str(source) for _, source in files + [("layout", Path(args.layout))] if not source.is_file()]
+        missing = list(dict.fromkeys(str(source) for _, source in files + [("layout", Path(args.layout))]
+                                     if not source.is_file()))
         if missing:
             raise Missing(f"{len(missing)} views missing: {', '.join(missing)}")
         reports = [item.split("=", 1) for item in args.judged]
@@ -242,8 +300,10 @@ def collect(args):
         # Hand off only the layout that the level's own run signed off
         signed_off_layout([Path(args.layout), dict(files)[f"{name}.gds"]], args.run, judged)
 
+        # Write the spare cell table from that layout
+        written = {f"{name}_spare_cells.csv": spare_table(Path(args.layout), name)}
+
         # Write each mode's and corner's constraints in memory first, so that a bad block leaves no hand-off behind
-        written = {}
         for mode in MODES:
             for corner in CORNERS:
                 calls = read_resolved(Path(args.resolved) / mode / f"{corner}.ref")
@@ -274,7 +334,8 @@ def collect(args):
 
         # Hold the copy to the bytes that sign-off read, where a run read the same file
         # The constraints count by their source, because the header sets the mode that the run set and the budget block
-        # names the registers that the run's helper chose.
+        # names the registers that the run's helper chose. The spare cell table counts by the layout that it was
+        # written from.
         location = source.absolute().as_posix()
         compared = sha256(source) if file_name in written else digest
         readers = set()

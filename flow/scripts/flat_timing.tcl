@@ -201,6 +201,7 @@ foreach mode $::env(FLAT_MODES) {
     set largest ""
     set sum 0.0
     set levels [dict create]
+    set spares {}
     foreach pin $flops {
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
@@ -209,6 +210,12 @@ foreach mode $::env(FLAT_MODES) {
         break
       }
       set arrival [expr { ($early + $late) / 2.0 }]
+
+      # Keep the spare flops apart, since they time no path until a change uses one
+      if { [string match spare_* [get_name [$pin instance]]] } {
+        lappend spares $arrival
+        continue
+      }
       set sum [expr { $sum + $arrival }]
       if { $least eq "" || $arrival < $least } {
         set least $arrival
@@ -223,8 +230,13 @@ foreach mode $::env(FLAT_MODES) {
       dict lappend levels $level $arrival
     }
     set spread [expr { $largest - $least }]
+    set working [expr { [llength $flops] - [llength $spares] }]
     note [format "  %-9s %6d flops, arrival least %6.1f mean %6.1f largest %6.1f, spread %5.1f ps (limit %s)" \
-      $clock [llength $flops] $least [expr { $sum / [llength $flops] }] $largest $spread $skew_limit]
+      $clock $working $least [expr { $sum / $working }] $largest $spread $skew_limit]
+    if { [llength $spares] } {
+      note [format "            %-27s %5d flops, least %6.1f largest %6.1f ps, not in the spread" "spare flops" \
+        [llength $spares] [tcl::mathfunc::min {*}$spares] [tcl::mathfunc::max {*}$spares]]
+    }
     note "            earliest [get_full_name $early_pin]"
     note "            latest   [get_full_name $late_pin]"
     foreach level [lsort [dict keys $levels]] {
@@ -232,7 +244,7 @@ foreach mode $::env(FLAT_MODES) {
       note [format "            %-27s %5d flops, least %6.1f largest %6.1f ps" $level [llength $arrivals] \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     }
-    lappend summary [format "%-6s %-6s %-9s spread %5.1f ps over %d flops" $corner $mode $clock $spread [llength $flops]]
+    lappend summary [format "%-6s %-6s %-9s spread %5.1f ps over %d flops" $corner $mode $clock $spread $working]
     if { $clock eq "clk_core" } {
       set reached [llength [lsearch -all -glob [dict keys $levels] g_partition*]]
       if { $reached != $partitions } {
