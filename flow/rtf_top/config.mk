@@ -124,7 +124,6 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_wire_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # Spare flops off the tree builder, then hung on the nearest ungated leaf of their clock
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/spare_clock_detach.tcl
 
 # Timing repair after the tree, with the constraints read again
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_finish.tcl

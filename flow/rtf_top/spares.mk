@@ -9,6 +9,7 @@ export SPARE_BANK_PITCH_UM = 10
 export SPARE_BANK_MARGIN_UM = 10
 
 # Grid points with no working flop within this distance in um are left out
-# The north strip's and the spine's east ends and the west margin's south half hold no logic, and their spare flops
-# hung 100 to 156 um from the nearest clock leaf (run top-23).
+# The north strip's and the spine's east ends and the west margin's south half hold no logic. Spare flops there drew
+# branches of the tree into them and spread the registers' clock 49.9 ps at SS (run top-23), against 44.0 ps
+# without them (run top-26).
 export SPARE_FLOP_REACH_UM = 30

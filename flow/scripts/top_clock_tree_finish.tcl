@@ -1,7 +1,6 @@
 # Top clock tree finish
 
 set block [ord::get_db_block]
-source $::env(FLOW_SCRIPTS)/spare_clock_hang.tcl
 set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == CLK"]
 
 # Return the mean arrival of a clock at its registers at the slow corner, midway between early and late
