@@ -10,6 +10,7 @@ include tools/flow.mk
 -include flow/sources.mk
 -include tools/targets.mk
 -include flow/breakdown.mk
+-include tools/metal_trial.mk
 
 SIGNOFF_JOBS ?= 4
 

@@ -2,6 +2,10 @@
 Runs eco-1 to eco-5: BIST_RESULT gating ECO
 ===========================================
 
+The files that this record names are those of release 1.3, commit ``028c29c``. From release 1.4
+the patches are applied to the sources, and main keeps only the patches and the two routing
+scripts.
+
 Release 1.3 makes BIST_RESULT read 0 whenever STATUS.bist_done reads 0 (design review R20). The
 change is an ECO on the routed database of run top-21, which ``make`` rebuilds bit for bit. The
 RTL change is ``eco/rtl.patch``, which gates the result word in the core's control with the done
