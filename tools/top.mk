@@ -7,6 +7,8 @@ TOP_RESULTS = $(TOP_BUILD)/results
 TOP_CONFIG = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/rtf_top/config.mk
 TOP_PARTITION_VIEWS ?= $(BUILD_ROOT)/rtf_partition/views
 TOP_PARTITION_LEF = $(TOP_PARTITION_VIEWS)/rtf_partition.lef
+# Every stage of the top times the partition by these views, so a new view lays the top out again
+TOP_PARTITION_LIBS = $(addprefix $(TOP_PARTITION_VIEWS)/rtf_partition_,slow.lib typical.lib fast.lib)
 # Synthesis needs only the partition's ports and an early timing model, so it takes the views of the placed partition
 TOP_SYNTH_VIEWS ?= $(BUILD_ROOT)/rtf_partition/placed_views
 TOP_SYNTH_VIEWS_DONE = $(BUILD_ROOT)/rtf_partition/stamps/placed_views.done
@@ -50,7 +52,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.stamp
 
 # Plan the outline from the partition abstract, then place the partitions and pins and lay the grid
 $(TOP_STAMPS)/floorplan.stamp: $(TOP_STAMPS)/synth.done $(BUILD_ROOT)/rtf_partition/stamps/views.done flow-force
-	$(call flow_stamp,$@,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PARTITION_LEF) $(TOP_CONFIG) $(TOP_FLOORPLAN_SCRIPTS),$(FLOW_TOOLS) $(FLOW_DONT_USE_rtf_top))
+	$(call flow_stamp,$@,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBS) $(TOP_CONFIG) $(TOP_FLOORPLAN_SCRIPTS),$(FLOW_TOOLS) $(FLOW_DONT_USE_rtf_top))
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.stamp
 	@echo "flow: floorplan of rtf_top"
