@@ -58,6 +58,9 @@ export CLOCK_TREE_SDC = $(SDC_FILE)
 # Bank clock buffer, the size that brings the banks nearest the registers' mean arrival
 export BANK_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
+# Distance in um that clock buffers keep from the ends of the rows, the M5 strap pitch
+export CLOCK_BUFFER_ROW_END_UM = 2.7
+
 # Setup margin in ps that timing repair keeps after the tree and at global route
 # With none, repair turned 1,335 cells to a slower threshold after the tree, and the merge stream's rank flag ended at
 # +22.3 ps at SS (run partition-6), which flat timing reads as the whole block's setup against the 25 ps asked.

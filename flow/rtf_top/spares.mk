@@ -10,6 +10,7 @@ export SPARE_BANK_MARGIN_UM = 10
 
 # Grid points with no working flop within this distance in um are left out
 # The north strip's and the spine's east ends and the west margin's south half hold no logic. Spare flops there drew
-# branches of the tree into them and spread the registers' clock 49.9 ps at SS (run top-23), against 44.0 ps
-# without them (run top-26).
-export SPARE_FLOP_REACH_UM = 30
+# branches of the tree into them and spread the registers' clock 49.9 ps at SS (run top-23). At 30 um a point kept
+# for a few flops at its edge still did (50.1 ps, run top-28); at 20 um, the cluster spacing, it is 39.5 ps, with
+# every flop within 27.5 um of a cluster (run top-29).
+export SPARE_FLOP_REACH_UM = 20

@@ -71,6 +71,40 @@ foreach bank [$block getInsts] {
   puts [format "clock: bank %s hung on %s, %.1f um from leaf %s" \
     $index [$feed getName] [expr { double($shortest) / $dbu }] [$nearest getName]]
 }
+
+# Keep the clock buffers off the ends of the rows
+# The last M5 strap before a bank's keep-out joins no rail, so a buffer at a row's end draws its current along the
+# 18 nm rails from the strap before it: a leaf buffer there set the partition's drop at 0.477% (run partition-7).
+set row_end [expr { round($::env(CLOCK_BUFFER_ROW_END_UM) * $dbu) }]
+set moved 0
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
+    continue
+  }
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] != [$box yMin] || [$box xMin] < [$row_box xMin] || [$box xMin] >= [$row_box xMax] } {
+      continue
+    }
+    set x [$box xMin]
+    if { [$box xMax] > [$row_box xMax] - $row_end } {
+      set x [expr { [$row_box xMax] - $row_end - [$box dx] }]
+    } elseif { [$box xMin] < [$row_box xMin] + $row_end } {
+      set x [expr { [$row_box xMin] + $row_end }]
+    }
+    if { $x != [$box xMin] } {
+      $inst setLocation $x [$box yMin]
+      incr moved
+    }
+    break
+  }
+}
+puts "clock: $moved clock buffers moved [expr { double($row_end) / $dbu }] um or more from the ends of their rows"
 detailed_placement
 
 # Read the constraints again, so that port budgets count from the registers' mean clock arrival
