@@ -249,6 +249,16 @@ $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.stamp $$($(1)_ECO)/before.odb
 	@touch $$@
 endef
 
+# Draw each level's final layout with its spare cells picked out, for the documents, in OpenROAD's window drawn off
+# screen, because laypnr draws no pictures
+SPARE_PICTURE = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/spare_picture.tcl RUN_LOG_NAME_STEM=6_final.spares.picture \
+  OPENROAD_EXE=$(PICTURE_EXE) OPENROAD_ARGS=-gui QT_QPA_PLATFORM=offscreen
+.PHONY: spare-pictures
+spare-pictures: $(BUILD_ROOT)/rtf_partition/stamps/views.done $(BUILD_ROOT)/rtf_top/stamps/views.done
+	$(call flow_orfs,rtf_partition,$(PARTITION_SDC)) $(SPARE_PICTURE) PICTURE_RESOLUTION=0.1
+	$(call flow_orfs,rtf_top,$(FLOW_ROOT)/constraints/rtf_top.sdc) $(SPARE_PICTURE) PICTURE_RESOLUTION=0.3 \
+	  PARTITION_VIEWS=$(BUILD_ROOT)/rtf_partition/views
+
 .PHONY: flow-force
 flow-force:
 
