@@ -296,3 +296,54 @@ the plans of releases 1.1, 1.2 and 1.3, before each was started.
        wiring, and their wiring is spliced into the ECO's DEF. The splice compares every other
        net with the start.
      - the splice's comparison, the targets check (skew and spread within 0.5 ps)
+   * - R37
+     - Spare scan flops fail the own checks that count every scan flop (chain coverage after
+       placement, the targets check, scan shift). The stitcher takes every scan flop, and its
+       clock tracer stops at a tie cell. Clusters made before global placement are removed by
+       the dead-logic and buffer removal.
+     - serious
+     - The clusters are created after global placement and scan stitching, ahead of the design
+       repair. The floorplan, scan shift, targets and hold-cell checks leave ``spare_``
+       instances out and fail on a spare flop in a chain.
+     - ``make floorplan-check-spare-fault``, ``make scan-shift-spare-fault``
+   * - R38
+     - The merged bench differs from the locked one, the ``bist_result`` run lives only in the
+       ECO's design file, and the stale-word fault run simulates ``rtl/``, which now holds the
+       fix.
+     - serious
+     - The patches are applied to ``rtl/``, ``model/`` and ``tb/``, the run is in the top's
+       design file, the ECO's configuration is retired, and the fault run takes the RTL patch
+       back in a copy. The README names each release's bench by its SHA-256.
+     - ``signoff lock``, ``make bench-stale-fault``
+   * - R39
+     - A dont_touch spare flop stops the tree builder, and a tied clock makes a later use of a
+       spare flop a clock-net change next to the top's +5.2 ps hold at FF.
+     - serious
+     - Spare flops are free of dont_touch and sinks of the tree builder on the ungated tree of
+       the nearest working flop's clock, at both levels. Spare gates and tie nets are
+       dont_touch. A metal-only use keeps the flop's clock.
+     - the targets check's spare list (no spare moved or resized), run top-29
+   * - R40
+     - A cluster of two NAND, two NOR and two inverters makes about two AND functions, where
+       release 1.3's change needed 19 AND gates at read data registers along the west margin.
+     - moderate
+     - Each cluster has two AND2 and two OR2 besides, and the read data registers take a finer
+       pitch. The specification works release 1.3's change through the clusters of run top-29.
+     - *Barmouth-RTF specification*, section Spare cells
+   * - R41
+     - The top's drop (1.691% against 1.71%) follows the partitions' current, and spare flops
+       on clock leaves add clock power.
+     - moderate
+     - The specification gives the spares' power at each level (54.5 uW a partition, 100.7 uW at
+       the top, at the typical corner), and the drop target stands.
+     - sign-off's ``ir`` check, the targets check
+   * - R42
+     - Delay cells among spares would count as hold cells. A layout without spares can no
+       longer be built for a fault run. The placed netlist's equivalence proof with spares is
+       untried. The clock latency table follows top-21's tree.
+     - minor
+     - The spares hold no delay cell. The fault runs take the spares out of a copy of the
+       final DEF. CI's proof reads the placed netlist, which holds the spares, and sign-off's
+       ``design``, ``equiv`` and ``rtl`` passed on the first layouts with spares. The latency
+       table is restated from run top-29.
+     - ``make partition-equivalence``, run partition-6's ``--only design,equiv,rtl``

@@ -8,22 +8,16 @@ of the hardened partition ``rtf_partition``. This guide gives what you must prov
 block and what it expects of its neighbours. The ports and registers are specified in
 *Barmouth-RTF ports and registers*, and the design in *Barmouth-RTF specification*.
 
-The figures below come from run partition-5 (the partition) and run top-21 (the top) of release
-1.2, each named where it is used. Release 1.3's top, run eco-5, is run top-21 with a functional
-ECO of 23 cells, and every figure of this guide holds for it unchanged (clock latency, port timing,
-pins, grid and drop), apart from those the hand-off section names. All three runs passed their
-whole sign-off runs. The power and drop figures, and every slow and fast corner figure through a
-bank, rest on the bank Liberty of the kit, which is typical only. They are estimates.
+The figures below come from run partition-8 (the partition) and run top-29 (the top) of release
+1.4, each named where it is used. Both runs passed their whole sign-off runs. The power and drop
+figures, and every slow and fast corner figure through a bank, rest on the bank Liberty of the
+kit, which is typical only. They are estimates.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes one folder a level under ``build/handoff/``, ``rtf_partition/`` for the
-partition and ``rtf_top_eco/`` for the top. The top of release 1.3 is the routed top of release
-1.2 with a functional ECO, and its folder and files are named ``rtf_top_eco`` so that you cannot
-take them for release 1.2's ``rtf_top`` files. The design in them is still module ``rtf_top``,
-which is also the name of the macro in the abstract and of the cell in the timing views. Each
-folder holds a ``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names
+partition and ``rtf_top/`` for the top. Each folder holds a ``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names
 the sign-off runs that read the same bytes. The partition's views are the ones that the top's
 sign-off read, and each level's GDS is the layout that its own sign-off run read.
 
@@ -36,13 +30,14 @@ file                       contents
 ``NAME.v``                 final netlist
 ``NAME.spef``              parasitics extracted by sign-off, which timed the level on them
 ``NAME_MODE_CORNER.sdc``   constraints of mode ``func``, ``shift`` or ``bist`` at a corner
+``NAME_spare_cells.csv``   spare cells, placed as in the final DEF (lower-left corner, um)
 ``pin_order.csv``          pin order of ``rtf_top``, described below
 ``bump_plan.csv``          bump plan of ``rtf_top``, described below
 =========================  ===============================================================
 
-``NAME`` is ``rtf_partition`` or ``rtf_top_eco``, so the top's netlist is ``rtf_top_eco.v`` and
-its constraints in ``func`` at the slow corner are ``rtf_top_eco_func_slow.sdc``. The two tables
-are in the top's folder. Each SDC is the level's constraints with ``timing_mode`` set, as
+``NAME`` is ``rtf_partition`` or ``rtf_top``, so the top's netlist is ``rtf_top.v`` and its
+constraints in ``func`` at the slow corner are ``rtf_top_func_slow.sdc``. The pin order and the
+bump plan are in the top's folder, and each folder has its own table of spare cells. Each SDC is the level's constraints with ``timing_mode`` set, as
 sign-off times that mode, and reads no other file. Sign-off counts every port budget from the
 clock pin of the register nearest the mean clock arrival, which differs by corner, so each SDC
 names the register that sign-off chose at its corner as ``-reference_pin``, on the final netlist
@@ -256,6 +251,24 @@ eight banks of each partition in parallel, in 5,120 ``clk_core`` cycles. You rea
 AXI4-Lite in ``func`` or ``bist``: write 1 to CONTROL bit 0 (BIST_START), poll bist_busy and
 bist_done in STATUS, and read the failing partitions, the first failing bank and its address in
 BIST_RESULT. A start is accepted only while the core is idle, and the test leaves the set empty.
+
+Spare cells
+===========
+
+Both levels carry clusters of spare gates and flops, tied off and placed among the logic, so
+that a late fix can be made in the metal and via layers alone. The cells, their pitch and their
+reach are given in *Barmouth-RTF specification*, section Spare cells, and each hand-off folder
+lists its level's spare cells with their places. Every spare instance is named ``spare_``, so a
+fix can be checked against the released base layers by name.
+
+A partition's spares are in each of its eight copies, because the copies share one layout. A
+metal-only fix of the partition therefore changes all eight copies alike, and it is released as
+a new partition layout with new views under the same footprint. A fix that must differ between
+copies is made at the top, with the top's spares.
+
+The spare flops are sinks of the clock trees, so they add 0.48 fF of clock pin each (36.2 fF at
+the top and 19.0 fF in each partition). They are in no scan chain, and the chain tables below
+count working flops only.
 
 Power
 =====

@@ -384,6 +384,114 @@ in the same cycle, the lowest bank number is recorded. The simulation model of t
 pins of the kit's LEF, writes correctly and can hold one bit of one address stuck at 1 for the
 memory test run.
 
+Spare cells
+===========
+
+Both levels carry clusters of spare cells, so that a late fix can be made in the metal and via
+layers alone. A cluster is two rows of 19 cells from the library that the flow uses, 145 sites
+and 2.114 um2 in all. The figures below are those of runs partition-8 and top-29.
+
+====================  =====  ========================================================================
+cell                  count  why it is there
+====================  =====  ========================================================================
+NAND2x1_ASAP7_75t_R   2      the general gate, and an AND with an inverter
+NOR2x1_ASAP7_75t_R    2      an OR with an inverter, or a gate on active-low terms
+AND2x2_ASAP7_75t_R    2      gates a data bit with an enable or a synchronous reset in one cell
+OR2x2_ASAP7_75t_R     2      merges a new condition into an enable or a select
+INVx1_ASAP7_75t_R     2      fixes a polarity, or completes a NAND or NOR
+XOR2x2_ASAP7_75t_R    1      a compare or parity bit, or an inverter that a second input can set
+AOI22x1_ASAP7_75t_R   1      a two-way select, and a multiplexer with an inverter
+BUFx4_ASAP7_75t_R     2      a repeater on a long new wire, or a split of a net's loads
+SDFHx1_ASAP7_75t_R    2      a new state bit, of the type of the design's other scan flops
+TIELOx1_ASAP7_75t_R   1      holds the flops' inputs and the OR, NOR, XOR, inverter and buffer inputs
+TIEHIx1_ASAP7_75t_R   1      holds the NAND, AND and AOI inputs
+====================  =====  ========================================================================
+
+The gates are of the regular threshold voltage, whose leakage at rest is the lowest that the flow
+uses. Every input is tied and every output is left open. The tie level is of no consequence for
+the function, and the split keeps each tie cell to 12 or 20 loads. A fix cuts the tie wire from
+the input that it takes and routes the new net there. There are no delay cells among the spares,
+so they never count as hold cells, and hold on a changed path is met with the spare buffers or
+the route.
+
+The scan flop has no reset pin and the design's resets are synchronous. A spare flop that needs a
+reset takes it through the cluster's AND2 at its D pin (data AND the active-low reset), as the
+design's own flops do. Its output is QN, so a spare inverter gives the true value.
+
+Clusters and reach
+------------------
+
+The clusters lie on a grid over each rectangle of standard-cell rows: the partition's logic area
+above the banks and its three channels between them, and the top's north strip, spine and two
+halves of the west margin. Never over a bank or a partition copy. Each rectangle of width w and
+height h takes the fewest clusters nx x ny for which w / 2nx + h / 2ny is at most the level's
+reach, so that every point of it, and every flop, lies within the reach of a cluster centre:
+
+=========  ======  ========  =====  ========  ======================  ==========
+level      reach   clusters  cells  area      share of own cell area  worst flop
+=========  ======  ========  =====  ========  ======================  ==========
+partition  24 um   20        360    42.3 um2  1.2%                    23.7 um
+top        28 um   38        684    80.3 um2  2.1%                    27.5 um
+=========  ======  ========  =====  ========  ======================  ==========
+
+The partition's reach is set by its share: at 28 um it would take 17 clusters, under 1% of its own
+cells, so 24 um gives 20. At the top the reach binds, and the nine grid points with no working
+flop within 20 um, the clusters' spacing along the strips, are left out (the east ends of the
+north strip and the spine, and the south half of the west margin), since a cluster there would
+serve little and its flops would draw the clock tree into strips without logic (section Spare
+flops below). The top's own cell area is the standard-cell area without
+taps, fill, decap, the partition copies and the spares. The targets check reads the share and
+the reach from each final layout.
+
+The AXI4-Lite read data registers take a finer pitch of 10 um over the span of their flops plus
+10 um at each end. Release 1.3's change is the worked case. It gated 19 read data bits with the
+memory test's done flag through 19 AND2 cells at the registers' D pins, a NAND3 that forms the
+keep signal near the done flag, a delay cell for hold at FF, and two BUFx4 along the 210 um
+wire to the registers. In the layout of run top-29 those registers lie in two groups, and each
+cluster offers four AND functions (two AND2, and two NAND2 with an inverter):
+
+=============================  =========  =================================  ===========
+registers                      bits       clusters within 30 um              AND functions
+=============================  =========  =================================  ===========
+west margin, y 239 to 261 um   0 to 7     4 or 5                             16 to 20
+spine, x 90 to 96 um           8 to 10,   4 or 5                             16 to 20
+                               16 to 23
+=============================  =========  =================================  ===========
+
+So all 19 gates, the keep signal (an AND2 and a NAND2 of the one cluster within 30 um of the done
+flag, in the north strip) and both buffers could be made from spares. The delay cell could not, since no
+spare is a delay cell; its 28 ps at FF would have to come from a spare BUFx4 and the wire, and
+where that falls short the fix needs a base-layer cell.
+
+Spare flops
+-----------
+
+The spare flops are sinks of the tree builder, each on the clock of the nearest working flop,
+traced through buffers and clock gates to its port, so that it joins the ungated tree of that
+clock: all 40 of a partition and 71 of the top's on ``clk_core``, and 5 of the top's on
+``clk_cfg``. They are free of dont_touch, because a dont_touch flop stops the tree builder; the
+spare gates and the tie nets are dont_touch. With flops in the logic-free strips the top's tree
+drew branches into them, and its registers spread 49.9 ps at SS against 42.5 ps in release 1.3
+(run top-23). Taken off the tree builder and hung on the nearest ungated leaf after it, the
+flops needed clock wires up to 156 um long, and the top took 3,127 hold cells (runs top-24 and
+top-25). With the grid points of those strips left out and the flops as sinks, the registers
+spread 39.5 ps (run top-29).
+
+Each spare flop adds one clock pin of 0.48 fF to the tree: 19.0 fF in the partition and 36.2 fF
+at the top. At the typical corner, where sign-off reads power, the spares take 54.5 uW in a
+partition (436 uW in the eight copies) and 100.7 uW at the top, nearly all of it the flops'
+clock power (leakage is 0.05 and 0.09 uW).
+
+A metal-only change uses a spare flop on the clock that it already has. Its arrival lies among
+the working flops' (run top-29: 440 to 483 ps at SS against 439 to 485 ps in flat timing), so its hold is met
+as theirs is, and a short path takes a spare buffer.
+No spare flop is in a scan chain in this release: a change that uses one leaves it off the
+chains, and it is then a non-scan flop that the test coverage lacks. Joining a chain would change
+the chain's order and length and the tester's patterns, so that is left to a base-layer change.
+
+A partition's spares are in each of its eight copies, since the copies share one layout: a
+metal-only fix of the partition changes all eight alike.
+
 Sizes and margins
 =================
 

@@ -11,41 +11,54 @@ area with taps, without the banks.
 Layout runs
 ===========
 
-============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
-run           level            stage reached       setup ps    TNS       hold ps     overflow             DRC    area um2
-============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
-partition-1   rtf_partition    detailed placement  +43.4       0         not timed   not routed           none   3,606
-partition-2   rtf_partition    GDS and views       +20.8       0         +6.1        0 edges short        0      3,723
-partition-3   rtf_partition    GDS, sign-off pass  +26.9       0         +4.8        0 edges short        0      3,755
-top-1         rtf_top          detailed placement  -199        not kept  not timed   not routed           none   not kept
-top-2         rtf_top          detailed placement  -34.6       not kept  not timed   not routed           none   not kept
-top-3         rtf_top          GDS                 -17.6       -159      -17.2       0 edges short        0      not kept
-top-4         rtf_top          GDS, sign-off       +2.2        0         -7.8        0 edges short        0      4,655
-top-5         rtf_top          GDS, ECO, sign-off  -13.9       -22.3     +2.1        0 edges short        0      4,556
-partition-4   rtf_partition    sign-off pass       +26.9       0         +4.8        0 edges short        0      3,755
-top-6         rtf_top          GDS, ECO, part      -14.7       -40.7     +5.3        0 edges short        0      4,576
-top-7         rtf_top          GDS, ECO            -41.8       -849      +5.1        0 edges short        0      not kept
-top-8         rtf_top          GDS, sign-off pass  +69.7       0         +5.7        0 edges short        0      4,592
-top-9         rtf_top          GDS, sign-off       +57.1       0         +12.0       0 edges short        0      4,595
-top-10        rtf_top          ECO, stopped        +64.5       0         not timed   0 edges short        none   not kept
-top-11        rtf_top          GDS, ECO            +64.2       0         +3.3        0 edges short        0      not kept
-top-12        rtf_top          GDS, ECO            +64.2       0         +12.0       0 edges short        0      4,371
-partition-5   rtf_partition    GDS, sign-off pass  +26.7       0         +10.0       0 edges short        0      3,710
-top-13        rtf_top          GDS, ECO            +55.1       0         +11.8       0 edges short        0      4,352
-top-14        rtf_top          GDS, ECO            +55.1       0         +11.8       0 edges short        0      4,352
-top-15        rtf_top          GDS, ECO            +55.2       0         +11.9       0 edges short        0      4,350
-top-16        rtf_top          GDS, sign-off part  +53.6       0         +11.9       0 edges short        0      4,321
-top-17        rtf_top          GDS, flat timing    +46.3       0         +12.0       0 edges short        0      4,296
-top-18        rtf_top          GDS, sign-off part  +53.6       0         +11.9       0 edges short        0      4,320
-top-19        rtf_top          GDS, sign-off pass  +53.6       0         +11.9       0 edges short        0      4,321
-top-20        rtf_top          GDS, sign-off pass  +53.6       0         +11.8       0 edges short        0      4,343
-top-21        rtf_top          GDS, sign-off pass  +51.8       0         +12.0       0 edges short        0      4,344
-eco-1         rtf_top          ECO, extraction     -222.6      not kept  +12.0       scratch route        0      not kept
-eco-2         rtf_top          ECO, extraction     +41.0       0         +12.0       scratch route        0      not kept
-eco-3         rtf_top          ECO, extraction     +51.8       0         -28.3       scratch route        0      not kept
-eco-4         rtf_top          ECO, sign-off       +51.8       0         +12.0       scratch route        0      not kept
-eco-5         rtf_top          ECO, sign-off pass  +51.8       0         +12.0       scratch route        0      4,346
-============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
+==============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
+run             level            stage reached       setup ps    TNS       hold ps     overflow             DRC    area um2
+==============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
+partition-1     rtf_partition    detailed placement  +43.4       0         not timed   not routed           none   3,606
+partition-2     rtf_partition    GDS and views       +20.8       0         +6.1        0 edges short        0      3,723
+partition-3     rtf_partition    GDS, sign-off pass  +26.9       0         +4.8        0 edges short        0      3,755
+top-1           rtf_top          detailed placement  -199        not kept  not timed   not routed           none   not kept
+top-2           rtf_top          detailed placement  -34.6       not kept  not timed   not routed           none   not kept
+top-3           rtf_top          GDS                 -17.6       -159      -17.2       0 edges short        0      not kept
+top-4           rtf_top          GDS, sign-off       +2.2        0         -7.8        0 edges short        0      4,655
+top-5           rtf_top          GDS, ECO, sign-off  -13.9       -22.3     +2.1        0 edges short        0      4,556
+partition-4     rtf_partition    sign-off pass       +26.9       0         +4.8        0 edges short        0      3,755
+top-6           rtf_top          GDS, ECO, part      -14.7       -40.7     +5.3        0 edges short        0      4,576
+top-7           rtf_top          GDS, ECO            -41.8       -849      +5.1        0 edges short        0      not kept
+top-8           rtf_top          GDS, sign-off pass  +69.7       0         +5.7        0 edges short        0      4,592
+top-9           rtf_top          GDS, sign-off       +57.1       0         +12.0       0 edges short        0      4,595
+top-10          rtf_top          ECO, stopped        +64.5       0         not timed   0 edges short        none   not kept
+top-11          rtf_top          GDS, ECO            +64.2       0         +3.3        0 edges short        0      not kept
+top-12          rtf_top          GDS, ECO            +64.2       0         +12.0       0 edges short        0      4,371
+partition-5     rtf_partition    GDS, sign-off pass  +26.7       0         +10.0       0 edges short        0      3,710
+top-13          rtf_top          GDS, ECO            +55.1       0         +11.8       0 edges short        0      4,352
+top-14          rtf_top          GDS, ECO            +55.1       0         +11.8       0 edges short        0      4,352
+top-15          rtf_top          GDS, ECO            +55.2       0         +11.9       0 edges short        0      4,350
+top-16          rtf_top          GDS, sign-off part  +53.6       0         +11.9       0 edges short        0      4,321
+top-17          rtf_top          GDS, flat timing    +46.3       0         +12.0       0 edges short        0      4,296
+top-18          rtf_top          GDS, sign-off part  +53.6       0         +11.9       0 edges short        0      4,320
+top-19          rtf_top          GDS, sign-off pass  +53.6       0         +11.9       0 edges short        0      4,321
+top-20          rtf_top          GDS, sign-off pass  +53.6       0         +11.8       0 edges short        0      4,343
+top-21          rtf_top          GDS, sign-off pass  +51.8       0         +12.0       0 edges short        0      4,344
+eco-1           rtf_top          ECO, extraction     -222.6      not kept  +12.0       scratch route        0      not kept
+eco-2           rtf_top          ECO, extraction     +41.0       0         +12.0       scratch route        0      not kept
+eco-3           rtf_top          ECO, extraction     +51.8       0         -28.3       scratch route        0      not kept
+eco-4           rtf_top          ECO, sign-off       +51.8       0         +12.0       scratch route        0      not kept
+eco-5           rtf_top          ECO, sign-off pass  +51.8       0         +12.0       scratch route        0      4,346
+partition-6     rtf_partition    GDS, sign-off pass  +22.3       0         +10.0       0 edges short        0      3,751
+top-22          rtf_top          GDS                 +22.5       0         +12.0       0 edges short        0      4,517
+top-23          rtf_top          GDS                 +37.8       0         +12.0       0 edges short        0      not kept
+top-24          rtf_top          GDS                 +82.4       0         +12.0       0 edges short        0      not kept
+top-25          rtf_top          GDS, sign-off part  +74.4       0         +10.8       0 edges short        0      not kept
+top-26          rtf_top          GDS, flat timing    +40.2       0         +11.4       0 edges short        0      4,520
+partition-7     rtf_partition    GDS, sign-off       +59.2       0         +10.0       0 edges short        0      3,750
+top-27          rtf_top          GDS, flat timing    +39.4       0         +12.0       0 edges short        0      4,521
+partition-8     rtf_partition    GDS, sign-off pass  +61.8       0         +10.0       0 edges short        0      3,756
+top-28          rtf_top          GDS                 +40.5       0         +12.0       0 edges short        0      4,520
+top-29          rtf_top          GDS, sign-off       +40.8       0         +11.8       0 edges short        0      4,501
+metal-trial-1   rtf_partition    metal ECO, part     +61.8       0         +10.0       scratch route        0      3,756
+metal-trial-2   rtf_top          metal ECO, part     +40.8       0         +11.8       scratch route        0      4,501
+==============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
 
 Bench runs
 ==========
@@ -69,6 +82,13 @@ listed, in ``top_10.rst``.
 Top-21 is top-20's flow with the bump straps of release 1.2 laid by its ECO. Trials G1 to G3 of
 that release ran in scratch copies, two of them with sign-off's drop check alone, and are
 described in ``hotspot_partition_feeds.rst``.
+Runs partition-6 to partition-8 and top-22 to top-29 are release 1.4's layouts with spare cells.
+Partition-6 passed sign-off but read +22.3 ps of setup in the flow, and partition-7's sign-off
+read its drop above the release's target; top-25's sign-off run was stopped when its hold cells
+were counted, top-26 ran in a scratch copy, and top-27 and top-28 were judged on the flow's
+reports and flat timing. Runs metal-trial-1 and metal-trial-2 are release 1.5's metal-only ECO
+tried on copies of partition-8's and top-29's final layouts, judged by sign-off's ``frozen`` and
+``equiv`` checks, and are not released.
 Runs eco-1 to eco-5 are release 1.3's functional ECO on top-21's routed layout, each routed in a
 scratch session that holds every other wire. Eco-4's whole sign-off run failed ``electrical``
 (slew at the far end of the keep wire) and eco-5's passed; the others were judged on the flow's
@@ -106,5 +126,10 @@ Records
   with ``eco_1/`` holding the ECO's own lists of them.
 * ``eco_bist_result_bench.rst``: the bench run that steps a BIST_RESULT read across a start, and
   where it fails on release 1.2.
+* ``partition_6.rst``: the partition's spare cells, its setup margin and the clock buffers at the
+  row ends, runs partition-6 to partition-8.
+* ``top_22.rst``: the top's spare cells, the hold ECO's setup floor, the spare flops on the clock
+  tree, the logic-free grid points and the hold cells, runs top-22 to top-29.
+* ``metal_trial_1.rst``: the metal-only ECO tried on each level with one spare buffer.
 * ``signoff.csv``: the figures of each passing whole sign-off run, written by the sign-off
   command's ``--record``.

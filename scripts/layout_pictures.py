@@ -7,9 +7,12 @@ from pathlib import Path
 
 from PIL import Image
 
-# Width in pixels of each level's picture, and where the flow leaves it under the build folder
-WIDTHS = {"rtf_partition": 480, "rtf_top": 900, "rtf_top_eco": 900}
-SOURCES = {"rtf_top_eco": "rtf_top_eco/layout/reports/6_final.png"}
+# Width in pixels of each picture, and where the flow leaves it under the build folder
+WIDTHS = {"rtf_partition": 480, "rtf_top": 900, "spares_rtf_partition": 480, "spares_rtf_top": 900}
+SOURCES = {
+    "spares_rtf_partition": "rtf_partition/reports/6_final.spares.png",
+    "spares_rtf_top": "rtf_top/reports/6_final.spares.png",
+}
 
 
 def main():
