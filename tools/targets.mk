@@ -261,9 +261,8 @@ footprint-fault:
 IR_OUT ?= $(TARGETS_CHECKS)/ir
 IR_PARTITION_SIGNOFF ?= $(TARGETS_PARTITION_SIGNOFF)
 IR_TOP_SIGNOFF ?= $(TARGETS_TOP_SIGNOFF)
-IR_PARTITION_RUN ?= partition-5
-# The top's run goes by its sign-off folder's name until the run table names it
-IR_TOP_RUN ?= rtf_top
+IR_PARTITION_RUN ?= partition-8
+IR_TOP_RUN ?= top-29
 IR_PICTURES ?= $(IR_OUT)
 # The maps need Matplotlib: give PICTURE_PYTHON a Python 3 that has it where the first python3 on the path has not
 PICTURE_PYTHON ?= python3
@@ -314,8 +313,8 @@ ir-map-fault:
 
 # Count each level's hold cells by endpoint class and stage, and the top's repair buffers by net class
 CENSUS_OUT ?= $(TARGETS_CHECKS)/hold_census
-CENSUS_PARTITION_RUN ?= partition-5
-CENSUS_TOP_RUN ?= top-21
+CENSUS_PARTITION_RUN ?= partition-8
+CENSUS_TOP_RUN ?= top-29
 CENSUS_TIMER = $(TARGETS_LAYPNR) -threads 2 -no_splash -exit
 .PHONY: hold-census
 hold-census:
