@@ -185,6 +185,14 @@ export ECO_HOLD_MARGIN_PS = 12
 # Hold margin in ps at scan inputs: sign-off read a scan link between two clock gates 8.5 ps below the flow (run
 # top-19, +3.4 ps against +11.9 ps or more)
 export ECO_SCAN_HOLD_MARGIN_PS = 16
+
+# Hold margin in ps at the D pins of the registers that sample the other clock: sign-off read the clk_cfg reset
+# flag's sample 17.7 ps below the flow at FF (run top-29, -0.4 ps against +17.3 ps), so the flow keeps the 4 ps asked
+# above that gap with a few ps in hand. Each may take one more delay cell than other endpoints, since setup there
+# keeps over 200 ps.
+export ECO_CROSSING_PINS = u_*_receiver.sampled_*/D
+export ECO_CROSSING_HOLD_MARGIN_PS = 26
+export ECO_CROSSING_PAD_CELLS = 4
 export ECO_SETUP_ROOM_PS = 36
 # The floor is the specification's 25 ps of setup at sign-off plus the 10 ps by which sign-off read the top below the
 # flow in release 1.3 (run eco-5, +42.1 ps against +51.8 ps). A cell that would leave setup under it moves up the

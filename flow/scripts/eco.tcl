@@ -277,7 +277,27 @@ proc group_slack { pins check } {
 # A scan link often joins flops behind two clock gates, whose arrivals sign-off's extraction reads a few ps apart from
 # the flow's (run top-19: a link at +3.4 ps in sign-off that the flow read at +11.9 ps or more).
 set scan_margin [expr { [info exists ::env(ECO_SCAN_HOLD_MARGIN_PS)] ? $::env(ECO_SCAN_HOLD_MARGIN_PS) : $margin }]
+
+# The registers that sample the other clock take a margin of their own, where the level gives one
+# Sign-off read the clk_cfg reset flag's sample 17.7 ps below the flow at FF (run top-29, -0.4 ps against +17.3 ps).
+set crossing_margin [expr { [info exists ::env(ECO_CROSSING_HOLD_MARGIN_PS)] ? $::env(ECO_CROSSING_HOLD_MARGIN_PS) : $margin }]
+set crossing_pins [expr { [info exists ::env(ECO_CROSSING_PINS)] ? $::env(ECO_CROSSING_PINS) : "" }]
+proc pad_limit { pins } {
+  foreach pin $pins {
+    foreach pattern $::crossing_pins {
+      if { [string match $pattern $pin] && [info exists ::env(ECO_CROSSING_PAD_CELLS)] } {
+        return $::env(ECO_CROSSING_PAD_CELLS)
+      }
+    }
+  }
+  return $::env(ECO_PAD_CELLS)
+}
 proc pin_margin { pin } {
+  foreach pattern $::crossing_pins {
+    if { [string match $pattern $pin] } {
+      return $::crossing_margin
+    }
+  }
   return [expr { [string match */SI $pin] ? $::scan_margin : $::margin }]
 }
 
@@ -443,7 +463,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
     foreach member $group {
       dict set done $member 1
     }
-    for { set cell_index 0 } { $cell_index < $::env(ECO_PAD_CELLS) } { incr cell_index } {
+    for { set cell_index 0 } { $cell_index < [pad_limit $group] } { incr cell_index } {
       if { [group_slack $group min] >= [group_margin $group] } {
         break
       }
