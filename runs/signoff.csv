@@ -4,35 +4,35 @@ rtf_partition,bench_probe_latency_cycles,14
 rtf_partition,bench_probe_rate,1
 rtf_partition,bench_virus_end_ns,10145.7
 rtf_partition,bench_virus_start_ns,9625.65
-rtf_partition,cell_area_um2,3633.82
+rtf_partition,cell_area_um2,3679.74
 rtf_partition,core_area_um2,17342
 rtf_partition,die_area_um2,17915.9
 rtf_partition,excepted_endpoints,0
 rtf_partition,exceptions,6
-rtf_partition,hold_slack_ns,0.0093
+rtf_partition,hold_slack_ns,0.008982
 rtf_partition,period_ns,0.8889
-rtf_partition,power_mw,41.6285
-rtf_partition,setup_slack_ns,0.032296
+rtf_partition,power_mw,41.7086
+rtf_partition,setup_slack_ns,0.067615
 rtf_partition,synth_cells,20614
 rtf_partition,timed_endpoints,30396
-rtf_partition,wire_length_um,209030
+rtf_partition,wire_length_um,209773
 rtf_top,bench_build_cycles,8534
 rtf_top,bench_probe_latency_cycles,21
 rtf_top,bench_probe_rate,1
 rtf_top,bench_virus_end_ns,10172.4
 rtf_top,bench_virus_start_ns,9658.54
-rtf_top,cell_area_um2,4234.79
+rtf_top,cell_area_um2,4391.76
 rtf_top,core_area_um2,179721
 rtf_top,die_area_um2,181672
 rtf_top,excepted_endpoints,592
 rtf_top,exceptions,8
-rtf_top,hold_slack_ns,0.005178
+rtf_top,hold_slack_ns,-0.000355
 rtf_top,period_ns,0.8889
-rtf_top,power_mw,350.914
-rtf_top,setup_slack_ns,0.04071
-rtf_top,synth_cells,17469
+rtf_top,power_mw,351.951
+rtf_top,setup_slack_ns,0.043161
+rtf_top,synth_cells,17445
 rtf_top,timed_endpoints,47849
-rtf_top,wire_length_um,724534
+rtf_top,wire_length_um,733260
 rtf_top_eco,bench_build_cycles,8534
 rtf_top_eco,bench_probe_latency_cycles,21
 rtf_top_eco,bench_probe_rate,1
