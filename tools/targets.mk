@@ -262,7 +262,7 @@ IR_OUT ?= $(TARGETS_CHECKS)/ir
 IR_PARTITION_SIGNOFF ?= $(TARGETS_PARTITION_SIGNOFF)
 IR_TOP_SIGNOFF ?= $(TARGETS_TOP_SIGNOFF)
 IR_PARTITION_RUN ?= partition-8
-IR_TOP_RUN ?= top-29
+IR_TOP_RUN ?= top-30
 IR_PICTURES ?= $(IR_OUT)
 # The maps need Matplotlib: give PICTURE_PYTHON a Python 3 that has it where the first python3 on the path has not
 PICTURE_PYTHON ?= python3
@@ -314,7 +314,7 @@ ir-map-fault:
 # Count each level's hold cells by endpoint class and stage, and the top's repair buffers by net class
 CENSUS_OUT ?= $(TARGETS_CHECKS)/hold_census
 CENSUS_PARTITION_RUN ?= partition-8
-CENSUS_TOP_RUN ?= top-29
+CENSUS_TOP_RUN ?= top-30
 CENSUS_TIMER = $(TARGETS_LAYPNR) -threads 2 -no_splash -exit
 .PHONY: hold-census
 hold-census:
