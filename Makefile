@@ -126,7 +126,7 @@ checks: scan-shift scan-shift-fault scan-shift-spare-fault four-state four-state
 include tools/handoff.mk
 HANDOFF = build/handoff
 HANDOFF_PARTITION_RUN ?= partition-8
-HANDOFF_TOP_RUN ?= top-29
+HANDOFF_TOP_RUN ?= top-30
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
 HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json \
   --judged $(HANDOFF_TOP_RUN)=$(HANDOFF_TOP_SIGNOFF)/report.json
