@@ -322,13 +322,13 @@ the plans of releases 1.1, 1.2 and 1.3, before each was started.
      - Spare flops are free of dont_touch and sinks of the tree builder on the ungated tree of
        the nearest working flop's clock, at both levels. Spare gates and tie nets are
        dont_touch. A metal-only use keeps the flop's clock.
-     - the targets check's spare list (no spare moved or resized), run top-29
+     - the targets check's spare list (no spare moved or resized), run top-30
    * - R40
      - A cluster of two NAND, two NOR and two inverters makes about two AND functions, where
        release 1.3's change needed 19 AND gates at read data registers along the west margin.
      - moderate
      - Each cluster has two AND2 and two OR2 besides, and the read data registers take a finer
-       pitch. The specification works release 1.3's change through the clusters of run top-29.
+       pitch. The specification works release 1.3's change through the clusters of run top-30.
      - *Barmouth-RTF specification*, section Spare cells
    * - R41
      - The top's drop (1.691% against 1.71%) follows the partitions' current, and spare flops
@@ -345,5 +345,5 @@ the plans of releases 1.1, 1.2 and 1.3, before each was started.
      - The spares hold no delay cell. The fault runs take the spares out of a copy of the
        final DEF. CI's proof reads the placed netlist, which holds the spares, and sign-off's
        ``design``, ``equiv`` and ``rtl`` passed on the first layouts with spares. The latency
-       table is restated from run top-29.
+       table is restated from run top-30.
      - ``make partition-equivalence``, run partition-6's ``--only design,equiv,rtl``

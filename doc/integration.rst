@@ -8,7 +8,7 @@ of the hardened partition ``rtf_partition``. This guide gives what you must prov
 block and what it expects of its neighbours. The ports and registers are specified in
 *Barmouth-RTF ports and registers*, and the design in *Barmouth-RTF specification*.
 
-The figures below come from run partition-8 (the partition) and run top-29 (the top) of release
+The figures below come from run partition-8 (the partition) and run top-30 (the top) of release
 1.4, each named where it is used. Both runs passed their whole sign-off runs. The power and drop
 figures, and every slow and fast corner figure through a bank, rest on the bank Liberty of the
 kit, which is typical only. They are estimates.
@@ -237,10 +237,10 @@ The design has full scan, with 148 chains between ``scan_in`` and ``scan_out`` o
 ==========  ========  =============================  ==========  ==================
 chains      clock     flops                          each        run
 ==========  ========  =============================  ==========  ==================
-0 to 127    clk_core  chain j of partition i is      295 or 296  partition-5
+0 to 127    clk_core  chain j of partition i is      295 or 296  partition-8
                       chain 16i + j
-128 to 146  clk_core  the top                        334 or 335  top-21
-147         clk_cfg   the top's AXI4-Lite block      128         top-21
+128 to 146  clk_core  the top                        334 or 335  top-30
+147         clk_cfg   the top's AXI4-Lite block      128         top-30
 ==========  ========  =============================  ==========  ==================
 
 The scan flops of the kit have an inverted output only, so a chain may invert its data. Trace

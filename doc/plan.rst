@@ -389,7 +389,7 @@ Spare cells
 
 Both levels carry clusters of spare cells, so that a late fix can be made in the metal and via
 layers alone. A cluster is two rows of 19 cells from the library that the flow uses, 145 sites
-and 2.114 um2 in all. The figures below are those of runs partition-8 and top-29.
+and 2.114 um2 in all. The figures below are those of runs partition-8 and top-30, whose placement is that of run top-29.
 
 ====================  =====  ========================================================================
 cell                  count  why it is there
@@ -447,7 +447,7 @@ The AXI4-Lite read data registers take a finer pitch of 10 um over the span of t
 10 um at each end. Release 1.3's change is the worked case. It gated 19 read data bits with the
 memory test's done flag through 19 AND2 cells at the registers' D pins, a NAND3 that forms the
 keep signal near the done flag, a delay cell for hold at FF, and two BUFx4 along the 210 um
-wire to the registers. In the layout of run top-29 those registers lie in two groups, and each
+wire to the registers. In the layout of run top-30 those registers lie in two groups, and each
 cluster offers four AND functions (two AND2, and two NAND2 with an inverter):
 
 =============================  =========  =================================  ===========
@@ -483,7 +483,7 @@ partition (436 uW in the eight copies) and 100.7 uW at the top, nearly all of it
 clock power (leakage is 0.05 and 0.09 uW).
 
 A metal-only change uses a spare flop on the clock that it already has. Its arrival lies among
-the working flops' (run top-29: 440 to 483 ps at SS against 439 to 485 ps in flat timing), so its hold is met
+the working flops' (run top-30: 440 to 483 ps at SS against 439 to 485 ps in flat timing), so its hold is met
 as theirs is, and a short path takes a spare buffer.
 No spare flop is in a scan chain in this release: a change that uses one leaves it off the
 chains, and it is then a non-scan flop that the test coverage lacks. Joining a chain would change

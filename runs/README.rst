@@ -56,6 +56,7 @@ top-27          rtf_top          GDS, flat timing    +39.4       0         +12.0
 partition-8     rtf_partition    GDS, sign-off pass  +61.8       0         +10.0       0 edges short        0      3,756
 top-28          rtf_top          GDS                 +40.5       0         +12.0       0 edges short        0      4,520
 top-29          rtf_top          GDS, sign-off       +40.8       0         +11.8       0 edges short        0      4,501
+top-30          rtf_top          GDS, sign-off pass  +40.8       0         +11.8       0 edges short        0      4,501
 metal-trial-1   rtf_partition    metal ECO, part     +61.8       0         +10.0       scratch route        0      3,756
 metal-trial-2   rtf_top          metal ECO, part     +40.8       0         +11.8       scratch route        0      4,501
 ==============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
@@ -82,12 +83,12 @@ listed, in ``top_10.rst``.
 Top-21 is top-20's flow with the bump straps of release 1.2 laid by its ECO. Trials G1 to G3 of
 that release ran in scratch copies, two of them with sign-off's drop check alone, and are
 described in ``hotspot_partition_feeds.rst``.
-Runs partition-6 to partition-8 and top-22 to top-29 are release 1.4's layouts with spare cells.
+Runs partition-6 to partition-8 and top-22 to top-30 are release 1.4's layouts with spare cells.
 Partition-6 passed sign-off but read +22.3 ps of setup in the flow, and partition-7's sign-off
 read its drop above the release's target; top-25's sign-off run was stopped when its hold cells
 were counted, top-26 ran in a scratch copy, and top-27 and top-28 were judged on the flow's
-reports and flat timing. Runs metal-trial-1 and metal-trial-2 are release 1.5's metal-only ECO
-tried on copies of partition-8's and top-29's final layouts, judged by sign-off's ``frozen`` and
+reports and flat timing, and top-29's sign-off run failed hold at FF on one crossing. Runs metal-trial-1 and metal-trial-2 are release 1.5's metal-only ECO
+tried on copies of partition-8's and top-30's final layouts, judged by sign-off's ``frozen`` and
 ``equiv`` checks, and are not released.
 Runs eco-1 to eco-5 are release 1.3's functional ECO on top-21's routed layout, each routed in a
 scratch session that holds every other wire. Eco-4's whole sign-off run failed ``electrical``
@@ -129,7 +130,7 @@ Records
 * ``partition_6.rst``: the partition's spare cells, its setup margin and the clock buffers at the
   row ends, runs partition-6 to partition-8.
 * ``top_22.rst``: the top's spare cells, the hold ECO's setup floor, the spare flops on the clock
-  tree, the logic-free grid points and the hold cells, runs top-22 to top-29.
+  tree, the logic-free grid points, the crossing's hold and the hold cells, runs top-22 to top-30.
 * ``metal_trial_1.rst``: the metal-only ECO tried on each level with one spare buffer.
 * ``signoff.csv``: the figures of each passing whole sign-off run, written by the sign-off
   command's ``--record``.

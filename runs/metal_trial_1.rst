@@ -17,13 +17,13 @@ run            level           start's SHA-256     spare, net and new net
 =============  ==============  ==================  ===========================================
 metal-trial-1  rtf_partition   ``e82b53ce7225``    ``spare_c11_buf_0`` on ``_16846_``,
                                                    ``eco_fence_key_11``
-metal-trial-2  rtf_top         ``74755d9351f1``    ``spare_c24_buf_0`` on ``_13893_``,
+metal-trial-2  rtf_top         ``966161383f8c``    ``spare_c24_buf_0`` on ``_13893_``,
                                                    ``eco_layer_one_key_3``
 =============  ==============  ==================  ===========================================
 
 The trial was first made on runs partition-6 and top-22 to top-25 while the layouts were being
 closed, and metal-trial-2 took four attempts there. Both trials were then run again, with the
-same lists, on the released layouts of runs partition-8 and top-29, whose start digests the
+same lists, on the released layouts of runs partition-8 and top-30, whose start digests the
 table above gives; the figures below are those of that last run.
 
 =======  ==================  ===================================  ======================================
@@ -86,8 +86,8 @@ violation left::
     splice: cells added 0 (), removed 0 (), changed in place 0
 
     reconnect: spare_c24_buf_0/A from spare_c24_tie_low to _13893_, Y drives eco_layer_one_key_3 with 3 loads
-    reconnect: 117561 cells, none added, removed or moved
-    eco: held 28849 nets as special wiring, 629534 shapes
+    reconnect: 117563 cells, none added, removed or moved
+    eco: held 28851 nets as special wiring, 629551 shapes
     eco: violations left by detailed routing: 0
 
 Sign-off ran ``frozen`` and ``equiv`` on each trial (``eco/metal/rtf_partition_trial.toml`` and
@@ -99,8 +99,8 @@ added, removed, resized or moved::
     PASS  frozen       4 of 4 items passed, 39 s
     SIGNOFF PARTIAL rtf_partition_trial (not signed off): 2 passed; not run: lock, design, ...
 
-    PASS  equiv        6 of 6 items passed, 45 s
-    PASS  frozen       4 of 4 items passed, 56 s
+    PASS  equiv        6 of 6 items passed, 42 s
+    PASS  frozen       4 of 4 items passed, 49 s
     SIGNOFF PARTIAL rtf_top_trial (not signed off): 2 passed; not run: lock, design, ...
 
 ``equiv`` proved 4,735 of 4,735 registers' next states of the partition and 6,491 of 6,491 of the

@@ -1,14 +1,14 @@
 ===================================================
-top-22 to top-29: spare cells in the top
+top-22 to top-30: spare cells in the top
 ===================================================
 
-Runs top-22 to top-29 lay out ``rtf_top`` again from the RTL of release 1.4, which holds release
+Runs top-22 to top-30 lay out ``rtf_top`` again from the RTL of release 1.4, which holds release
 1.3's BIST_RESULT gating, with spare-cell clusters designed in. Outline, pins, pin order, bumps,
 grid and straps are those of release 1.3, and the footprint check compares them with release
 1.3's layouts. The spare plan is given in *Barmouth-RTF specification*, section Spare cells.
 Top-26 ran in a scratch copy over partition-6's views; the others ran over the partition of the
-same day (partition-6 for top-22 to top-25, partition-7 for top-27, partition-8 for top-28 and
-top-29).
+same day (partition-6 for top-22 to top-25, partition-7 for top-27, partition-8 for top-28 to
+top-30).
 
 Top-22: the first layout with spares
 ====================================
@@ -76,12 +76,29 @@ out every grid point with no working flop within 20 um, the clusters' spacing al
 38 clusters, 2.10% of the top's own cells, every flop within 27.5 um of a cluster, and the
 registers spread 39.5 ps.
 
+Top-30: the crossing's sample
+=============================
+
+Top-29's whole sign-off run failed ``slack`` on hold at FF, on the sample of the ``clk_cfg`` reset
+flag in the memory test's command receiver, in every mode::
+
+    hold/func/FF  -0.000355 ns (at least 0), u_axil_registers.cfg_in_reset$_DFF_P_/QN to
+                  u_bist_receiver.sampled_in_reset$_DFF_P_/D; 2 of 15802 endpoints miss
+
+The hold ECO had padded that D pin with three HB4 cells, the most it gives an endpoint, and read
++17.3 ps there: sign-off read it 17.7 ps lower, where the crossing's 88 ps of hold (the 80 ps
+phase window and the 8 ps of uncertainty) runs through three delay cells and the ``clk_cfg``
+delay chain. Top-30 gives the D pins of the registers that sample the other clock
+(``ECO_CROSSING_PINS``) a hold margin of 26 ps and up to four cells, where setup keeps over 200 ps:
+the sample took an HB1 as its fourth cell and reads +26.1 ps in the flow. Nothing else changed;
+the placement and the tree are top-29's.
+
 Hold cells
 ==========
 
 Top-29 takes 3,069 hold cells against the 3,000 allowed (release 1.3: 2,919): 769 north input
 port buffers as HB4, 2,227 delay cells of the hold ECO and 73 buffers of hold repair after the
-tree. The ECO's cells go mostly to north input registers, one each (352 probe skid keys and 240
+tree. Top-30 adds two at the crossing's samples, 3,071. The ECO's cells go mostly to north input registers, one each (352 probe skid keys and 240
 build beat keys, against 227 and 59 in top-21), whose clocks arrive later than the port budgets'
 reference register. Three changes were tried for it:
 
@@ -119,7 +136,8 @@ reads setup +40.8 ps at SS, hold +10.0 ps at FF and +23.0 ps at SS, and a ``clk_
 45.4 ps over 44,243 working flops. The 396 spare flops of the block arrive from 440.3 to 482.7 ps
 at SS, within the working flops' 439.1 to 484.6 ps.
 
-Sign-off figures of top-29 are in ``runs/signoff.csv`` and the README.
+Top-30's flat timing on the flow's extraction reads as top-29's. Its sign-off figures are in
+``runs/signoff.csv`` and the README.
 
 Not explained: after the partition's views were stamped into the top's stages, the top was built
 once more over partition-7 (with the 30 um cut) and came out unlike top-27 (38 clusters, setup
