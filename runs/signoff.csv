@@ -21,18 +21,18 @@ rtf_top,bench_probe_latency_cycles,21
 rtf_top,bench_probe_rate,1
 rtf_top,bench_virus_end_ns,10172.4
 rtf_top,bench_virus_start_ns,9658.54
-rtf_top,cell_area_um2,4391.76
+rtf_top,cell_area_um2,4391.89
 rtf_top,core_area_um2,179721
 rtf_top,die_area_um2,181672
 rtf_top,excepted_endpoints,592
 rtf_top,exceptions,8
-rtf_top,hold_slack_ns,-0.000355
+rtf_top,hold_slack_ns,0.003465
 rtf_top,period_ns,0.8889
 rtf_top,power_mw,351.951
 rtf_top,setup_slack_ns,0.043161
 rtf_top,synth_cells,17445
 rtf_top,timed_endpoints,47849
-rtf_top,wire_length_um,733260
+rtf_top,wire_length_um,733261
 rtf_top_eco,bench_build_cycles,8534
 rtf_top_eco,bench_probe_latency_cycles,21
 rtf_top_eco,bench_probe_rate,1
