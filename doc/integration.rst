@@ -71,16 +71,18 @@ registers, is the same in every mode:
 ==========  ==========  ==========  ==========
 clock       SS          TT          FF
 ==========  ==========  ==========  ==========
-clk_core    463.4 ps    351.5 ps    287.9 ps
-clk_cfg     466.4 ps    341.7 ps    268.9 ps
+clk_core    471.8 ps    359.0 ps    295.0 ps
+clk_cfg     457.2 ps    334.4 ps    262.3 ps
 ==========  ==========  ==========  ==========
 
-These figures are the sign-off figures ``clock_arrival_*`` of run top-21. The port budgets below
+These figures are the sign-off figures ``clock_arrival_*`` of run top-30. The port budgets below
 count from this arrival, so your tree must reach the registers on the other side of each port at
-the same latency. Release 1.2 presents 0.4 to 0.7 ps more latency than release 1.1 (462.7, 350.9
-and 287.4 ps for ``clk_core``, 465.7, 341.2 and 268.5 ps for ``clk_cfg``), because its wider M8
-supply straps lie over the clock wires on M7. Release 1.0 presented 478.3, 362.8 and 297.1 ps
-for ``clk_core`` and 471.4, 343.3 and 268.5 ps for ``clk_cfg``. A tree that you matched to an
+the same latency. Release 1.4's trees are new, since the spare cells changed both levels'
+placement: against release 1.3 (run top-21, 463.4, 351.5 and 287.9 ps for ``clk_core``, 466.4,
+341.7 and 268.9 ps for ``clk_cfg``), ``clk_core`` comes 7.1 to 8.4 ps later and ``clk_cfg`` 6.6
+to 9.2 ps earlier, and the ``clk_cfg`` registers now lead the ``clk_core`` registers by 14.6 ps at
+SS and 32.7 ps at FF. The partition's own tree reaches its registers at 170.8, 123.1 and 96.9 ps
+(run partition-8, against 172.6, 124.0 and 97.2 ps at release 1.3). A tree that you matched to an
 earlier release must be matched to these.
 
 In ``shift`` the tester drives both clock ports at 100 MHz (10 ns) with the divider bypassed.
@@ -296,7 +298,7 @@ Grid
 ----
 
 ================  ==============================  ==============================
-layer             top (run top-21)                partition (run partition-5)
+layer             top (runs top-21 and top-30)    partition (runs partition-5, -8)
 ================  ==============================  ==============================
 M9, M8            straps 2.0 um, pairs at 6.25    none
                   um, laid on the routed layout
@@ -327,21 +329,21 @@ partition  0.5%             0.625%
 ================================  ==================  ==================  ===========
 figure                            VDD                 VSS                 run
 ================================  ==================  ==================  ===========
-virus power, one partition        41.6 mW                                 partition-5
-virus power, whole block          350.9 mW                                top-21
-partition drop, virus power       0.348% (2.43 mV)    0.249% (1.74 mV)    partition-5
-top drop, virus power             1.691% (11.84 mV)   1.644% (11.51 mV)   top-21
-partition drop, 1.25 times        0.435%              0.311%              partition-5
-top drop, 1.25 times              2.114%              2.055%              top-21
-sum at a partition, 1.25 times    2.548% (copy 6)     2.366% (copy 5)     both
+virus power, one partition        41.7 mW                                 partition-8
+virus power, whole block          352.0 mW                                top-30
+partition drop, virus power       0.322% (2.25 mV)    0.262% (1.84 mV)    partition-8
+top drop, virus power             1.693% (11.85 mV)   1.648% (11.53 mV)   top-30
+partition drop, 1.25 times        0.402%              0.328%              partition-8
+top drop, 1.25 times              2.116%              2.060%              top-30
+sum at a partition, 1.25 times    2.518% (copy 6)     2.387% (copy 5)     both
 ================================  ==================  ==================  ===========
 
 Both levels meet their shares. The top's worst points lie at the partitions' supply pins,
 whose current crosses the top's M7 to M9 grid to the bumps. Read the top's figure there as the
 check's figure: the top's drop check feeds each partition copy at the centres of its M6 supply
 pins, 2.5 and 7.5 um from the nearest M7 straps of each net, so the top's figure at a copy also
-counts that stretch of the partition's own M6, 6.1 mV of the 11.8 mV at copy 6 (VDD) and of the
-11.5 mV at copy 5 (VSS). The partition's run, fed at the crossings of the top's M7 over its M6,
+counts that stretch of the partition's own M6, about 6.1 mV of the 11.8 mV at copy 6 (VDD) and of
+the 11.5 mV at copy 5 (VSS), as measured on release 1.2's layout (run top-21). The partition's run, fed at the crossings of the top's M7 over its M6,
 counts the same metal, so the sum at a copy counts it twice. Without it the top's share at the
 worst copy is 5.7 mV (0.82%) on VDD and 5.4 mV (0.77%) on VSS. The breakdown by level is in
 ``runs/hotspot_partition_feeds.rst``. The hot spot that run top-5 had
@@ -352,11 +354,12 @@ the north strip in ``runs/hotspot_north_strip.rst`` and the partitions' feeds in
 supply pins of each copy, and stays under the 3% limit. The figures at 1.25 times scale the
 sign-off runs' own voltages, because static drop is linear in current. They are drawn by
 ``scripts/ir_maps.py`` (``make ir-map``), which also lists the ten worst points of each rail.
+The maps below are those of runs top-30 and partition-8, drawn in the release run.
 
-.. image:: images/ir_rtf_top.png
+.. image:: images/ir_rtf_top_30.png
    :width: 600
    :alt: drop of rtf_top at 1.25 times the virus power, highest at the partitions' supply pins
 
-.. image:: images/ir_rtf_partition.png
+.. image:: images/ir_rtf_partition_8.png
    :width: 600
-   :alt: drop of rtf_partition at 1.25 times the virus power, highest at rail ends beside the banks
+   :alt: drop of rtf_partition at 1.25 times the virus power, highest at the bank clock buffers
