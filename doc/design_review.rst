@@ -343,7 +343,9 @@ the plans of releases 1.1, 1.2 and 1.3, before each was started.
        untried. The clock latency table follows top-21's tree.
      - minor
      - The spares hold no delay cell. The fault runs take the spares out of a copy of the
-       final DEF. CI's proof reads the placed netlist, which holds the spares, and sign-off's
-       ``design``, ``equiv`` and ``rtl`` passed on the first layouts with spares. The latency
+       final DEF. CI's proof reads the placed netlist, which holds the spares. Sign-off's
+       ``design``, ``equiv`` and ``rtl`` were run alone on the partition's first layout with
+       spares (run partition-6) and on the top's sixth (run top-27), and passed. The latency
        table is restated from run top-30.
-     - ``make partition-equivalence``, run partition-6's ``--only design,equiv,rtl``
+     - ``make partition-equivalence``, the ``--only design,equiv,rtl`` runs of partition-6 and
+       top-27

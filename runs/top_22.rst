@@ -136,8 +136,19 @@ reads setup +40.8 ps at SS, hold +10.0 ps at FF and +23.0 ps at SS, and a ``clk_
 45.4 ps over 44,243 working flops. The 396 spare flops of the block arrive from 440.3 to 482.7 ps
 at SS, within the working flops' 439.1 to 484.6 ps.
 
-Top-30's flat timing on the flow's extraction reads as top-29's. Its sign-off figures are in
-``runs/signoff.csv`` and the README.
+Top-30's flat timing on the flow's extraction reads as top-29's. Its whole sign-off run passed
+(SIGNOFF PASS, 29 checks) and is recorded in ``runs/signoff.csv``: setup +43.2 ps at SS, hold
++16.1 ps at SS and +3.5 ps at FF, skew 43.3 ps, drop 1.693% on VDD and 1.648% on VSS. Its hold
+at FF misses the release's +4 ps on a north input (``s_probe_tdata[23]`` into
+``u_probe_ingress.main_keys[23]``), which the hold ECO had left at its 12 ps margin on the flow's
+extraction. That was seen only in the recorded run, and it stays open in ``signoff/pending``.
+
+Sign-off's ``design``, ``equiv`` and ``rtl`` checks were first run alone at the top on run
+top-27, the sixth layout with spares, not the first, and passed::
+
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
 
 Not explained: after the partition's views were stamped into the top's stages, the top was built
 once more over partition-7 (with the 30 um cut) and came out unlike top-27 (38 clusters, setup
