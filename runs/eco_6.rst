@@ -93,12 +93,23 @@ spare_c01_nand2_0     NAND2x1       A, B (tie high)                      ``eco_s
 spare_c03_nor2_0      NOR2x1        A, B (tie low)                       ``eco_status_bit``
 spare_c03_or2_0       OR2x2         A, B (tie low)                       ``eco_rdata_8_next``
 spare_c23_buf_0       BUFx4         A (tie low)                          ``eco_probe_key_23``
+spare_c23_buf_1       BUFx4         A (tie low)                          ``eco_probe_key_21``
+spare_c23_and2_0      AND2x2        A, B (tie high)                      ``eco_probe_key_17``
+spare_c23_and2_1      AND2x2        A, B (tie high)                      ``eco_probe_key_19``
+spare_c23_or2_0       OR2x2         A, B (tie low)                       ``eco_probe_key_22``
+spare_c23_or2_1       OR2x2         A, B (tie low)                       ``eco_probe_key_24``
+spare_c23_inv_0       INVx1         A (tie low)                          ``eco_probe_key_29_n``
+spare_c23_inv_1       INVx1         A (tie low)                          ``eco_probe_key_29``
+spare_c24_buf_0       BUFx4         A (tie low)                          ``eco_probe_key_281``
+spare_c24_buf_1       BUFx4         A (tie low)                          ``eco_probe_key_282``
+spare_c24_and2_0      AND2x2        A, B (tie high)                      ``eco_probe_key_49``
 ====================  ============  ===================================  ==========================
 
-Two working cells change an input: the D pin of ``s_axil_rdata[8]`` moves from ``eco_hold12725``
-to ``eco_rdata_8_next``, and the B1 pin of ``_23213_`` (the AO32 ahead of ``main_keys[23]``) moves
-from ``net499`` to ``eco_probe_key_23``. That is 21 spares of 722 (38 clusters of 19), from
-clusters 0, 1, 2, 3, 4, 15, 16, 19 and 23. The plan named a spare inverter on the sticky
+Eleven working cells change an input: the D pin of ``s_axil_rdata[8]`` moves from
+``eco_hold12725`` to ``eco_rdata_8_next``, and the B1 pin of the AO32 ahead of each of ten
+``main_keys`` registers moves from the port buffer's net to the delayed bit (``_23213_`` for bit
+23, from ``net499`` to ``eco_probe_key_23``, and so on). That is 31 spares of 722 (38 clusters of
+19), from clusters 0, 1, 2, 3, 4, 15, 16, 19, 23 and 24. The plan named a spare inverter on the sticky
 flop's QN; the NAND takes QN directly, and the two inverters of cluster 15 serve as a repeater of
 the read select instead.
 
@@ -129,6 +140,8 @@ spare_c03_or2_0/A                  ``eco_hold12725``        4.9    yes
 s_axil_rdata[8]/D                  ``eco_rdata_8_next``     4.9    yes
 spare_c23_buf_0/A                  ``net499``               1.9    yes
 _23213_/B1                         ``eco_probe_key_23``     4.6    yes
+the other nine north bits          port buffer to spare     0.7 to 26.1  yes
+the other nine AO32 B1 pins        spare to AO32            2.9 to 24.5  yes
 =================================  ======================  ======  ==========================
 
 The other segments lie inside one cluster (under 4 um). Two segments of the link from the west
@@ -156,6 +169,8 @@ hold at FF into ``s_axil_rdata[8]`` through ``_09665_``    +30.7     +52.5
 hold at FF into ``spare_c15_flop_0``                       none      +45.4
 hold at FF into ``main_keys[23]``                          +8.6      +23.6
 setup at SS into ``main_keys[23]``                         +254.0    +204.0
+hold at FF into the other nine ``main_keys``, worst        +4.0      +18.7
+setup at SS into the other nine ``main_keys``, worst       +251.6    +127.3
 =========================================================  ========  ========
 
 The worst setup into ``s_axil_rdata[8]`` is the old read mux path through the new OR gate
@@ -168,7 +183,11 @@ the flow's extraction) is met with +52.5 ps on the estimate. On top-30's extract
 paths read +132.8 ps setup and +14.1 ps hold (worst) and +26.7 ps through ``_09665_``, so the
 estimate reads setup about 30 ps low and hold 4 to 5 ps high.
 
-``main_keys[23]`` takes the spare buffer ``spare_c23_buf_0`` between the port buffer and the AO32
-ahead of the register, 1.9 um from the port buffer: 15 ps more at FF on the estimate, which
-would take the flow's extraction from +11.8 ps to about +22 ps and sign-off's from +3.5 ps to
-about +14 ps, allowing for the estimate's optimism on hold.
+Top-30's whole sign-off run read hold at FF below +4 ps on six north inputs, not one:
+``main_keys`` bits 23 (+3.465 ps), 21 (+3.540), 17 (+3.592), 282 (+3.621), 19 (+3.802) and 281
+(+3.867), with bits 24 and 22 at +4.05 and 49 and 29 at +4.2 and +4.4 (the slack table of its
+``func`` FF timing). The change delays all ten port bits into their AO32 B1 pins with a spare
+of cluster 23 or 24: the two buffers of each cluster, an AND or an OR with both inputs on the bit,
+and an inverter pair. On the estimate each gains 11 to 21 ps at FF, which would take the flow's
+extraction of bit 23 from +11.8 ps to about +22 ps and sign-off's from +3.5 ps to about +14 ps,
+allowing for the estimate's optimism on hold. No other register reads hold below +4.8 ps there.
