@@ -4,6 +4,7 @@
 import argparse
 import csv
 import functools
+import hashlib
 import json
 import re
 import sys
@@ -14,6 +15,7 @@ from check_floorplan import (CHAIN_MAX_FLOPS, CHAIN_SPREAD_MAX, CHANNEL_MAX_UM, 
                              SCAN_CHAINS, Failures, instance_box, read_lef_sizes, unescape)
 from digests import SHORT, print_digests, read_digests
 
+ROOT = Path(__file__).resolve().parents[1]
 PARTITIONS = 8
 LEVELS = ("rtf_partition", "rtf_top")
 # Planned sizes as the specification corrects them from the routed levels, taps, hold and repair cells counted,
@@ -57,6 +59,33 @@ FLAT_SLACK = re.compile(r"\s+(slow|fast)\s+(\w+)\s+setup\s+(-?[\d.]+) ps\s+hold\
 FLAT_SPREAD = re.compile(r"\s+(slow|fast)\s+(\w+)\s+clk_core\s+spread\s+([\d.]+) ps over \d+ flops$")
 FLAT_MODES = ("func", "shift", "bist")
 EXTRACTIONS = {"flow": "the flow's extraction", "signoff": "sign-off's extraction"}
+# Release 1.5's metal-only ECO of the top, against release 1.4
+CLOCK_PS_WITHIN = 0.5
+DROP_SUM_PCT_MAX = 3.0
+DROP_SCALE = 1.25
+WHOLE_RUN_MUST_PASS = {"rtf_partition": ("equiv", "rtl", "gatesim"), "rtf_top": ("frozen", "equiv", "rtl", "gatesim")}
+FROZEN_CELL_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved")
+FILL_MASTERS = ("FILLER", "DECAP")
+TIE_MASTER = re.compile(r"TIE(LO|HI)")
+CLOCK_PINS = ("CLK",)
+ECO_LIST_COLUMNS = ("instance", "spare")
+DROP_SUM_HEADER = re.compile(r"drop where the levels add, at ([\d.]+) times the virus power, runs (\S+) and (\S+), ")
+DROP_SUM_LINE = re.compile(r"\s+(VDD|VSS)\s+(\S+)\s+\(-?[\d.]+, -?[\d.]+\)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)$")
+WIRE_PATH = re.compile(r"\b(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\b")
+WIRE_RECT = re.compile(r"\b(?:RECT|VIRTUAL)\s*\([^)]*\)")
+WIRE_POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+# Release 1.4's figures of run top-30: the sign-off figures with the digits of its report.json, the rest as the own
+# checks gave them in Barmouth-RTF, section Release 1.4 against release 1.3
+RELEASE_1_4_RUN = "top-30"
+RELEASE_1_4 = {
+    "setup_SS_ps": 43.161, "hold_FF_ps": 3.465, "hold_SS_ps": 16.116, "clock_skew_ps": 43.326,
+    "flat_flow_setup_SS_ps": 40.8, "flat_signoff_setup_SS_ps": 35.0,
+    "flat_flow_hold_FF_ps": 10.0, "flat_signoff_hold_FF_ps": 7.2,
+    "flat_flow_hold_SS_ps": 23.0, "flat_signoff_hold_SS_ps": 23.7,
+    "flat_flow_clk_core_spread_SS_ps": 45.4, "flat_signoff_clk_core_spread_SS_ps": 42.6,
+    "drop_VDD_pct": 1.6926, "drop_VSS_pct": 1.6476, "drop_sum_VDD_pct": 2.518, "drop_sum_VSS_pct": 2.387,
+    "own_power_mw": 18.28, "cell_area_um2": 4391.89, "hold_cells": 3071, "repair_buffers": 4834,
+    "bench_runs": 12, "bench_probe_rate": 1.0, "bench_build_cycles": 8534, "bench_probe_latency_cycles": 21}
 RELEASE_FIGURES = {
     "rtf_partition": ("setup_SS_ps", "hold_FF_ps", "hold_SS_ps", "drop_VDD_pct", "drop_VSS_pct", "power_mw",
                       "cell_area_um2", "hold_cells", "placed_instances"),
@@ -387,22 +416,21 @@ def check_top(findings, args, sizes, figures):
 
 
 def check_cells(findings, args, sizes, figures):
-    release = read_release(args)
-
     # Check each level's hold cells, spare cells left out
     for level in LEVELS:
         counts = figures[level]
         limit = HOLD_CELLS_MAX[level]
+        release, run, before = earlier(args, level)
         findings.check(counts["hold"] <= limit, f"{level} hold cells",
-                       f"{counts['hold']}, at most {limit} wanted (release 1.3: "
-                       f"{release[level]['hold_cells']:.0f}, run {args.release_runs[level]})")
+                       f"{counts['hold']}, at most {limit} wanted ({release}: {before['hold_cells']:.0f}, run {run})")
 
     # Report the repair buffers, with release 1.1's bar at the top
     findings.note(f"rtf_partition repair buffers {figures['rtf_partition']['repair']}")
     repair = figures["rtf_top"]["repair"]
+    release, run, before = earlier(args, "rtf_top")
     findings.check(repair < TOP_REPAIR_BUFFERS_BELOW, "rtf_top repair buffers",
-                   f"{repair}, fewer than {TOP_REPAIR_BUFFERS_BELOW} wanted by release 1.1 (release 1.3: "
-                   f"{release['rtf_top']['repair_buffers']:.0f}, run {args.release_runs['rtf_top']})")
+                   f"{repair}, fewer than {TOP_REPAIR_BUFFERS_BELOW} wanted by release 1.1 ({release}: "
+                   f"{before['repair_buffers']:.0f}, run {run})")
 
 
 @functools.lru_cache(maxsize=4)
@@ -440,14 +468,14 @@ def read_drops(path, level):
 
 def check_drops(findings, args, sizes, figures):
     # Check each level's own drop, rail by rail
-    release = read_release(args)
     for level in LEVELS:
         drops = read_drops(level_inputs(args, level)["report"], level)
         limit = DROP_PCT_MAX[level]
+        release, run, before = earlier(args, level)
         for net in RAILS:
             findings.check(drops[net] <= limit, f"{level} drop {net}",
                            f"{drops[net]:.3f}% at the virus power, at most {limit:.2f}% wanted "
-                           f"(release 1.3: {release[level][f'drop_{net}_pct']:.3f}%, run {args.release_runs[level]})")
+                           f"({release}: {before[f'drop_{net}_pct']:.3f}%, run {run})")
 
 
 def read_pins(path):
@@ -546,6 +574,14 @@ def read_release(args):
     return figures
 
 
+def earlier(args, level):
+    """The release that a level's figures are reported beside, its run and its figures: release 1.4's run top-30 for
+    the ECO's top, release 1.3 otherwise."""
+    if level == "rtf_top" and args.eco:
+        return "release 1.4", RELEASE_1_4_RUN, RELEASE_1_4
+    return "release 1.3", args.release_runs[level], read_release(args)[level]
+
+
 def level_inputs(args, level):
     if level == "rtf_partition":
         return {"def": args.partition_def, "report": args.partition_signoff_report, "spares": args.partition_spares,
@@ -573,6 +609,9 @@ def signoff_figure(report, path, name):
 def read_flat(folder):
     """Worst slacks and clk_core spreads of a flat timing run, per corner, from its summary."""
     text = need(Path(folder) / "report.txt", "flat timing report").read_text()
+    verdict = text.rstrip().splitlines()[-1] if text.strip() else "nothing"
+    if verdict != "FLAT TIMING PASS":
+        raise Unreadable(f"{folder}/report.txt ends in {verdict[:160]}, so its figures are not taken")
     slacks = {}
     spreads = {}
     for line in text.splitlines():
@@ -591,64 +630,74 @@ def read_flat(folder):
             "clk_core_spread_FF_ps": max(spreads["fast", mode] for mode in FLAT_MODES)}
 
 
-def check_level_signoff(findings, args, level, release):
+def check_level_signoff(findings, args, level):
     inputs = level_inputs(args, level)
-    run = args.release_runs[level]
+    release, run, before = earlier(args, level)
     path = inputs["report"]
     report = read_report(path, level)
 
     # Check that the sign-off run read this layout
+    # The ECO's run also reads its start as the frozen layout, which must not count as the layout under sign-off.
     layout = args.digests.get(inputs["def"])
-    read = layout is not None and layout in report.get("inputs", {}).values()
+    read = report.get("inputs", {})
+    if level == "rtf_top" and args.eco:
+        start = Path(args.start_def).resolve()
+        read = {name: digest for name, digest in read.items() if (ROOT / name).resolve() != start}
+    read = layout is not None and layout in read.values()
     findings.check(read, f"{level} sign-off run of this layout",
                    f"{report.get('name')} ({report.get('verdict')}) {'read' if read else 'did not read'} "
-                   f"{inputs['def']}, sha256 {str(layout)[:SHORT]}")
+                   f"{inputs['def']}, sha256 {str(layout)[:SHORT]}"
+                   + (", its frozen start left out" if level == "rtf_top" and args.eco else ""))
 
     # Hold setup and hold to their margins
     for what, check, corner, limit in (("setup at SS", "setup", "SS", SETUP_PS_MIN),
                                        ("hold at FF", "hold", "FF", HOLD_PS_MIN),
                                        ("hold at SS", "hold", "SS", HOLD_PS_MIN)):
         value = signoff_slack(report, path, check, corner)
-        before = release[level][f"{check}_{corner}_ps"]
         findings.check(value >= limit, f"{level} {what}", f"{value:+.1f} ps in sign-off, at least {limit:+.0f} ps "
-                       f"wanted (release 1.3: {before:+.1f} ps, run {run})")
+                       f"wanted ({release}: {before[f'{check}_{corner}_ps']:+.1f} ps, run {run})")
 
 
 def check_signoff(findings, args, sizes, figures):
-    release = read_release(args)
     for level in LEVELS:
         try:
-            check_level_signoff(findings, args, level, release)
+            check_level_signoff(findings, args, level)
         except READ_ERRORS as error:
             findings.check(False, f"{level} sign-off inputs", str(error))
 
-    # Hold the top's clock skew
+    # Hold the top's clock skew, the ECO's to release 1.4's
     path = args.top_signoff_report
     report = read_report(path, "rtf_top")
-    run = args.release_runs["rtf_top"]
+    release, run, before = earlier(args, "rtf_top")
     skew = 1000 * signoff_figure(report, path, "clock_skew_ns")
-    findings.check(skew <= SKEW_PS_MAX, "rtf_top clock skew",
-                   f"{skew:.1f} ps in sign-off, at most {SKEW_PS_MAX:.0f} ps wanted "
-                   f"(release 1.3: {release['rtf_top']['clock_skew_ps']:.1f} ps, run {run})")
+    if args.eco:
+        findings.check(abs(skew - before["clock_skew_ps"]) <= CLOCK_PS_WITHIN, "rtf_top clock skew",
+                       f"{skew:.1f} ps in sign-off, within {CLOCK_PS_WITHIN} ps of {release}'s "
+                       f"{before['clock_skew_ps']:.1f} ps wanted (run {run})")
+    else:
+        findings.check(skew <= SKEW_PS_MAX, "rtf_top clock skew",
+                       f"{skew:.1f} ps in sign-off, at most {SKEW_PS_MAX:.0f} ps wanted "
+                       f"({release}: {before['clock_skew_ps']:.1f} ps, run {run})")
 
-    # Report the power and cell area of both levels beside release 1.3's
+    # Report the power and cell area of both levels beside the earlier release's
     partition = read_report(args.partition_signoff_report, "rtf_partition")
     partition_power = signoff_figure(partition, args.partition_signoff_report, "power_mw")
     own = signoff_figure(report, path, "power_mw") - PARTITIONS * partition_power
     findings.note(f"rtf_top own virus power {own:.2f} mW, the block's less its {PARTITIONS} partition copies "
-                  f"(release 1.3: {release['rtf_top']['own_power_mw']:.2f} mW, run {run})")
-    findings.note(f"rtf_partition virus power {partition_power:.2f} mW (release 1.3: "
-                  f"{release['rtf_partition']['power_mw']:.2f} mW, run {args.release_runs['rtf_partition']})")
+                  f"({release}: {before['own_power_mw']:.2f} mW, run {run})")
+    partition_release, partition_run, partition_before = earlier(args, "rtf_partition")
+    findings.note(f"rtf_partition virus power {partition_power:.2f} mW ({partition_release}: "
+                  f"{partition_before['power_mw']:.2f} mW, run {partition_run})")
     for level, level_report, level_path in (("rtf_top", report, path),
                                             ("rtf_partition", partition, args.partition_signoff_report)):
         area = signoff_figure(level_report, level_path, "cell_area_um2")
-        findings.note(f"{level} cell area {area:.1f} um2 in sign-off (release 1.3: "
-                      f"{release[level]['cell_area_um2']:.1f} um2, run {args.release_runs[level]})")
+        level_release, level_run, level_before = earlier(args, level)
+        findings.note(f"{level} cell area {area:.1f} um2 in sign-off ({level_release}: "
+                      f"{level_before['cell_area_um2']:.1f} um2, run {level_run})")
 
 
 def check_flat(findings, args, sizes, figures):
-    run = args.release_runs["rtf_top"]
-    release = read_release(args)["rtf_top"]
+    release, run, before = earlier(args, "rtf_top")
     for kind, folder in (("flow", args.flat_timing), ("signoff", args.flat_timing_signoff)):
         where = EXTRACTIONS[kind]
 
@@ -667,15 +716,21 @@ def check_flat(findings, args, sizes, figures):
         for check, corner, limit in (("setup", "SS", SETUP_PS_MIN), ("hold", "FF", HOLD_PS_MIN),
                                      ("hold", "SS", HOLD_PS_MIN)):
             value = flat[f"{check}_{corner}_ps"]
-            before = release[f"flat_{kind}_{check}_{corner}_ps"]
             findings.check(value >= limit, f"flat {check} at {corner} on {where}",
                            f"{value:+.1f} ps, at least {limit:+.0f} ps wanted "
-                           f"(release 1.3: {before:+.1f} ps, run {run})")
+                           f"({release}: {before[f'flat_{kind}_{check}_{corner}_ps']:+.1f} ps, run {run})")
+
+        # Hold the ECO's clock spread to release 1.4's, because a metal-only change leaves the tree as it was
         spread = flat["clk_core_spread_SS_ps"]
-        before = release[f"flat_{kind}_clk_core_spread_SS_ps"]
-        findings.check(spread <= SPREAD_PS_MAX, f"flat clk_core spread at SS on {where}",
-                       f"{spread:.1f} ps, at most {SPREAD_PS_MAX:.0f} ps wanted (release 1.3: {before:.1f} ps, "
-                       f"run {run})")
+        previous = before[f"flat_{kind}_clk_core_spread_SS_ps"]
+        if args.eco:
+            findings.check(abs(spread - previous) <= CLOCK_PS_WITHIN, f"flat clk_core spread at SS on {where}",
+                           f"{spread:.1f} ps, within {CLOCK_PS_WITHIN} ps of {release}'s {previous:.1f} ps wanted "
+                           f"(run {run})")
+        else:
+            findings.check(spread <= SPREAD_PS_MAX, f"flat clk_core spread at SS on {where}",
+                           f"{spread:.1f} ps, at most {SPREAD_PS_MAX:.0f} ps wanted ({release}: {previous:.1f} ps, "
+                           f"run {run})")
         findings.note(f"flat clk_core spread at FF on {where} {flat['clk_core_spread_FF_ps']:.1f} ps")
 
 
@@ -770,6 +825,332 @@ def check_level_spares(findings, args, level, sizes):
                       f"copies at the top carries the same {counts['spares']}")
 
 
+@functools.lru_cache(maxsize=2)
+def read_nets(path):
+    """Each net's connections and statement from the NETS section of a DEF, and a digest of its special nets."""
+    nets = {}
+    special = hashlib.sha256()
+    declared = None
+    section = None
+    statement = []
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if section is None:
+                if line.startswith("SPECIALNETS "):
+                    section = "special"
+                elif line.startswith("NETS "):
+                    declared = int(line.split()[1])
+                    section = "nets"
+                continue
+            if line.startswith("END SPECIALNETS"):
+                section = None
+                continue
+            if line.startswith("END NETS"):
+                break
+            if section == "special":
+                special.update(line.encode())
+                continue
+            statement.append(line.strip())
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            match = re.match(r"-\s+(\S+)(.*);$", text)
+            if not match:
+                raise Unreadable(f"{path}: net statement not understood: {text[:80]}")
+            head = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+            connections = tuple((unescape(instance), pin)
+                                for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+            nets[unescape(match.group(1))] = (connections, text)
+    if declared is None:
+        raise Unreadable(f"{path}: no NETS section")
+    if len(nets) != declared:
+        raise Unreadable(f"{path}: {len(nets)} nets read of {declared} declared")
+    return {"nets": nets, "special": special.hexdigest()}
+
+
+def wire_length(statement):
+    """Routed length of a net statement in database units, the Manhattan length along each path of its wiring."""
+    total = 0
+    for path in WIRE_PATH.split(statement)[1:]:
+        points = []
+        for x, y in WIRE_POINT.findall(WIRE_RECT.sub(" ", path)):
+            if (x == "*" or y == "*") and not points:
+                raise Unreadable(f"wiring starts with a repeated coordinate: {path.strip()[:80]}")
+            points.append((points[-1][0] if x == "*" else int(x), points[-1][1] if y == "*" else int(y)))
+        total += sum(abs(x1 - x0) + abs(y1 - y0) for (x0, y0), (x1, y1) in zip(points, points[1:]))
+    return total
+
+
+def read_touched(path):
+    names = [unescape(line.strip()) for line in need(path, "touched net list").read_text().splitlines()
+             if line.strip()]
+    if not names:
+        raise Unreadable(f"{path} names no net")
+    return names
+
+
+def listing(names, limit=6):
+    names = list(names)
+    return ", ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
+
+
+def read_as(report, path, digest):
+    """Whether a sign-off run read this file under its own name, its names being relative to the checkout."""
+    wanted = Path(path).resolve()
+    return digest is not None and any((ROOT / name).resolve() == wanted and read == digest
+                                      for name, read in report.get("inputs", {}).items())
+
+
+def check_whole_runs(findings, args, sizes, figures):
+    # Hold each level to a whole sign-off run that passed every check it ran
+    for level in LEVELS:
+        path = level_inputs(args, level)["report"]
+        try:
+            report = read_report(path, level)
+            checks = report.get("checks")
+            if not isinstance(checks, dict) or not checks:
+                raise Unreadable(f"{path} lists no checks")
+            status = {name: str(check.get("status")) for name, check in checks.items()}
+        except READ_ERRORS as error:
+            findings.check(False, f"{level} whole sign-off run", str(error))
+            continue
+        not_run = list(report.get("not_run") or [])
+        inapplicable = sorted(name for name, state in status.items() if state == "n/a")
+        other = sorted(name for name, state in status.items() if state not in ("pass", "n/a"))
+        wanted = WHOLE_RUN_MUST_PASS[level]
+        short = [f"{name} {status.get(name, 'absent')}" for name in wanted if status.get(name) != "pass"]
+        findings.check(report.get("verdict") == "PASS" and not not_run and not other and not short,
+                       f"{level} whole sign-off run",
+                       f"{report.get('name')} SIGNOFF {report.get('verdict')} in {path}, {len(status)} checks, "
+                       f"{len(status) - len(inapplicable) - len(other)} pass and {len(inapplicable)} n/a"
+                       + (f" ({listing(inapplicable)})" if inapplicable else "")
+                       + (f", {len(not_run)} not run ({listing(not_run)})" if not_run else "")
+                       + (f", {listing(f'{name} {status[name]}' for name in other)}" if other else "")
+                       + f"; every check run and {', '.join(wanted)} passing wanted"
+                       + (f", found {', '.join(short)}" if short else ""))
+
+
+def check_frozen(findings, args, sizes, figures):
+    # Check that sign-off froze the base layers against the ECO's start and rerouted the touched nets alone
+    path = args.top_signoff_report
+    report = read_report(path, "rtf_top")
+    touched = read_touched(args.touched_nets)
+    values = {name: signoff_figure(report, path, name) for name in FROZEN_CELL_FIGURES + ("nets_rerouted",)}
+    start = args.digests.get(args.start_def)
+    read = read_as(report, args.start_def, start)
+    state = (report.get("checks", {}).get("frozen") or {}).get("status")
+    ok = (state == "pass" and read and all(values[name] == 0 for name in FROZEN_CELL_FIGURES)
+          and values["nets_rerouted"] == len(touched))
+    findings.check(ok, "rtf_top base layers in sign-off",
+                   f"frozen {state} in {report.get('name')}, which {'read' if read else 'did not read'} "
+                   f"{args.start_def} (sha256 {str(start)[:SHORT]}), "
+                   + ", ".join(f"{name} {values[name]:.0f}" for name in values)
+                   + f"; the cell figures at 0 and nets_rerouted {len(touched)}, the lines of {args.touched_nets}, "
+                   "wanted")
+
+
+def check_bench(findings, args, sizes, figures):
+    # Check the bench runs of the ECO's sign-off on the ECO's copy of the bench
+    path = args.top_signoff_report
+    report = read_report(path, "rtf_top")
+    bench = (report.get("checks") or {}).get("bench")
+    if not isinstance(bench, dict):
+        raise Unreadable(f"{path} gives no bench check")
+    runs = [item for item in bench.get("items", []) if str(item.get("name", "")).startswith("run/")]
+    passed = sum(item.get("status") == "pass" for item in runs)
+    copy = args.digests.get(args.eco_bench)
+    read = read_as(report, args.eco_bench, copy)
+    measured = {name: signoff_figure(report, path, name)
+                for name in ("bench_probe_rate", "bench_build_cycles", "bench_probe_latency_cycles")}
+    release, run, before = earlier(args, "rtf_top")
+    ok = (bench.get("status") == "pass" and read and len(runs) == before["bench_runs"] and passed == len(runs)
+          and round(measured["bench_probe_rate"], 3) == before["bench_probe_rate"]
+          and all(measured[name] == before[name] for name in ("bench_build_cycles", "bench_probe_latency_cycles")))
+    findings.check(ok, "rtf_top bench",
+                   f"{passed} of {len(runs)} runs pass on {args.eco_bench} (sha256 {str(copy)[:SHORT]}, "
+                   f"{'read' if read else 'not read'} by {report.get('name')}), rate "
+                   f"{measured['bench_probe_rate']:.3f}, build {measured['bench_build_cycles']:,.0f} cycles, latency "
+                   f"{measured['bench_probe_latency_cycles']:.0f} cycles; {before['bench_runs']} runs passing with "
+                   f"{release}'s rate {before['bench_probe_rate']:.3f}, build {before['bench_build_cycles']:,} and "
+                   f"latency {before['bench_probe_latency_cycles']} wanted (run {run})")
+
+
+def check_base_layers(findings, args, sizes, figures):
+    # Compare the ECO's cells with its start, fill and decap cells among them
+    print(f"Reading {args.start_def}")
+    start = read_components(need(args.start_def, "ECO start layout"))
+    final = read_components(need(args.top_def, "top layout"))
+    before, after = start["components"], final["components"]
+    added = sorted(set(after) - set(before))
+    removed = sorted(set(before) - set(after))
+    kept = sorted(set(before) & set(after))
+    resized = [name for name in kept if before[name][0] != after[name][0]]
+    moved = [name for name in kept if before[name][0] == after[name][0] and before[name][1] != after[name][1]]
+    fill = {name for name, (master, _) in after.items() if master.startswith(FILL_MASTERS)}
+    fill_before = {name for name, (master, _) in before.items() if master.startswith(FILL_MASTERS)}
+    fill_changed = sorted((fill ^ fill_before) | {name for name in fill & fill_before if before[name] != after[name]})
+
+    # Find the nets whose connections or wiring differ from the start's
+    start_nets = read_nets(args.start_def)
+    final_nets = read_nets(args.top_def)
+    absent = ((), "")
+    changed = sorted(name for name in set(start_nets["nets"]) | set(final_nets["nets"])
+                     if start_nets["nets"].get(name, absent)[1] != final_nets["nets"].get(name, absent)[1])
+    touched = read_touched(args.touched_nets)
+    not_rerouted = [name for name in touched if name not in set(changed)]
+    beyond = [name for name in changed if name not in set(touched)]
+    special = start_nets["special"] == final_nets["special"]
+    cells = added or removed or resized or moved
+    findings.check(not cells and not fill_changed and special and not not_rerouted and not beyond,
+                   "rtf_top base layers",
+                   f"{len(after)} cells against the {len(before)} of {args.start_def}, {len(added)} added, "
+                   f"{len(removed)} removed, {len(resized)} resized, {len(moved)} moved"
+                   + "".join(f" (first {kind} {names[0]})" for kind, names in
+                             (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)) if names)
+                   + f"; {len(fill)} fill and decap cells, {len(fill_changed)} changed"
+                   + f"; special nets {'unchanged' if special else 'changed'}"
+                   + f"; {len(changed)} nets rerouted, the {len(touched)} of {args.touched_nets} wanted"
+                   + (f", not rerouted: {', '.join(not_rerouted)}" if not_rerouted else "")
+                   + (f", rerouted beyond the list: {listing(beyond)}" if beyond else ""))
+
+    # Report the wire that the rerouted nets add
+    units = final["units"]
+    added_wire = sum(wire_length(final_nets["nets"].get(name, absent)[1])
+                     - wire_length(start_nets["nets"].get(name, absent)[1]) for name in changed) / units
+    findings.note(f"rtf_top wire added {added_wire:+.1f} um, the routed length of {args.top_def} less that of "
+                  f"{args.start_def}, all on the {len(changed)} rerouted nets (release 1.4: none, run "
+                  f"{RELEASE_1_4_RUN})")
+
+
+def spare_clusters(components):
+    clusters = {}
+    for name, (master, _) in components.items():
+        if name.startswith(SPARE_PREFIX):
+            cluster = SPARE_CLUSTER.match(name)
+            if cluster is None:
+                raise Unreadable(f"spare cell {name} is outside a spare_cNN_ cluster")
+            clusters.setdefault(cluster.group(1), []).append(name)
+    if not clusters:
+        raise Unreadable("the layout holds no spare cell")
+    return clusters
+
+
+def check_spares_used(findings, args, sizes, figures):
+    components = read_components(need(args.top_def, "top layout"))["components"]
+    nets = read_nets(args.top_def)["nets"]
+    clusters = spare_clusters(components)
+    pins = {}
+    for net, (connections, _) in nets.items():
+        for instance, pin in connections:
+            if instance.startswith(SPARE_PREFIX):
+                pins.setdefault(instance, {})[pin] = net
+
+    # Find the spares in use: a pin off the cluster's tie nets, the clock pin aside, or a tie net that leaves the cluster
+    used = {}
+    ties = {}
+    for cluster, members in clusters.items():
+        tie_cells = [name for name in members if TIE_MASTER.match(components[name][0])]
+        ties[cluster] = {net for name in tie_cells for net in pins.get(name, {}).values()}
+        inside = set(members)
+        for name in members:
+            if name in tie_cells:
+                outside = [f"{instance}/{pin}" for net in pins.get(name, {}).values()
+                           for instance, pin in nets[net][0] if instance not in inside]
+                if outside:
+                    used[name] = f"tie net to {outside[0]}"
+                continue
+            off = sorted(f"{pin} on {net}" for pin, net in pins.get(name, {}).items()
+                         if pin not in CLOCK_PINS and net not in ties[cluster])
+            if off:
+                used[name] = ", ".join(off)
+
+    # Match the spares in use with the ECO's list
+    rows = read_csv_rows(args.eco_list, "ECO list", ())
+    column = next((name for name in ECO_LIST_COLUMNS if name in rows[0]), None)
+    if column is None:
+        raise Unreadable(f"{args.eco_list} has no column {' or '.join(ECO_LIST_COLUMNS)}")
+    listed = {row[column].strip() for row in rows if row[column].strip().startswith(SPARE_PREFIX)}
+    unlisted = sorted(set(used) - listed)
+    idle = sorted(listed - set(used))
+    total = sum(len(members) for members in clusters.values())
+    findings.check(bool(used) and not unlisted and not idle, "rtf_top spares used",
+                   f"{len(used)} spare {'cell' if len(used) == 1 else 'cells'} used of the {total} in "
+                   f"{len(clusters)} clusters"
+                   + (f" ({listing(sorted(used), 8)})" if used else "")
+                   + f", {len(listed)} named in {args.eco_list}"
+                   + (f", used but not named: {listing(unlisted)}" if unlisted else "")
+                   + (f", named but not used: {listing(idle)}" if idle else "")
+                   + f"; at least one, and exactly the named ones, wanted (release 1.4: none, run {RELEASE_1_4_RUN})")
+    for name in sorted(used):
+        print(f"  spare {name}: {used[name]}")
+
+    # Report the spares used and left in each cluster
+    for cluster, members in sorted(clusters.items()):
+        taken = sorted(name for name in members if name in used)
+        if taken:
+            findings.note(f"rtf_top spares of {cluster}: {len(taken)} used ({', '.join(taken)}), "
+                          f"{len(members) - len(taken)} of {len(members)} left")
+    untouched = [cluster for cluster, members in clusters.items() if not any(name in used for name in members)]
+    findings.note(f"rtf_top spares left {total - len(used)} of {total}, every cell in {len(untouched)} of "
+                  f"{len(clusters)} clusters (release 1.4: all left, run {RELEASE_1_4_RUN})")
+
+    # Check that each spare flop in use stays off the chains of release 1.4
+    chained = {flop for chain in read_chains(args.top_chains) for flop in chain["flops"]}
+    flops = sorted(name for name in used if FLOP_MASTER.match(components[name][0]))
+    problems = []
+    for name in flops:
+        cluster = SPARE_CLUSTER.match(name).group(1)
+        if name in chained:
+            problems.append(f"{name} listed on a chain of {args.top_chains}")
+        if pins[name].get("SI") not in ties[cluster]:
+            problems.append(f"{name} SI on {pins[name].get('SI')}, not on its cluster's tie net")
+        scan_loads = [f"{instance}/{pin}" for instance, pin in nets.get(pins[name].get("QN"), ((), ""))[0]
+                      if (pin == "SI" and components.get(instance, ("",))[0].startswith("SDF"))
+                      or (instance == "PIN" and pin.startswith("scan_out"))]
+        if scan_loads:
+            problems.append(f"{name} QN drives {listing(scan_loads, 3)}")
+    findings.check(not problems, "rtf_top spare flops used off the chains",
+                   f"{len(flops)} spare {'flop' if len(flops) == 1 else 'flops'} used"
+                   + (f" ({listing(flops)})" if flops else "")
+                   + f", each with SI on its cluster's tie net, QN into no scan input and on no chain of "
+                   f"{args.top_chains} wanted" + (f": {'; '.join(problems)}" if problems else ""))
+
+
+def check_drop_maps(findings, args, sizes, figures):
+    # Check that the drop maps were drawn from these sign-off runs
+    folder = Path(args.drop_maps)
+    record = read_digests(need(folder / "inputs.sha256", "drop map input record"))
+    for level in LEVELS:
+        report = level_inputs(args, level)["report"]
+        wanted = args.digests.get(report)
+        read = record.get(str(Path(report).resolve()))
+        findings.check(read is not None and read == wanted, f"drop maps of this {level} sign-off run",
+                       f"{folder} drew {report} with sha256 {str(read)[:SHORT]}, the file has sha256 "
+                       f"{str(wanted)[:SHORT]}")
+
+    # Hold the drop where the levels add, at each partition copy and on each rail
+    lines = need(folder / "report.txt", "drop map report").read_text().splitlines()
+    if "DROP MAPS DRAWN" not in lines:
+        raise Unreadable(f"{folder}/report.txt does not end in DROP MAPS DRAWN")
+    header = next((match for line in lines if (match := DROP_SUM_HEADER.match(line))), None)
+    if header is None or float(header.group(1)) != DROP_SCALE:
+        raise Unreadable(f"{folder}/report.txt gives no sum at {DROP_SCALE} times the virus power")
+    sums = {}
+    for line in lines:
+        if match := DROP_SUM_LINE.match(line):
+            sums.setdefault(match.group(1), []).append(float(match.group(3)))
+    short = [net for net in RAILS if len(sums.get(net, [])) != PARTITIONS]
+    if short:
+        raise Unreadable(f"{folder}/report.txt has not {PARTITIONS} partition copies for {', '.join(short)}")
+    release, run, before = earlier(args, "rtf_top")
+    for net in RAILS:
+        findings.check(max(sums[net]) <= DROP_SUM_PCT_MAX, f"drop of both levels at {DROP_SCALE} times {net}",
+                       f"{max(sums[net]):.3f}% at the worst partition copy, runs {header.group(2)} and "
+                       f"{header.group(3)}, at most {DROP_SUM_PCT_MAX:.0f}% wanted ({release}: "
+                       f"{before[f'drop_sum_{net}_pct']:.3f}%, runs partition-8 and {run})")
+
+
 def spare_power_files(args):
     files = {}
     for item in args.spare_power:
@@ -809,7 +1190,8 @@ def check_spare_power(findings, args, sizes, figures):
     files = spare_power_files(args)
 
     # Report each level's spare power beside release 1.3's, which had no spare cells
-    for level in LEVELS:
+    # The ECO's top has no views stage of its own, and its spares in use are reported with the spare cells.
+    for level in ("rtf_partition",) if args.eco else LEVELS:
         try:
             if level not in files:
                 raise Unreadable(f"no --spare-power {level}=FILE given")
@@ -862,7 +1244,21 @@ def main():
     parser.add_argument("--release-top-run", default="eco-5", help="release 1.3's run of the top")
     parser.add_argument("--spare-power", action="append", default=[], metavar="LEVEL=FILE",
                         help="spare power summary of a level from the views stage, one for each level")
+    eco = parser.add_argument_group("release 1.5", "the metal-only ECO of the top, against release 1.4's run top-30; "
+                                    "--top-def, --top-netlist and --top-signoff-report then name the ECO's")
+    eco.add_argument("--start-def", help="the layout that the ECO started from, run top-30's final DEF")
+    eco.add_argument("--touched-nets", help="the ECO's list of rerouted nets, one a line")
+    eco.add_argument("--eco-list", help="the ECO's list of connections, whose instance or spare column names the "
+                                        "spare cells that it uses")
+    eco.add_argument("--eco-bench", help="the ECO's copy of the top's bench, which its sign-off run must have read")
+    eco.add_argument("--drop-maps", help="output folder of the drop maps of both levels' sign-off runs")
     args = parser.parse_args()
+    eco_options = ("start_def", "touched_nets", "eco_list", "eco_bench", "drop_maps")
+    given = [name for name in eco_options if getattr(args, name)]
+    if given and len(given) != len(eco_options):
+        parser.error("the release 1.5 targets need every one of "
+                     + ", ".join("--" + name.replace("_", "-") for name in eco_options))
+    args.eco = bool(given)
     args.release_runs = {"rtf_partition": args.release_partition_run, "rtf_top": args.release_top_run}
 
     # Print the digests of every input
@@ -875,6 +1271,9 @@ def main():
     inputs += [item.partition("=")[2] for item in args.spare_power]
     if args.pending:
         inputs.append(args.pending)
+    if args.eco:
+        inputs += [args.start_def, args.touched_nets, args.eco_list, args.eco_bench,
+                   str(Path(args.drop_maps) / "inputs.sha256"), str(Path(args.drop_maps) / "report.txt")]
     args.digests = print_digests(inputs)
 
     findings = Findings()
@@ -888,9 +1287,11 @@ def main():
     classes = read_macro_classes(found)
     sizes = {master: (width, height, kind or classes.get(master)) for master, (width, height, kind) in sizes.items()}
 
-    # Check each level, then the whole design
+    # Check each level, the ECO's top against release 1.4 when given, then the whole design
     steps = [check_partition, check_top, check_cells, check_pin_order, check_drops, check_signoff, check_spare_power,
              check_flat, check_spares]
+    if args.eco:
+        steps += [check_whole_runs, check_frozen, check_bench, check_base_layers, check_spares_used, check_drop_maps]
     for step in steps:
         try:
             step(findings, args, sizes, figures)

@@ -17,7 +17,7 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def print_digests(paths):
+def print_digests(paths, quiet=False):
     """Print the short SHA-256 of each file once, or 'missing', and return the full digests by path."""
     digests = {}
     for path in paths:
@@ -26,7 +26,8 @@ def print_digests(paths):
             continue
         digests[path] = sha256(path) if Path(path).is_file() else None
         shown = digests[path][:SHORT] if digests[path] else "missing"
-        print(f"sha256 {shown:{SHORT}}  {path}")
+        if not quiet:
+            print(f"sha256 {shown:{SHORT}}  {path}")
     sys.stdout.flush()
     return digests
 
@@ -43,9 +44,10 @@ def read_digests(path):
 def main():
     parser = argparse.ArgumentParser(description="Print the SHA-256 of a check's input files")
     parser.add_argument("--record", help="file to write the full digests to, one 'digest  path' line a file")
+    parser.add_argument("--quiet", action="store_true", help="print nothing, for a check that prints its own")
     parser.add_argument("paths", nargs="+")
     args = parser.parse_args()
-    digests = print_digests(args.paths)
+    digests = print_digests(args.paths, args.quiet)
     if args.record:
         Path(args.record).write_text("".join(f"{digest or 'missing'}  {path}\n" for path, digest in digests.items()))
     return 0

@@ -335,15 +335,17 @@ def spare_flops(module):
             if SCAN_FLOP_CELL.match(base_cell(instance.cell)) and is_spare(instance.name)]
 
 
-def spare_links(module, wiring, chains):
-    """Return a line for each spare flop that is linked into a chain, and the number of spare flops.
+def spare_links(module, wiring, chains, block_chains=None):
+    """Return a line for each spare flop that is linked into a chain, the number of spare flops and the used ones.
 
     A spare flop is linked when a traced chain passes it, when its SI is driven by anything but one tie cell, or when
-    its QN drives any pin.
+    its QN reaches a scan input or scan output through buffers and inverters. A spare flop that a metal-only change
+    uses drives logic from QN, which leaves it off the chains, so it counts as used and not as linked.
     """
     on_chain = {name: chain.index for chain in chains for name in chain.flops}
     spares = spare_flops(module)
     links = []
+    used = []
     for instance in spares:
         reasons = []
         if instance.name in on_chain:
@@ -361,14 +363,17 @@ def spare_links(module, wiring, chains):
                 names = ", ".join(describe(driver + (None,)) for driver in drivers[:3])
                 reasons.append(f"SI driven by {names or net}, not by a tie cell")
 
-        # Check that QN is left open
+        # Check that QN reaches no scan path
         if instance.pins.get("QN"):
-            loads = wiring.loads.get(wiring.net_of(instance, "QN"), [])
-            if loads:
-                reasons.append("QN drives " + ", ".join(describe(load + (None,)) for load in loads[:3]))
+            net = wiring.net_of(instance, "QN")
+            ends = scan_ends(wiring, net, False, block_chains or {})
+            if ends:
+                reasons.append("QN drives " + ", ".join(describe(end) for end in ends[:3]))
+            elif wiring.loads.get(net):
+                used.append(instance.name)
         if reasons:
             links.append(f"spare flop {instance.name} " + ", ".join(reasons))
-    return links, len(spares)
+    return links, len(spares), used
 
 
 def storage_without_scan(module):

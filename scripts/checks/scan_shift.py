@@ -42,6 +42,12 @@ def fail(level, reasons):
     sys.exit(1)
 
 
+def used_note(used):
+    if not used:
+        return ""
+    return f"{len(used)} used off the chains ({', '.join(used[:4])}{', ...' if len(used) > 4 else ''}), "
+
+
 def trace(options, reasons, links):
     """Trace the chains of the level, through the partition's own chains at the top."""
     level = options.level
@@ -61,17 +67,18 @@ def trace(options, reasons, links):
         for chain in inner:
             if chain.problem:
                 reasons.append(f"partition chain {chain.index} {chain.problem}")
-        inner_links, inner_spares = netlist.spare_links(partition, inner_wiring, inner)
+        inner_links, inner_spares, inner_used = netlist.spare_links(partition, inner_wiring, inner)
         links.extend(f"partition {link}" for link in inner_links)
-        print(f"scan shift: {inner_spares} spare flops in rtf_partition, {len(inner_links)} linked into a chain",
-              flush=True)
+        print(f"scan shift: {inner_spares} spare flops in rtf_partition, {used_note(inner_used)}"
+              f"{len(inner_links)} linked into a chain", flush=True)
     module = modules[level]
     chains, wiring = netlist.trace_chains(module, count, library=library, block_chains=block_chains)
 
     # Find the spare flops linked into a chain
-    level_links, spares = netlist.spare_links(module, wiring, chains)
+    level_links, spares, used = netlist.spare_links(module, wiring, chains, block_chains)
     links.extend(level_links)
-    print(f"scan shift: {spares} spare flops in {level}, {len(level_links)} linked into a chain", flush=True)
+    print(f"scan shift: {spares} spare flops in {level}, {used_note(used)}{len(level_links)} linked into a chain",
+          flush=True)
 
     # Every scan flop of the level must sit on one chain
     on_chains = {name for chain in chains for name in chain.flops if not netlist.is_spare(name)}
