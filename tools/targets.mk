@@ -9,23 +9,37 @@ FLOW_HOME ?= /opt/orfs/flow
 TARGETS_LAYPNR ?= $(shell command -v laypnr)
 TARGETS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
+# Top under check: eco for release 1.5's metal-only ECO, the default, or 1.4 for run top-30
+# TOP_ECO names the ECO's layout folder, TOP_ECO_SIGNOFF its whole sign-off run and TOP_ECO_SOURCES its patched copy of
+# rtl/ and tb/.
+TOP_RESULT ?= eco
+ifeq ($(filter eco 1.4,$(TOP_RESULT)),)
+$(error TOP_RESULT is '$(TOP_RESULT)', give eco or 1.4)
+endif
+for_top_result = $(if $(filter eco,$(TOP_RESULT)),$(1),$(2))
+TOP_ECO ?= $(TARGETS_BUILD)/rtf_top_eco
+TOP_ECO_SIGNOFF ?= $(TARGETS_BUILD)/signoff/rtf_top_eco
+TOP_ECO_SOURCES ?= $(TARGETS_BUILD)/rtf_top_eco/src
+TARGETS_RESULT_CHECKS ?= $(TARGETS_CHECKS)$(call for_top_result,/rtf_top_eco)
+
 # Whole sign-off runs of both levels
-TARGETS_TOP_SIGNOFF ?= $(TARGETS_BUILD)/signoff/rtf_top
+TARGETS_TOP_SIGNOFF ?= $(call for_top_result,$(TOP_ECO_SIGNOFF),$(TARGETS_BUILD)/signoff/rtf_top)
 TARGETS_PARTITION_SIGNOFF ?= $(TARGETS_BUILD)/signoff/rtf_partition
 
 # Inputs of both levels
+# The ECO keeps run top-30's cells and scan chains, so the chain table and the spare list stay top-30's.
 TARGETS_TOP = $(TARGETS_BUILD)/rtf_top
 TARGETS_PARTITION = $(TARGETS_BUILD)/rtf_partition
-FLAT_TOP_NETLIST ?= $(TARGETS_TOP)/final.v
-FLAT_TOP_SPEF ?= $(TARGETS_TOP)/results/6_final.spef
+FLAT_TOP_NETLIST ?= $(call for_top_result,$(TOP_ECO),$(TARGETS_TOP))/final.v
+FLAT_TOP_SPEF ?= $(call for_top_result,$(TOP_ECO)/final.spef,$(TARGETS_TOP)/results/6_final.spef)
 FLAT_PARTITION_NETLIST ?= $(TARGETS_PARTITION)/final.v
 FLAT_PARTITION_SPEF ?= $(TARGETS_PARTITION)/results/6_final.spef
 FLAT_SDC ?= $(TARGETS_ROOT)/constraints/rtf_top.sdc
-FLAT_OUT ?= $(TARGETS_CHECKS)/flat_timing
+FLAT_OUT ?= $(TARGETS_RESULT_CHECKS)/flat_timing
 
 # Sign-off's own extraction of both levels, one file a corner, from the whole sign-off runs: $(1) sign-off folder
 FLAT_SIGNOFF_PARASITICS = $(1)/parasitics/$(2).spef
-FLAT_SIGNOFF_OUT ?= $(TARGETS_CHECKS)/flat_timing_signoff
+FLAT_SIGNOFF_OUT ?= $(TARGETS_RESULT_CHECKS)/flat_timing_signoff
 
 # Cell libraries of one corner in all three thresholds, as the platform names them, with the bank: $(1) SS or FF
 FLAT_CELL_LIBRARIES = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
@@ -68,8 +82,8 @@ endef
 # Layout targets
 TARGETS_LEFS = $(wildcard $(TARGETS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(TARGETS_PLATFORM)/lef/fakeram_256x64.lef $(TARGETS_PARTITION)/views/rtf_partition.lef
-TARGETS_OUT ?= $(TARGETS_CHECKS)/targets
-TARGETS_TOP_DEF ?= $(TARGETS_TOP)/final.def
+TARGETS_OUT ?= $(TARGETS_RESULT_CHECKS)/targets
+TARGETS_TOP_DEF ?= $(call for_top_result,$(TOP_ECO),$(TARGETS_TOP))/final.def
 TARGETS_PARTITION_DEF ?= $(TARGETS_PARTITION)/final.def
 TARGETS_PARTITION_CHAINS ?= $(TARGETS_PARTITION)/results/3_3_scan_chains.txt
 TARGETS_PARTITION_SPARES ?= $(TARGETS_PARTITION)/spare_cells.csv
@@ -80,7 +94,18 @@ TARGETS_RELEASE_OPTIONS = --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist 
   --flat-timing $(FLAT_OUT) --flat-timing-signoff $(FLAT_SIGNOFF_OUT) \
   --release-figures $(TARGETS_ROOT)/runs/release_1_3_figures.csv --release-partition-run partition-5 \
   --release-top-run eco-5 --partition-spares $(TARGETS_PARTITION_SPARES) --top-spares $(TARGETS_TOP_SPARES)
+
+# Release 1.5's targets of the ECO's top, against release 1.4's figures of run top-30
+# The ECO's run goes by its sign-off folder's name until the run table names it.
+TARGETS_START_DEF ?= $(TOP_ECO)/start.def
+TARGETS_TOUCHED_NETS ?= $(TOP_ECO)/touched_nets.txt
+TARGETS_ECO_LIST ?= $(TARGETS_ROOT)/eco/overflow_seen/connections.csv
+TARGETS_ECO_BENCH ?= $(TOP_ECO_SOURCES)/tb/rtf_tb.sv
+TARGETS_ECO_RUN ?= $(notdir $(TOP_ECO_SIGNOFF))
+TARGETS_ECO_OPTIONS = --start-def $(TARGETS_START_DEF) --touched-nets $(TARGETS_TOUCHED_NETS) \
+  --eco-list $(TARGETS_ECO_LIST) --eco-bench $(TARGETS_ECO_BENCH) --drop-maps $(IR_OUT)
 TARGETS_CHECK = python3 $(TARGETS_ROOT)/scripts/check_targets.py $(TARGETS_RELEASE_OPTIONS) \
+  $(call for_top_result,$(TARGETS_ECO_OPTIONS)) \
   --partition-def $(TARGETS_PARTITION_DEF) \
   --partition-floorplan-summary $(TARGETS_PARTITION)/reports/2_floorplan.summary.txt \
   --partition-limits $(TARGETS_ROOT)/signoff/rtf_partition.limits.toml \
@@ -92,16 +117,16 @@ TARGETS_PIN_ORDER ?= $(TARGETS_ROOT)/flow/rtf_top/pin_order.csv
 TARGETS_TOP_REPORT ?= $(TARGETS_TOP_SIGNOFF)/report.json
 TARGETS_PARTITION_REPORT ?= $(TARGETS_PARTITION_SIGNOFF)/report.json
 
-.PHONY: flat-timing flat-timing-signoff flat-timing-fault targets targets-fault
+.PHONY: flat-timing flat-timing-signoff flat-timing-fault targets targets-fault targets-eco-fault
 
 # Time the top and its eight partitions flat at SS and FF in every mode
 flat-timing:
-	@echo "== flat timing of rtf_top with the eight partitions, at SS and FF in func, shift and bist"
+	@echo "== flat timing of rtf_top ($(TOP_RESULT)) with the eight partitions, at SS and FF in func, shift and bist"
 	$(call flat_run,$(FLAT_PARTITION_SPEF),$(FLAT_OUT))
 
 # Time them again on sign-off's extraction of both levels, each corner with its own, after the whole sign-off runs
 flat-timing-signoff:
-	@echo "== flat timing of rtf_top on sign-off's extraction, at SS and FF in func, shift and bist"
+	@echo "== flat timing of rtf_top ($(TOP_RESULT)) on sign-off's extraction, at SS and FF in func, shift and bist"
 	$(call flat_run,$(call FLAT_SIGNOFF_PARASITICS,$(TARGETS_PARTITION_SIGNOFF),SS),$(FLAT_SIGNOFF_OUT),$(call \
 	  FLAT_SIGNOFF_PARASITICS,$(TARGETS_PARTITION_SIGNOFF),FF),$(call \
 	  FLAT_SIGNOFF_PARASITICS,$(TARGETS_TOP_SIGNOFF),SS),$(call FLAT_SIGNOFF_PARASITICS,$(TARGETS_TOP_SIGNOFF),FF))
@@ -127,14 +152,16 @@ flat-timing-fault:
 	@echo "flat timing failed on the heavy clock leaf, as it must"
 
 # Spare power of both levels from the views stage
+# The ECO's top has no views stage of its own, so only the partition's is reported with it.
 TARGETS_PARTITION_SPARE_POWER ?= $(TARGETS_PARTITION)/reports/6_final.spare_power.summary.txt
 TARGETS_TOP_SPARE_POWER ?= $(TARGETS_TOP)/reports/6_final.spare_power.summary.txt
-TARGETS_SPARE_POWER = --spare-power rtf_partition=$(TARGETS_PARTITION_SPARE_POWER) \
-  --spare-power rtf_top=$(TARGETS_TOP_SPARE_POWER)
+TARGETS_TOP_SPARE_POWER_OPTION = $(call for_top_result,,--spare-power rtf_top=$(TARGETS_TOP_SPARE_POWER))
+TARGETS_SPARE_POWER = --spare-power rtf_partition=$(TARGETS_PARTITION_SPARE_POWER) $(TARGETS_TOP_SPARE_POWER_OPTION)
 
 # Hold both final layouts to the utilization, channel, threshold, scan and size targets, and report their spare power
+# With the ECO, hold its top also to release 1.5's targets. The drop maps run first, because the check reads them.
 targets:
-	@echo "== layout targets of rtf_partition and rtf_top"
+	@echo "== layout targets of rtf_partition and rtf_top ($(TOP_RESULT): $(TARGETS_TOP_DEF))"
 	$(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) --top-signoff-report $(TARGETS_TOP_REPORT) \
 	  $(TARGETS_SPARE_POWER) --report $(TARGETS_OUT)/report.txt
 
@@ -210,15 +237,36 @@ targets-fault:
 	! cmp -s $(TARGETS_PARTITION_SPARE_POWER) $(TARGETS_OUT)_fault/spare_power.summary.txt
 	{ $(TARGETS_CHECK) --partition-chains $(TARGETS_PARTITION_CHAINS) --top-signoff-report $(TARGETS_TOP_REPORT) \
 	  --spare-power rtf_partition=$(TARGETS_OUT)_fault/spare_power.summary.txt \
-	  --spare-power rtf_top=$(TARGETS_TOP_SPARE_POWER) --report $(TARGETS_OUT)_fault/power_report.txt; \
+	  $(TARGETS_TOP_SPARE_POWER_OPTION) --report $(TARGETS_OUT)_fault/power_report.txt; \
 	  echo $$? > $(TARGETS_OUT)_fault/power_status; } | tee $(TARGETS_OUT)_fault/power_check.log
 	test "$$(cat $(TARGETS_OUT)_fault/power_status)" -eq 1
 	grep -q "^  FAIL  rtf_partition spare power: .*/spare_power.summary.txt has no total line$$" \
 	  $(TARGETS_OUT)_fault/power_check.log
 	@echo "targets check failed on the spare power summary without its total line, as it must"
 
+# Show that release 1.5's targets fail on run top-30's final layout, which lacks the ECO's change: no spare is used and
+# none of the touched nets is rerouted
+# The layout is the ECO's start, the copy of top-30's final DEF that the ECO began from.
+targets-eco-fault:
+	@test "$(TOP_RESULT)" = eco || { echo "targets-eco-fault: the ECO's targets run with TOP_RESULT=eco only"; exit 1; }
+	@echo "== release 1.5 targets on run top-30's final layout in place of the ECO's, which must fail"
+	mkdir -p $(TARGETS_OUT)_fault
+	{ $(TARGETS_CHECK) --top-def $(TARGETS_START_DEF) --partition-chains $(TARGETS_PARTITION_CHAINS) \
+	  $(TARGETS_SPARE_POWER) --top-signoff-report $(TARGETS_TOP_REPORT) --report $(TARGETS_OUT)_fault/eco_report.txt; \
+	  echo $$? > $(TARGETS_OUT)_fault/eco_status; } | tee $(TARGETS_OUT)_fault/eco_check.log
+	test "$$(cat $(TARGETS_OUT)_fault/eco_status)" -eq 1
+	grep -q "^  FAIL  rtf_top spares used: 0 spare cells used" $(TARGETS_OUT)_fault/eco_check.log
+	grep "^  FAIL  rtf_top base layers: .*; 0 nets rerouted, .*, not rerouted: " $(TARGETS_OUT)_fault/eco_check.log \
+	  > $(TARGETS_OUT)_fault/eco_base_layers.log
+	test -s $(TARGETS_TOUCHED_NETS)
+	while read -r net; do \
+	  net=$${net//\\/}; \
+	  grep -qF -- "$$net" $(TARGETS_OUT)_fault/eco_base_layers.log || { echo "touched net $$net not named"; exit 1; }; \
+	done < $(TARGETS_TOUCHED_NETS)
+	@echo "targets check failed on run top-30's layout, with no spare used and the touched nets not rerouted, as it must"
+
 # Outlines, pins and pin order of both levels, against the footprints of release 1.3's final layouts
-FOOTPRINT_OUT ?= $(TARGETS_CHECKS)/footprint
+FOOTPRINT_OUT ?= $(TARGETS_RESULT_CHECKS)/footprint
 FOOTPRINT_CASES = $(TARGETS_ROOT)/tests/cases
 FOOTPRINT_CHECK = python3 $(TARGETS_ROOT)/scripts/footprint.py check
 
@@ -226,9 +274,11 @@ FOOTPRINT_CHECK = python3 $(TARGETS_ROOT)/scripts/footprint.py check
 
 # Hold each level's final layout to its release 1.3 footprint
 footprint:
-	@echo "== outlines, pins and pin order of rtf_partition and rtf_top against release 1.3's"
+	@echo "== outlines, pins and pin order of rtf_partition and rtf_top ($(TOP_RESULT)) against release 1.3's"
 	mkdir -p $(FOOTPRINT_OUT)
 	{ status=0; \
+	  python3 $(TARGETS_ROOT)/scripts/digests.py $(TARGETS_PARTITION_DEF) $(TARGETS_TOP_DEF) \
+	    $(FOOTPRINT_CASES)/footprint_rtf_partition_1_3.csv $(FOOTPRINT_CASES)/footprint_rtf_top_1_3.csv || status=1; \
 	  $(FOOTPRINT_CHECK) --def $(TARGETS_PARTITION_DEF) --footprint $(FOOTPRINT_CASES)/footprint_rtf_partition_1_3.csv \
 	    || status=1; \
 	  $(FOOTPRINT_CHECK) --def $(TARGETS_TOP_DEF) --footprint $(FOOTPRINT_CASES)/footprint_rtf_top_1_3.csv || status=1; \
@@ -257,12 +307,13 @@ footprint-fault:
 
 # Drop maps at 1.25 times the virus power, drawn from each level's whole sign-off run
 # Static drop is linear in current, so the maps scale the runs' own drops. The figures against the 1.25 times split
-# are information, because the sign-off runs already judge the limit at the virus power.
-IR_OUT ?= $(TARGETS_CHECKS)/ir
+# are information, because the sign-off runs already judge the limit at the virus power. The inputs' digests are kept
+# in inputs.sha256, which the targets check matches to its sign-off reports.
+IR_OUT ?= $(TARGETS_RESULT_CHECKS)/ir
 IR_PARTITION_SIGNOFF ?= $(TARGETS_PARTITION_SIGNOFF)
 IR_TOP_SIGNOFF ?= $(TARGETS_TOP_SIGNOFF)
 IR_PARTITION_RUN ?= partition-8
-IR_TOP_RUN ?= top-30
+IR_TOP_RUN ?= $(call for_top_result,$(TARGETS_ECO_RUN),top-30)
 IR_PICTURES ?= $(IR_OUT)
 # The maps need Matplotlib: give PICTURE_PYTHON a Python 3 that has it where the first python3 on the path has not
 PICTURE_PYTHON ?= python3
@@ -271,15 +322,20 @@ IR_MAPS = $(PICTURE_PYTHON) $(TARGETS_ROOT)/scripts/ir_maps.py --scale 1.25 --su
   --def rtf_partition=$(TARGETS_PARTITION_DEF) --def rtf_top=$(TARGETS_TOP_DEF) \
   --share rtf_partition=0.625 --share rtf_top=2.375
 
+IR_FILES = report.json ir/VDD.voltage.csv ir/VSS.voltage.csv
+
 .PHONY: ir-map ir-map-fault
 
 # Draw both rails of both levels and add the partition's worst drop to the top's drop at each copy
 ir-map:
-	@echo "== drop maps of rtf_partition and rtf_top at 1.25 times the virus power, from the sign-off runs"
+	@echo "== drop maps of rtf_partition and rtf_top ($(TOP_RESULT)) at 1.25 times the virus power, from the sign-off runs"
 	@$(PICTURE_PYTHON) -c 'import matplotlib' 2>/dev/null || { echo "ir-map: $(PICTURE_PYTHON) has no Matplotlib;" \
 	  "install it with '$(PICTURE_PYTHON) -m pip install matplotlib' or give PICTURE_PYTHON a Python 3 that has it"; \
 	  exit 1; }
 	rm -rf $(IR_OUT) && mkdir -p $(IR_OUT)
+	python3 $(TARGETS_ROOT)/scripts/digests.py --quiet --record $(IR_OUT)/inputs.sha256 \
+	  $(foreach folder,$(IR_PARTITION_SIGNOFF) $(IR_TOP_SIGNOFF),$(addprefix $(folder)/,$(IR_FILES))) \
+	  $(TARGETS_PARTITION_DEF) $(TARGETS_TOP_DEF)
 	$(IR_MAPS) --signoff rtf_partition=$(IR_PARTITION_SIGNOFF) --signoff rtf_top=$(IR_TOP_SIGNOFF) --out $(IR_OUT) \
 	  --pictures $(IR_PICTURES)
 
@@ -291,7 +347,7 @@ ir-map-fault:
 	rm -rf $(IR_OUT)_fault && mkdir -p $(IR_OUT)_fault/signoff/rtf_partition/ir $(IR_OUT)_fault/signoff/rtf_top/ir
 	for pair in rtf_partition=$(IR_PARTITION_SIGNOFF) rtf_top=$(IR_TOP_SIGNOFF); do \
 	  level=$${pair%%=*}; folder=$${pair#*=}; \
-	  for file in report.json ir/VDD.voltage.csv ir/VSS.voltage.csv; do \
+	  for file in $(IR_FILES); do \
 	    source=$$(realpath -e $$folder/$$file) && ln -s $$source $(IR_OUT)_fault/signoff/$$level/$$file || exit 1; \
 	  done; \
 	done
