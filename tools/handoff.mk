@@ -11,13 +11,22 @@ HANDOFF_HELPER ?= /opt/signoff/sdc.tcl
 HANDOFF_MODES = func shift bist
 HANDOFF_CORNERS = slow typical fast
 
+# Top under hand-off: eco for release 1.5's metal-only ECO, the default, or 1.4 for run top-30
+# The ECO's hand-off keeps a name of its own, so that its files are not taken for release 1.4's, while the design in
+# them is still module rtf_top.
+TOP_RESULT ?= eco
+ifeq ($(filter eco 1.4,$(TOP_RESULT)),)
+$(error TOP_RESULT is '$(TOP_RESULT)', give eco or 1.4)
+endif
+handoff_for_top = $(if $(filter eco,$(TOP_RESULT)),$(1),$(2))
+
 # Top's inputs
-HANDOFF_TOP_NAME ?= rtf_top
-HANDOFF_TOP_BUILD ?= $(HANDOFF_BUILD)/rtf_top
+HANDOFF_TOP_NAME ?= $(call handoff_for_top,rtf_top_eco,rtf_top)
+HANDOFF_TOP_BUILD ?= $(HANDOFF_BUILD)/$(HANDOFF_TOP_NAME)
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_BUILD)/final.v
 HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_BUILD)/final.def
 HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_BUILD)/views
-HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/rtf_top
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/$(HANDOFF_TOP_NAME)
 HANDOFF_TOP_PARASITICS ?= $(HANDOFF_TOP_SIGNOFF)/parasitics
 
 # Module, netlist, sign-off folder and extraction of a level: $(1) its hand-off name
@@ -98,7 +107,7 @@ HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
 
 # Resolve the references of one level in every mode and corner:
 # make -f tools/handoff.mk handoff-resolve HANDOFF_LEVEL=LEVEL, into build/handoff_sdc/LEVEL/MODE/CORNER.ref
-# LEVEL is the level's hand-off name, rtf_partition or rtf_top.
+# LEVEL is the level's hand-off name: rtf_partition, or rtf_top_eco for the ECO's top and rtf_top for run top-30.
 HANDOFF_LEVEL ?= rtf_partition
 HANDOFF_RESOLVED ?= $(HANDOFF_WORK)/$(HANDOFF_LEVEL)
 HANDOFF_RESOLVE_SPEFS = $(foreach corner,$(HANDOFF_CORNERS), \
