@@ -11,6 +11,7 @@ include tools/flow.mk
 -include tools/targets.mk
 -include flow/breakdown.mk
 -include tools/metal_trial.mk
+-include tools/eco.mk
 
 SIGNOFF_JOBS ?= 4
 
@@ -21,11 +22,12 @@ CHECK_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p
   $(LEF_DIR)/fakeram_256x64.lef
 
 .PHONY: test model-test function function-partition function-top early early-partition early-top \
-  floorplan-check floorplan-check-fault floorplan-check-spare-fault lock
+  floorplan-check floorplan-check-fault floorplan-check-spare-fault lock eco-model-test function-top-eco
 
 # Run the integration tests
-test: model-test lock function bench-stale-fault partition-global-place \
-  partition-equivalence early partition-place floorplan-check floorplan-check-fault floorplan-check-spare-fault
+test: model-test lock function eco-sources eco-model-test function-top-eco bench-stale-fault bench-overflow-fault \
+  partition-global-place partition-equivalence early partition-place floorplan-check floorplan-check-fault \
+  floorplan-check-spare-fault
 	@echo "make test: every step passed"
 
 # Test the reference model
@@ -33,12 +35,20 @@ model-test:
 	@echo "== reference model"
 	python3 -m unittest -v model.test_rtf_model
 
+# Test the ECO's patched copy of the reference model
+# Link the committed vector cases beside the copy, because its tests compare them with the model.
+eco-model-test: eco-sources
+	@echo "== reference model of the ECO"
+	ln -sfn $(FLOW_ROOT)/tests $(ECO_SOURCES)/tests
+	cd $(ECO_SOURCES) && python3 -m unittest -v model.test_rtf_model
+
 # Compare the locked limits
 lock:
 	@echo "== locked limits"
 	signoff lock
 
-# Run the bench, design, mutant and coverage checks of both levels
+# Run the partition's bench, design, mutant and coverage checks, and the design and bench checks of release 1.4's top
+# The top's mutants and coverage are judged on the ECO's patched RTL and bench (function-top-eco).
 function: function-partition function-top
 
 function-partition:
@@ -46,8 +56,13 @@ function-partition:
 	signoff run signoff/rtf_partition.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/rtf_partition.function
 
 function-top:
-	@echo "== sign-off function checks of rtf_top"
-	signoff run signoff/rtf_top.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/rtf_top.function
+	@echo "== sign-off bench checks of rtf_top"
+	signoff run signoff/rtf_top.toml -j $(FUNCTION_JOBS) --only lock,design,bench --out build/signoff/rtf_top.function
+
+function-top-eco: eco-sources
+	@echo "== sign-off function checks of the ECO's rtf_top"
+	signoff run signoff/rtf_top_eco.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/rtf_top_eco.function
 
 # Judge constraints and taps before routing
 early: early-partition early-top
@@ -95,12 +110,13 @@ floorplan-check-spare-fault: partition-place
 	grep -q "^FLOORPLAN CHECK FAIL: .*spare flops" build/checks/spare_link.log
 	@echo "floorplan check failed on the linked spare flop, as it must"
 
-.PHONY: signoff signoff-partition signoff-top checks handoff handoff-fault
+.PHONY: signoff signoff-partition signoff-top signoff-top-eco checks handoff handoff-fault handoff-spare-fault
 
-# Rebuild both levels to GDS, then run the whole sign-off of each level and the project's own checks
+# Rebuild both levels to GDS, apply the ECO to the top, then run the whole sign-off of the partition and of the ECO's
+# top, and the project's own checks
 # Give RECORD=--record to write a passing run's figures to runs/signoff.csv, and RELEASE=--release for the release
-# bars, under which nothing may stay open.
-signoff: signoff-partition signoff-top checks
+# bars, under which nothing may stay open. signoff-top signs off release 1.4's top (run top-30) alone.
+signoff: signoff-partition signoff-top-eco checks eco-reconnect-fault eco-timing-fault
 
 signoff-partition: partition-views partition-sources
 	@echo "== whole sign-off of rtf_partition"
@@ -111,22 +127,31 @@ signoff-top: signoff-partition top-views
 	@echo "== whole sign-off of rtf_top"
 	signoff run signoff/rtf_top.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top
 
-# Flat timing runs before the targets check, which reads its reports
+signoff-top-eco: signoff-partition eco-views eco-synth eco-sources
+	@echo "== whole sign-off of the ECO's rtf_top"
+	signoff run signoff/rtf_top_eco.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top_eco
+
+# The own checks judge release 1.5's top, the metal-only ECO in build/rtf_top_eco with its sign-off run in
+# build/signoff/rtf_top_eco, unless TOP_RESULT=1.4 names run top-30's. Give TOP_ECO and TOP_ECO_SIGNOFF for another
+# layout of the ECO. Flat timing and the drop maps run before the targets check, which reads their reports.
 checks: scan-shift scan-shift-fault scan-shift-spare-fault four-state four-state-fault flat-timing flat-timing-signoff \
-  flat-timing-fault targets targets-fault footprint footprint-fault ir-map ir-map-fault
+  flat-timing-fault ir-map ir-map-fault targets targets-fault $(call for_top_result,targets-eco-fault) footprint \
+  footprint-fault
 
 # Collect the hand-off views of each level: GDS, abstract, timing views, netlist, sign-off's parasitics and the
 # constraints of each mode and corner, then time every level, mode and corner from the hand-off alone
 # The partition's views are the ones that the top's sign-off read, and each view that a sign-off run read must still
 # have its bytes. Each SDC names the port budgets' reference registers that sign-off counted from, resolved first in
 # timer sessions of their own, and the check compares the hand-off's slack with sign-off's figures (tools/handoff.mk).
-# The HANDOFF_TOP_* variables of tools/handoff.mk name the top's files, and the layout must be the one that its run
-# read.
+# The top is release 1.5's metal-only ECO, handed off as rtf_top_eco from its own layout and sign-off run, unless
+# TOP_RESULT=1.4 names run top-30's. The HANDOFF_TOP_* variables of tools/handoff.mk name its files, and the layout
+# must be the one that its run read. Each level's spare table marks the spares that its layout uses.
 # Give the runs' names and commit when the build came from another checkout.
 include tools/handoff.mk
 HANDOFF = build/handoff
 HANDOFF_PARTITION_RUN ?= partition-8
-HANDOFF_TOP_RUN ?= top-30
+HANDOFF_ECO_RUN ?= eco-6
+HANDOFF_TOP_RUN ?= $(call handoff_for_top,$(HANDOFF_ECO_RUN),top-30)
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
 HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json \
   --judged $(HANDOFF_TOP_RUN)=$(HANDOFF_TOP_SIGNOFF)/report.json
@@ -141,13 +166,15 @@ HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_NETLIST) $(HANDOFF_TOP_DEF) \
 
 # Collect one level: $(1) module, $(2) hand-off name, $(3) run, $(4) sources, $(5) folder, $(6) further options
 handoff_level = python3 scripts/handoff.py collect --level $(1) --name $(2) --run $(3) --commit $(HANDOFF_COMMIT) \
-  $(4) --constraints constraints --resolved $(HANDOFF_WORK)/$(2) --out $(5) $(HANDOFF_REPORTS) $(6)
+  $(4) --constraints constraints --resolved $(HANDOFF_WORK)/$(2) --out $(5) $(HANDOFF_REPORTS) \
+  $(addprefix --lef ,$(HANDOFF_LEFS)) $(6)
 handoff_make = $(MAKE) --no-print-directory -f tools/handoff.mk
 
-HANDOFF_TOP_PREREQUISITES ?= top-views
+# Build the ECO's views first, or run top-30's with TOP_RESULT=1.4
+HANDOFF_TOP_PREREQUISITES ?= $(call handoff_for_top,eco-views,top-views)
 
 handoff: partition-views $(HANDOFF_TOP_PREREQUISITES)
-	@echo "== hand-off views of rtf_partition (run $(HANDOFF_PARTITION_RUN)) and of $(HANDOFF_TOP_NAME)" \
+	@echo "== hand-off views of rtf_partition (run $(HANDOFF_PARTITION_RUN)) and of rtf_top as $(HANDOFF_TOP_NAME)" \
 	  "(run $(HANDOFF_TOP_RUN))"
 	@missing="$(strip $(foreach file,$(HANDOFF_TOP_INPUTS),$(if $(wildcard $(file)),,$(file))))"; \
 	  test -z "$$missing" || { echo "handoff: FAIL $(HANDOFF_TOP_NAME): missing $$missing"; exit 1; }
@@ -160,17 +187,46 @@ handoff: partition-views $(HANDOFF_TOP_PREREQUISITES)
 	  $(HANDOFF)/$(HANDOFF_TOP_NAME),--table flow/rtf_top/pin_order.csv --table flow/rtf_top/bump_plan.csv)
 	$(handoff_make) handoff-check HANDOFF_CHECK_FROM=$(HANDOFF) HANDOFF_CHECK_OUT=$(HANDOFF_WORK)/check
 
-# Show that the hand-off fails on a missing Liberty view, on an abstract that the top's sign-off did not read and on a
-# layout that the level's sign-off did not read, and that its timing check fails on an SDC whose reference register was
-# moved and on a missing SDC
+# Show that the hand-off refuses the partition's final layout with its spare cells taken out
+# The copy is not the layout that sign-off read either, and the spare table is judged all the same, so both messages
+# must be there.
+HANDOFF_SPARE_FAULT ?= $(HANDOFF)_spare_fault
+handoff-spare-fault: HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json
+handoff-spare-fault:
+	@echo "== hand-off from the partition's final layout without its spare cells, which must fail"
+	rm -rf $(HANDOFF_SPARE_FAULT) && mkdir -p $(HANDOFF_SPARE_FAULT)
+	awk 'NR == FNR { if (/^COMPONENTS /) inside = 1; else if (/^END COMPONENTS/) inside = 0; \
+	    else if (inside && $$1 == "-" && $$2 ~ /^spare_/) removed++; next } \
+	  /^COMPONENTS / { inside = 1; print "COMPONENTS " $$2 - removed " ;"; next } \
+	  /^END COMPONENTS/ { inside = 0 } \
+	  !(inside && $$1 == "-" && $$2 ~ /^spare_/)' build/rtf_partition/final.def build/rtf_partition/final.def \
+	  > $(HANDOFF_SPARE_FAULT)/no_spares.def
+	grep -qE '^ +- spare_\S+ [A-Za-z]' build/rtf_partition/final.def
+	! grep -qE '^ +- spare_\S+ [A-Za-z]' $(HANDOFF_SPARE_FAULT)/no_spares.def
+	{ $(call handoff_level,rtf_partition,rtf_partition,$(HANDOFF_PARTITION_RUN), \
+	  $(subst build/rtf_partition/final.def,$(HANDOFF_SPARE_FAULT)/no_spares.def,$(HANDOFF_PARTITION_SOURCES)), \
+	  $(HANDOFF_SPARE_FAULT)/rtf_partition); echo $$? > $(HANDOFF_SPARE_FAULT)/status; } \
+	  | tee $(HANDOFF_SPARE_FAULT)/collect.log
+	test "$$(cat $(HANDOFF_SPARE_FAULT)/status)" -eq 1
+	grep -q "^handoff: FAIL rtf_partition: .*/no_spares.def has no spare_ component, so there is no spare cell table" \
+	  $(HANDOFF_SPARE_FAULT)/collect.log
+	grep -q "^handoff: FAIL rtf_partition: .*/no_spares.def (.*) is not the layout that sign-off run" \
+	  $(HANDOFF_SPARE_FAULT)/collect.log
+	test ! -e $(HANDOFF_SPARE_FAULT)/rtf_partition
+	@echo "hand-off failed on the layout without spare cells, as it must"
+
+# Show that the hand-off fails on a missing Liberty view, on an abstract that the top's sign-off did not read, on a
+# layout that the level's sign-off did not read and on a layout without spare cells, and that its timing check fails on
+# an SDC whose reference register was moved and on a missing SDC
 # The collection reads the references that 'make handoff' resolved, and the timing faults change a copy of its hand-off.
 HANDOFF_FAULT ?= $(HANDOFF)_fault
 HANDOFF_FAULT_SOURCES = --netlist $(HANDOFF_FAULT)/build/rtf_partition/final.v --layout build/rtf_partition/final.def \
   --views $(HANDOFF_FAULT)/build/rtf_partition/views --parasitics build/signoff/rtf_partition/parasitics \
   --signoff-timing build/signoff/rtf_partition/timing
-# The partition's earliest clk_core register at SS in run partition-5, 6.2 ps before the mean clock arrival
-HANDOFF_FAULT_PIN ?= u_fence_index.g_fence\\[10\\].key\\[30\\]$$_DFF_P_/CLK
-handoff-fault:
+# The partition's earliest clk_core register at SS in run partition-8, 5.2 ps before the reference register that
+# sign-off chose
+HANDOFF_FAULT_PIN ?= u_fence_index.compare_above\\[22\\]$$_DFFE_PP_/CLK
+handoff-fault: handoff-spare-fault
 	@test -f $(HANDOFF_WORK)/rtf_partition/func/slow.ref -a -f $(HANDOFF)/rtf_partition/MANIFEST.csv || \
 	  { echo "handoff-fault: run make handoff first, for its references and its hand-off"; exit 1; }
 	@echo "== hand-off without the typical view, then with a changed abstract, then from the placed layout, each of" \

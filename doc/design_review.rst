@@ -8,7 +8,8 @@ from a reading of the change after the RTL freeze that samples each command togg
 domain. It worked 331 reset and command cases through the register block, the reset pipeline,
 the core control and the old and new receivers side by side, and found the new receiver equal
 to the old one a core cycle later. R21 to R25, R26 to R30 and R31 to R36 come from readings of
-the plans of releases 1.1, 1.2 and 1.3, before each was started.
+the plans of releases 1.1, 1.2 and 1.3, R37 to R42 from the plan of release 1.4 and R43 to R47
+from the plan of release 1.5, each before its work was started.
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +350,44 @@ the plans of releases 1.1, 1.2 and 1.3, before each was started.
        table is restated from run top-30.
      - ``make partition-equivalence``, the ``--only design,equiv,rtl`` runs of partition-6 and
        top-27
+   * - R43
+     - A read term of the STATUS decode AND bit 8 at the D pin of ``s_axil_rdata[8]`` changes a
+       read held with ``s_axil_rready`` low while ``s_axil_rvalid`` is high, and a read loaded in
+       the core reset window answers SLVERR with bit 8 at 1, because the sticky bit clears two
+       cycles after the reset pin.
+     - serious
+     - The term is the load enable AND the STATUS select AND core availability AND bit 8, ORed
+       in after the load-enable mux and its hold pad. Core availability crosses from
+       ``clk_core`` through four spare buffers for hold at FF.
+     - the patched bench's held read and reset-window reads; ``equiv`` and ``rtl`` of the ECO's
+       sign-off, run eco-6
+   * - R44
+     - The interface says that overflow and key_count clear at the next build's first beat and
+       that a CONTROL write's outcome shows from the second ``clk_cfg`` cycle, while the RTL
+       clears them 9 and 8 ``clk_core`` cycles later, so placed reads would fail on the ECO as on
+       release 1.4.
+     - serious
+     - The latencies were measured in simulation, the interface gives them, and the patched
+       bench's reference follows them. The RTL does not change.
+     - the patched bench's STATUS reads placed across a start and a first beat
+   * - R45
+     - A sticky register set from overflow loads one cycle after overflow rises, and one set
+       from the level reloads after a clear while overflow is 1.
+     - moderate
+     - Bit 8 reads overflow OR the sticky bit, so a clear shows only once overflow reads 0, and
+       the clear is tested after the next build's first beat.
+     - the patched bench's reads at the rise and after the clear
+   * - R46
+     - Mutants and coverage on both the base and the ECO's top would bring back release 1.3's
+       23.1-minute CI.
+     - moderate
+     - CI runs lock, design and bench on the base top and adds mutants and coverage on the
+       ECO's configuration alone.
+     - CI's measured time
+   * - R47
+     - Release 1.4's reconnection takes only a spare buffer that splits a net of four loads or
+       more, so it refuses a flop, gates, single-pin moves and a long link.
+     - minor
+     - A pin-level list of any spare cell, each row checked by kind and pin, one driver a net,
+       every segment within reach or listed as a long link with its length.
+     - ``make eco-reconnect-fault`` (FLW-1106, FLW-1103, FLW-1121 and FLW-1124)

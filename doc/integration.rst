@@ -248,6 +248,17 @@ chains      clock     flops                          each        run
 The scan flops of the kit have an inverted output only, so a chain may invert its data. Trace
 each chain's polarity from the netlist.
 
+Release 1.5 adds one non-scan flop to the top, ``spare_c15_flop_0``, which holds the sticky bit
+of STATUS bit 8 (``overflow_seen``). It is clocked by ``clk_core`` with its scan enable and scan
+input tied low, so it keeps release 1.4's chains unchanged, and shift leaves its value unknown.
+Its output reaches one scan flop, ``s_axil_rdata[8]`` of chain 147, through the read term, and
+only in a capture with ``read_ready``, the STATUS read select and core availability at 1 and
+overflow at 0. Mark the flop as an unknown source in the pattern generator, so that such a
+capture masks bit 8 of chain 147's unload. A capture with overflow at 1, or with the counters'
+clear or a core reset, loads a known value, so a pattern that needs the bit known captures twice.
+The flop's own faults and those of its next-state gate are then covered only by functional test
+(the STATUS reads of the bench).
+
 The memory test runs March C- with a solid and a checkerboard background on all 64 banks, the
 eight banks of each partition in parallel, in 5,120 ``clk_core`` cycles. You reach it over
 AXI4-Lite in ``func`` or ``bist``: write 1 to CONTROL bit 0 (BIST_START), poll bist_busy and

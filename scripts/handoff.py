@@ -4,6 +4,7 @@
 import argparse
 import csv
 import hashlib
+import io
 import json
 import os
 import re
@@ -17,7 +18,10 @@ CORNERS = ("slow", "typical", "fast")
 KIT_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 HELPER = "/opt/signoff/sdc.tcl"
 SPARE_PREFIX = "spare_"
-SPARE_COLUMNS = ("instance", "cell", "x_um", "y_um", "orientation")
+SPARE_CLUSTER = re.compile(r"(spare_c\d+)_")
+SPARE_COLUMNS = ("instance", "cell", "x_um", "y_um", "orientation", "used", "nets")
+OPEN_PIN = "unconnected"
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 class Missing(Exception):
@@ -99,58 +103,195 @@ def signed_off_layout(paths, run, judged):
         print_digest(path, digest, f", the layout that sign-off run {run} read")
 
 
-def spare_table(layout, name):
-    """The spare cells of a final DEF with their placement as the DEF gives it, as the hand-off's CSV text."""
+def read_masters(paths):
+    """Size, class and pins of each LEF macro, every pin with its direction and use."""
+    masters = {}
+    for path in paths:
+        try:
+            text = Path(path).read_text(errors="replace")
+        except OSError as error:
+            raise Missing(f"LEF {path} is unreadable: {error}")
+        macro = name = pin = pin_name = None
+        for line in text.splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                name = words[1]
+                macro = masters[name] = {"size": None, "class": None, "pins": {}}
+                pin = None
+            elif macro is None:
+                continue
+            elif pin is not None:
+                if words[0] in ("DIRECTION", "USE") and len(words) > 1:
+                    pin[words[0].lower()] = words[1]
+                elif words[0] == "END" and words[1:2] == [pin_name]:
+                    pin = None
+            elif words[0] == "PIN" and len(words) > 1:
+                pin_name = words[1]
+                pin = macro["pins"][pin_name] = {"direction": None, "use": "SIGNAL"}
+            elif words[0] == "SIZE" and len(words) > 3:
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and len(words) > 1:
+                macro["class"] = words[1]
+            elif words[0] == "END" and words[1:2] == [name]:
+                macro = None
+    return masters
+
+
+def def_statements(handle, section):
+    """Each statement of a DEF section up to its END line, as (name, the text before its first '+' option, the whole
+    statement). A net's routing is not kept, so that a routed net costs no more than its connections."""
+    head = []
+    whole = []
+    options = False
+    for line in handle:
+        if line.startswith(f"END {section}"):
+            if head:
+                raise Missing(f"the {section} section ends inside a statement")
+            return
+        text = line.strip()
+        if not options:
+            parts = re.split(r"(?:^|\s)\+(?=\s|$)", text, maxsplit=1)
+            head.append(parts[0])
+            options = len(parts) > 1
+        if section == "COMPONENTS":
+            whole.append(text)
+        if text.endswith(";"):
+            words = " ".join(head).rstrip(";").split(maxsplit=2)
+            if len(words) < 2 or words[0] != "-":
+                raise Missing(f"a statement of the {section} section is not understood: {' '.join(head)[:80]}")
+            yield words[1], words[2] if len(words) > 2 else "", " ".join(whole)
+            head = []
+            whole = []
+            options = False
+    raise Missing(f"the {section} section has no END line")
+
+
+def read_spares(layout, masters):
+    """Spare cells of a DEF with their placement, the net on each pin and whether the layout uses them.
+    Returns the database units a micron and rows of (instance, cell, x, y, orientation, used, {pin: net})."""
     units = None
-    declared = None
-    read = 0
-    rows = []
-    statement = ""
-    inside = False
+    declared = {}
+    read = {"COMPONENTS": 0, "NETS": 0}
+    spares = {}
+    nets = {}
+    connected = {}
     with open(layout, errors="replace") as handle:
         for line in handle:
-            if not inside:
-                if line.startswith("UNITS DISTANCE MICRONS"):
-                    units = int(line.split()[3])
-                elif line.startswith("COMPONENTS "):
-                    declared = int(line.split()[1])
-                    inside = True
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
                 continue
-            if line.startswith("END COMPONENTS"):
-                break
-            statement += " " + line.strip()
-            if not statement.endswith(";"):
+            section = next((name for name in read if line.startswith(name + " ")), None)
+            if section is None:
                 continue
-            component = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*);$", statement)
-            statement = ""
-            if not component:
-                raise Missing(f"{shown(layout)}: a component of the layout is not understood")
-            read += 1
-            instance, cell, rest = component.groups()
-            if not instance.startswith(SPARE_PREFIX):
-                continue
-            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
-            if not place:
-                raise Missing(f"{shown(layout)}: spare cell {instance} is not placed")
-            rows.append((instance, cell, int(place.group(1)), int(place.group(2)), place.group(3)))
-    if units is None or declared is None:
-        raise Missing(f"{shown(layout)} has no units or no components section")
-    if read != declared:
-        raise Missing(f"{shown(layout)}: {read} components read of {declared} declared")
-    if not rows:
+            declared[section] = int(line.split()[1])
+            for name, head, whole in def_statements(handle, section):
+                read[section] += 1
+                if section == "COMPONENTS":
+                    if not name.startswith(SPARE_PREFIX):
+                        continue
+                    cell = head.split()[0] if head else ""
+                    place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", whole)
+                    spares[name] = (cell, place)
+                    continue
+                pins = CONNECTION.findall(head)
+                if any(instance in spares for instance, _ in pins):
+                    nets[name] = pins
+                    for instance, pin in pins:
+                        if instance in spares:
+                            connected.setdefault(instance, {})[pin] = name
+    if units is None or len(declared) < 2:
+        raise Missing(f"{shown(layout)} has no units, no components or no nets section")
+    for section, count in read.items():
+        if count != declared[section]:
+            raise Missing(f"{shown(layout)}: {count} {section.lower()} read of {declared[section]} declared")
+    if not spares:
         raise Missing(f"{shown(layout)} has no {SPARE_PREFIX} component, so there is no spare cell table to hand off")
+    return units, spare_usage(layout, spares, nets, connected, masters)
+
+
+def signal_pins(master, direction):
+    return [pin for pin, kind in master["pins"].items() if kind["use"] == "SIGNAL" and kind["direction"] == direction]
+
+
+def spare_usage(layout, spares, nets, connected, masters):
+    """Rows of read_spares, from the spare components, the nets that touch them and the kit's pins.
+
+    A spare counts as used when its output is on a net, an input is on a net other than its cluster's tie nets, or an
+    input is left open. A tie cell counts as used when its net reaches a cell outside its cluster. Clock pins do not
+    count, because every spare flop is a sink of the clock tree from the start."""
+    clusters = {}
+    for instance, (cell, place) in spares.items():
+        cluster = SPARE_CLUSTER.match(instance)
+        if cluster is None:
+            raise Missing(f"{shown(layout)}: spare cell {instance} names no cluster ({SPARE_PREFIX}cNN_)")
+        if place is None:
+            raise Missing(f"{shown(layout)}: spare cell {instance} is not placed")
+        if cell not in masters:
+            raise Missing(f"no LEF view of {cell}, the master of {instance}")
+        unknown = sorted(set(connected.get(instance, {})) - set(masters[cell]["pins"]))
+        undirected = sorted(pin for pin, kind in masters[cell]["pins"].items()
+                            if kind["use"] == "SIGNAL" and kind["direction"] not in ("INPUT", "OUTPUT"))
+        if unknown or undirected:
+            raise Missing(f"{shown(layout)}: {instance} has pins that {cell} lacks ({', '.join(unknown) or 'none'}) "
+                          f"or signal pins of no direction ({', '.join(undirected) or 'none'})")
+        clusters.setdefault(cluster.group(1), []).append(instance)
+
+    # Collect each cluster's tie nets from its cells that have outputs and no inputs
+    tie_nets = {}
+    for cluster, members in clusters.items():
+        for instance in members:
+            master = masters[spares[instance][0]]
+            outputs = signal_pins(master, "OUTPUT")
+            if outputs and not signal_pins(master, "INPUT"):
+                tie_nets.setdefault(cluster, set()).update(
+                    net for pin, net in connected.get(instance, {}).items() if pin in outputs)
+
+    # Mark the spares that left their ties
+    rows = []
+    for instance, (cell, place) in spares.items():
+        cluster = SPARE_CLUSTER.match(instance).group(1)
+        pins = connected.get(instance, {})
+        inputs = signal_pins(masters[cell], "INPUT")
+        outputs = signal_pins(masters[cell], "OUTPUT")
+        if inputs:
+            used = (any(pin in pins for pin in outputs)
+                    or any(pins.get(pin) not in tie_nets.get(cluster, set()) for pin in inputs))
+        else:
+            used = any(not member.startswith(cluster + "_") for pin in outputs if pin in pins
+                       for member, _ in nets[pins[pin]])
+        shown_pins = dict(pins)
+        shown_pins.update({pin: OPEN_PIN for pin in inputs if pin not in pins})
+        rows.append((instance, cell, int(place.group(1)), int(place.group(2)), place.group(3), used, shown_pins))
+    return rows
+
+
+def spare_table(layout, name, masters):
+    """The spare cells of a final DEF with their placement as the DEF gives it, and each used spare with its nets,
+    as the hand-off's CSV text."""
+    units, rows = read_spares(layout, masters)
 
     # Give each coordinate as many decimals as one database unit needs
     decimals = next((digits for digits in range(7) if 10 ** digits % units == 0), None)
     if decimals is None:
         raise Missing(f"{shown(layout)}: {units} database units a micron is not a DEF value")
-    lines = [f"# {name} spare cells, written from the layout {shown(layout)} (sha256 {sha256(layout)}), each with "
-             f"the lower-left corner of its placement in um and its DEF orientation",
-             ",".join(SPARE_COLUMNS)]
-    lines += [f"{instance},{cell},{x / units:.{decimals}f},{y / units:.{decimals}f},{orientation}"
-              for instance, cell, x, y, orientation in rows]
-    print(f"  {len(rows)} spare cells in {shown(layout)}")
-    return "\n".join(lines) + "\n"
+    text = io.StringIO()
+    text.write(f"# {name} spare cells, written from the layout {shown(layout)} (sha256 {sha256(layout)}), each with "
+               f"the lower-left corner of its placement in um, its DEF orientation, whether the layout uses it and, "
+               f"if so, the net on each of its pins\n")
+    writer = csv.writer(text, lineterminator="\n")
+    writer.writerow(SPARE_COLUMNS)
+    used = []
+    for instance, cell, x, y, orientation, in_use, pins in rows:
+        nets = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())) if in_use else ""
+        writer.writerow([instance, cell, f"{x / units:.{decimals}f}", f"{y / units:.{decimals}f}", orientation,
+                         "yes" if in_use else "no", nets])
+        if in_use:
+            used.append(f"  used {instance} ({cell}): {nets}")
+    print(f"  {len(rows)} spare cells in {shown(layout)}, {len(used)} of them used")
+    print("\n".join(used), end="\n" if used else "")
+    return text.getvalue()
 
 
 def tcl_words(text):
@@ -287,7 +428,7 @@ def collect(args):
         files += [(f"{name}_spare_cells.csv", Path(args.layout))]
         files += [(Path(table).name, Path(table)) for table in args.table]
         missing = list(dict.fromkeys(str(source) for _, source in files + [("layout", Path(args.layout))]
-                                     if not source.is_file()))
+                                     + [("lef", Path(lef)) for lef in args.lef] if not source.is_file()))
         if missing:
             raise Missing(f"{len(missing)} views missing: {', '.join(missing)}")
         reports = [item.split("=", 1) for item in args.judged]
@@ -297,11 +438,22 @@ def collect(args):
             raise Missing(f"no sign-off report is given for run {args.run}")
         judged = judged_inputs(reports)
 
-        # Hand off only the layout that the level's own run signed off
-        signed_off_layout([Path(args.layout), dict(files)[f"{name}.gds"]], args.run, judged)
-
-        # Write the spare cell table from that layout
-        written = {f"{name}_spare_cells.csv": spare_table(Path(args.layout), name)}
+        # Hand off only the layout that the level's own run signed off, and write its spare cell table
+        # Both are judged before either stops the hand-off, so that a layout without spares is named as such even when
+        # it is not the signed-off one.
+        problems = []
+        try:
+            signed_off_layout([Path(args.layout), dict(files)[f"{name}.gds"]], args.run, judged)
+        except Missing as error:
+            problems.append(str(error))
+        try:
+            if not args.lef:
+                raise Missing("no --lef is given for the spare cells' pins")
+            written = {f"{name}_spare_cells.csv": spare_table(Path(args.layout), name, read_masters(args.lef))}
+        except Missing as error:
+            problems.append(str(error))
+        if problems:
+            raise Missing("; ".join(problems))
 
         # Write each mode's and corner's constraints in memory first, so that a bad block leaves no hand-off behind
         for mode in MODES:
@@ -489,6 +641,8 @@ def main():
     gather.add_argument("--out", required=True, help="hand-off folder of the level")
     gather.add_argument("--run", required=True, help="run that made the views")
     gather.add_argument("--commit", required=True, help="commit that the run was made from")
+    gather.add_argument("--lef", action="append", default=[],
+                        help="technology or cell LEF, for the pins of the spare cells; give each file")
     gather.add_argument("--table", action="append", default=[], help="further file to hand off as it is")
     gather.add_argument("--judged", action="append", default=[], metavar="RUN=REPORT",
                         help="sign-off run and its report.json; a view that run read must have the same bytes")
