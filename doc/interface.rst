@@ -155,11 +155,8 @@ address  name          access  side  contents
 
 Writing 1 to BIST_START requests a memory test, and writing 1 to COUNTER_CLEAR clears the four
 event counters. Both bits may be written together, and ``s_axil_wstrb`` does not gate them. The
-core acts on a CONTROL write within 4 ``clk_core`` cycles of the edge at which the write takes
-effect. A read whose address transfer comes two or more ``clk_cfg`` cycles after that edge sees
-the outcome. The event counters are 32 bits wide, count on ``clk_core`` and wrap. Each event
-is registered before it is counted, so an event in the cycle in which a clear acts is counted
-after the clear.
+event counters are 32 bits wide, count on ``clk_core`` and wrap. Each event is registered before
+it is counted, so an event in the cycle in which a clear acts is counted after the clear.
 
 =======  ==============  ================================================================
 bits     STATUS field    meaning
@@ -171,14 +168,49 @@ bits     STATUS field    meaning
 [5]      bist_fail       with bist_done, a mismatch was seen
 [6]      bist_rejected   the last start was dropped
 [7]      bounds_pending  bounds are offered and not yet taken
+[8]      overflow_seen   overflow has been 1 since the last COUNTER_CLEAR or core reset
 [26:16]  key_count       distinct keys in the set of partition 0, 0 to 1,024
 =======  ==============  ================================================================
 
 Other STATUS bits read 0. The state is building from the first accepted build beat until the
-set is searchable, and searchable while probes are answered from a built set. A memory
-test clears overflow and key_count when it starts, and the state is empty when it ends. Overflow
-is also cleared when the first beat of the next build is accepted. bist_rejected is set when a
-start is dropped and cleared when a start is accepted.
+set is searchable, and searchable while probes are answered from a built set. A memory test
+leaves the state empty when it ends. bist_rejected is set when a start is dropped and cleared
+when a start is accepted. Overflow rises during a build, after the beat that carries key 1,025.
+The first beat of the next build and the start of a memory test clear overflow and key_count,
+and key_count takes the count of a new set 2 ``clk_core`` cycles before the state becomes
+searchable.
+
+overflow_seen is overflow ORed with a sticky bit, which is set while overflow is 1 and cleared
+by COUNTER_CLEAR and by a core reset. The next build and a memory test leave it, so bit 8 tells
+you whether any build since the last COUNTER_CLEAR or core reset has overflowed. Release 1.4
+reads bit 8 as 0.
+
+The core changes STATUS and the counters a fixed number of ``clk_core`` cycles after each event,
+counted from the edge of the event to the edge at which the value changes. The edge of a CONTROL
+write is the edge at which it takes effect, and the edge of a build beat is the edge at which it
+is transferred. A read sees a change when its address transfer comes at a later edge. The last
+column gives the first such transfer, in ``clk_cfg`` cycles after a write edge and in
+``clk_core`` cycles after a beat, whose edge need not be a ``clk_cfg`` edge. The figures were
+measured in simulation of release 1.4's RTL, which release 1.5 changes in bit 8 alone, and the
+testbench's rebuild run reads STATUS at each of these points.
+
+===========================================  ===============================  ========  ================
+event                                        change                           clk_core  first read
+===========================================  ===============================  ========  ================
+CONTROL write with COUNTER_CLEAR             counters and sticky bit cleared  2         2 ``clk_cfg``
+CONTROL write with an accepted BIST_START    state, bist_busy, bist_done,     2         2 ``clk_cfg``
+                                             bist_fail and bist_rejected
+CONTROL write with an accepted BIST_START    overflow and key_count cleared   8         5 ``clk_cfg``
+first beat of a build                        overflow and key_count cleared   9         10 ``clk_core``
+beat that carries key 1,025                  overflow and overflow_seen set   9         10 ``clk_core``
+===========================================  ===============================  ========  ================
+
+A read therefore sees overflow_seen set exactly when it sees overflow set. When overflow is 0,
+COUNTER_CLEAR clears bit 8 at the same edge as the counters, so the first read that sees the
+counters cleared reads bit 8 as 0. A COUNTER_CLEAR while overflow is 1 leaves bit 8 at 1, and
+the sticky bit is set again in the next cycle, so bit 8 stays 1 after the next build clears
+overflow. A core reset clears bit 8 with the rest of STATUS. Reads in the core reset window
+answer SLVERR with data 0, and the first read after the window reads 0.
 
 bist_done, bist_fail and BIST_RESULT are set when the test ends. bist_done and bist_fail are
 cleared when a start is accepted, and BIST_RESULT reads 0 whenever bist_done reads 0. A read of

@@ -27,7 +27,8 @@ two register stages.
 A partition writes the runs into half A of its banks (banks 0 to 3). The key of raw rank r goes
 to bank r mod 4 at address r / 4. Keys are counted as they arrive, before duplicates are
 removed, because half A holds the raw keys during the load. If you send more than 1,024 keys,
-the rest are dropped and the overflow flag is set until the next build starts.
+the rest are dropped and the overflow flag is set until the next build or memory test
+starts (section Control and memory test gives the cycles).
 
 After the last run the partition merges runs of 4, 8, 16 and more keys in two-way merge passes
 between half A and half B (banks 4 to 7), at one key a cycle. A build of n runs takes
@@ -83,8 +84,17 @@ The memory test result register is gated by the done flag of the core's status, 
 while that flag is clear and a read sees an accepted start at the same point as a read of the
 status register. It holds the result of a finished test until the next accepted start or a core
 reset. Release 1.2 read the partitions' fail flags without the gate, and these clear a few
-cycles after the start because they return over the spine's status registers. The read timing
-is given in *Barmouth-RTF ports and registers*, section Registers.
+cycles after the start because they return over the spine's status registers.
+
+Overflow and the key count return from partition 0 over the same registers. They change 9
+cycles after the build beat that sets or clears them and 8 cycles after a memory test start,
+while the state changes 2 cycles after the start. From release 1.5, status bit 8
+(overflow_seen) is the overflow flag ORed with a sticky bit in the core's control. The sticky
+bit is set while overflow is 1 and is cleared with the event counters, by COUNTER_CLEAR and by
+the core reset, the clear taking precedence. The next build and a memory test leave it, so bit 8
+tells you whether any build since the last clear has overflowed. Release 1.4 reads bit 8 as 0.
+The read timing of every field is given in *Barmouth-RTF ports and registers*, section
+Registers.
 
 Pipeline and latency
 ====================
@@ -427,21 +437,22 @@ halves of the west margin. Never over a bank or a partition copy. Each rectangle
 height h takes the fewest clusters nx x ny for which w / 2nx + h / 2ny is at most the level's
 reach, so that every point of it, and every flop, lies within the reach of a cluster centre:
 
-=========  ======  ========  =====  ========  ======================  ==========
-level      reach   clusters  cells  area      share of own cell area  worst flop
-=========  ======  ========  =====  ========  ======================  ==========
-partition  24 um   20        360    42.3 um2  1.2%                    23.7 um
-top        28 um   38        684    80.3 um2  2.1%                    27.5 um
-=========  ======  ========  =====  ========  ======================  ==========
+=========  ======  ========  =====  ========  ======================  ==========  ===========
+level      reach   clusters  cells  area      share of own cell area  worst flop  run
+=========  ======  ========  =====  ========  ======================  ==========  ===========
+partition  24 um   20        360    42.3 um2  1.16% of 3,637.5 um2    23.7 um     partition-8
+top        28 um   38        684    80.3 um2  1.86% of 4,311.6 um2    27.1 um     top-30
+=========  ======  ========  =====  ========  ======================  ==========  ===========
 
 The partition's reach is set by its share: at 28 um it would take 17 clusters, under 1% of its own
 cells, so 24 um gives 20. At the top the reach binds, and the nine grid points with no working
 flop within 20 um, the clusters' spacing along the strips, are left out (the east ends of the
 north strip and the spine, and the south half of the west margin), since a cluster there would
 serve little and its flops would draw the clock tree into strips without logic (section Spare
-flops below). The top's own cell area is the standard-cell area without
-taps, fill, decap, the partition copies and the spares. The targets check reads the share and
-the reach from each final layout.
+flops below). A level's own cell area is its standard-cell area without
+taps, fill, decap, banks, partition copies and spares, and the worst flop is the farthest flop's
+Manhattan distance to the centre of its nearest cluster. The share and the worst flop in the
+table are the targets check's figures, read from each final layout.
 
 The AXI4-Lite read data registers take a finer pitch of 10 um over the span of their flops plus
 10 um at each end. Release 1.3's change is the worked case. It gated 19 read data bits with the
