@@ -71,7 +71,7 @@ eco-views: $(ECO_STAMPS)/views.done
 # Copy the top's final layout, netlists, constraints, spare list and partition views as the start
 # The copy keeps a new layout of the top or the partition from changing the ECO under way. It is taken again when the
 # content of those files changes, and every step after it then runs again.
-$(ECO_STAMPS)/start.stamp: flow-force
+$(ECO_STAMPS)/start.stamp: $(TOP_STAMPS)/eco.done flow-force
 	$(call flow_stamp,$@,$(ECO_START),rtf_top)
 
 $(ECO_STAMPS)/start.done: $(ECO_STAMPS)/start.stamp
