@@ -17,7 +17,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes one folder a level under ``build/handoff/``, ``rtf_partition/`` for the
-partition and ``rtf_top/`` for the top. Each folder holds a ``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names
+partition and ``rtf_top_eco/`` for the top of release 1.5, whose module is still ``rtf_top``. Each folder holds a ``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names
 the sign-off runs that read the same bytes. The partition's views are the ones that the top's
 sign-off read, and each level's GDS is the layout that its own sign-off run read.
 
@@ -30,13 +30,14 @@ file                       contents
 ``NAME.v``                 final netlist
 ``NAME.spef``              parasitics extracted by sign-off, which timed the level on them
 ``NAME_MODE_CORNER.sdc``   constraints of mode ``func``, ``shift`` or ``bist`` at a corner
-``NAME_spare_cells.csv``   spare cells, placed as in the final DEF (lower-left corner, um)
+``NAME_spare_cells.csv``   spare cells, placed as in the final DEF (lower-left corner, um),
+                           with the used ones marked and each used pin's net
 ``pin_order.csv``          pin order of ``rtf_top``, described below
 ``bump_plan.csv``          bump plan of ``rtf_top``, described below
 =========================  ===============================================================
 
-``NAME`` is ``rtf_partition`` or ``rtf_top``, so the top's netlist is ``rtf_top.v`` and its
-constraints in ``func`` at the slow corner are ``rtf_top_func_slow.sdc``. The pin order and the
+``NAME`` is ``rtf_partition`` or ``rtf_top_eco``, so the top's netlist is ``rtf_top_eco.v`` and
+its constraints in ``func`` at the slow corner are ``rtf_top_eco_func_slow.sdc``. The pin order and the
 bump plan are in the top's folder, and each folder has its own table of spare cells. Each SDC is the level's constraints with ``timing_mode`` set, as
 sign-off times that mode, and reads no other file. Sign-off counts every port budget from the
 clock pin of the register nearest the mean clock arrival, which differs by corner, so each SDC

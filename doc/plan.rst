@@ -503,6 +503,14 @@ the chain's order and length and the tester's patterns, so that is left to a bas
 A partition's spares are in each of its eight copies, since the copies share one layout: a
 metal-only fix of the partition changes all eight alike.
 
+Release 1.5 is the plan's first use. STATUS bit 8 and the hold of ten north inputs took 31 of
+the top's 684 spares in 10 clusters (run eco-6): the sticky flop and its gates in cluster 15 of
+the west margin beside overflow, buffers and an inverter pair as repeaters and delay, and the
+read term in cluster 3 beside the read data register of bit 8. The reach held for every load of
+the change but two links from the west margin to the spine (89.0 and 42.3 um), where the grid
+points without flops had been left out; a later grid should keep repeater sites along the
+AXI4-Lite block's links between the west margin and the spine.
+
 Sizes and margins
 =================
 

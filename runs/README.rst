@@ -59,6 +59,7 @@ top-29          rtf_top          GDS, sign-off       +40.8       0         +11.8
 top-30          rtf_top          GDS, sign-off pass  +40.8       0         +11.8       0 edges short        0      4,501
 metal-trial-1   rtf_partition    metal ECO, part     +61.8       0         +10.0       scratch route        0      3,756
 metal-trial-2   rtf_top          metal ECO, part     +40.8       0         +11.8       scratch route        0      4,501
+eco-6           rtf_top          ECO, sign-off pass  +39.5       0         +11.8       scratch route        0      4,501
 ==============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
 
 Bench runs
@@ -90,6 +91,8 @@ were counted, top-26 ran in a scratch copy, and top-27 and top-28 were judged on
 reports and flat timing, and top-29's sign-off run failed hold at FF on one crossing. Runs metal-trial-1 and metal-trial-2 are release 1.5's metal-only ECO
 tried on copies of partition-8's and top-30's final layouts, judged by sign-off's ``frozen`` and
 ``equiv`` checks, and are not released.
+Run eco-6 is release 1.5's metal-only ECO on top-30's routed layout, from spare cells alone,
+routed in the same way; its figures are the flow's extraction of the ECO's layout (``eco_6.rst``).
 Runs eco-1 to eco-5 are release 1.3's functional ECO on top-21's routed layout, each routed in a
 scratch session that holds every other wire. Eco-4's whole sign-off run failed ``electrical``
 (slew at the far end of the keep wire) and eco-5's passed; the others were judged on the flow's
@@ -132,5 +135,7 @@ Records
 * ``top_22.rst``: the top's spare cells, the hold ECO's setup floor, the spare flops on the clock
   tree, the logic-free grid points, the crossing's hold and the hold cells, runs top-22 to top-30.
 * ``metal_trial_1.rst``: the metal-only ECO tried on each level with one spare buffer.
+* ``eco_6.rst``: release 1.5's metal-only ECO, STATUS bit 8 and the hold of ten north inputs from
+  the top's spare cells, written at gate level before its scripts, and run eco-6.
 * ``signoff.csv``: the figures of each passing whole sign-off run, written by the sign-off
   command's ``--record``.
