@@ -222,6 +222,14 @@ driver that polls BIST_RESULT alone therefore reads a finished test's word only.
 registers of BIST_RESULT's bits now take a gate from the core's done flag, a ``clk_core`` to
 ``clk_cfg`` path timed like the other core-side reads.
 
+Release 1.5 adds STATUS bit 8, ``overflow_seen``: overflow OR a sticky bit that overflow sets and
+that COUNTER_CLEAR and a core reset clear. A driver that runs a batch of builds can read STATUS
+once at the end, and bit 8 tells it whether any build since its last COUNTER_CLEAR overflowed;
+bit 2 still shows the current set alone, and clears 9 ``clk_core`` cycles after the next build's
+first beat. Write COUNTER_CLEAR only once overflow reads 0 if you want bit 8 to read 0 after it.
+Release 1.4 reads bit 8 as 0. The bit's read data register takes a term from the core's control
+through spare cells, timed like the other core-side reads.
+
 Test
 ====
 

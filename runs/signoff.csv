@@ -38,15 +38,15 @@ rtf_top_eco,bench_probe_latency_cycles,21
 rtf_top_eco,bench_probe_rate,1
 rtf_top_eco,bench_virus_end_ns,10172.4
 rtf_top_eco,bench_virus_start_ns,9658.54
-rtf_top_eco,cell_area_um2,4236.92
+rtf_top_eco,cell_area_um2,4391.89
 rtf_top_eco,core_area_um2,179721
 rtf_top_eco,die_area_um2,181672
 rtf_top_eco,excepted_endpoints,592
 rtf_top_eco,exceptions,8
-rtf_top_eco,hold_slack_ns,0.005178
+rtf_top_eco,hold_slack_ns,0.004914
 rtf_top_eco,period_ns,0.8889
-rtf_top_eco,power_mw,350.915
-rtf_top_eco,setup_slack_ns,0.042071
-rtf_top_eco,synth_cells,17445
-rtf_top_eco,timed_endpoints,47849
-rtf_top_eco,wire_length_um,724827
+rtf_top_eco,power_mw,351.969
+rtf_top_eco,setup_slack_ns,0.044968
+rtf_top_eco,synth_cells,17482
+rtf_top_eco,timed_endpoints,47852
+rtf_top_eco,wire_length_um,733745
