@@ -195,8 +195,9 @@ allowing for the estimate's optimism on hold. No other register reads hold below
 Run eco-6
 =========
 
-Eco-6 is the first and only layout of the change: ``make eco-views`` on top-30's final layout
-with the list above, 84 rows on 31 spares. The reconnection printed both long links as listed
+A draft of ``signoff/rtf_top_eco.toml`` passed ``--only lock`` (2 of 2 items) before any script
+was written. Eco-6 is the first and only layout of the change: ``make eco-views`` on top-30's
+final layout with the list above, 84 rows on 31 spares. The reconnection printed both long links as listed
 and stopped on nothing; the scratch route of the 60 touched nets (the tie nets that the spares
 left among them) ended with 0 violations after 15 and then 1 in its first passes (15 s), and the
 splice found no cell added, removed or changed and exactly the 60 nets changed. Sign-off's

@@ -134,12 +134,19 @@ def draw_spares(layout, masters, target, width, name, run):
     quiet = [centre for cluster, centre in centres.items() if cluster not in used]
     if quiet:
         axes.scatter(*zip(*quiet), s=ring, facecolors="none", edgecolors=COLOURS["cluster"], linewidths=1.6)
-    for cluster, cells in sorted(used.items()):
-        axes.scatter(*centres[cluster], s=ring * 1.6, facecolors="none", edgecolors=COLOURS["used"], linewidths=2.0)
-        axes.scatter([x for x, _, _ in cells], [y for _, y, _ in cells], s=16, color=COLOURS["used"], zorder=3)
-        axes.annotate(f"{cluster[len('spare_'):]}: {', '.join(sorted(kind for _, _, kind in cells))}",
-                      centres[cluster], xytext=(10, 6), textcoords="offset points", fontsize=7.5,
-                      color=COLOURS["used"], fontweight="bold",
+    # Stagger the labels of neighbouring clusters, which would otherwise overprint each other
+    previous = None
+    stagger = 0
+    for cluster, cells in sorted(used.items(), key=lambda item: (centres[item[0]][1], centres[item[0]][0])):
+        x, y = centres[cluster]
+        near = previous is not None and abs(x - previous[0]) < 0.08 * (right - left) and abs(y - previous[1]) < 1
+        stagger = stagger + 1 if near else 0
+        previous = (x, y)
+        axes.scatter(x, y, s=ring * 1.6, facecolors="none", edgecolors=COLOURS["used"], linewidths=2.0)
+        axes.scatter([cx for cx, _, _ in cells], [cy for _, cy, _ in cells], s=16, color=COLOURS["used"], zorder=3)
+        axes.annotate(f"{cluster[len('spare_'):]}: {len(cells)}", (x, y), xytext=(8, 8 + 11 * stagger),
+                      textcoords="offset points", fontsize=7.5, color=COLOURS["used"], fontweight="bold",
+                      arrowprops={"arrowstyle": "-", "color": COLOURS["used"], "linewidth": 0.6} if stagger else None,
                       path_effects=[patheffects.withStroke(linewidth=2.5, foreground=COLOURS["background"])])
 
     # Name the run and the counts above the layout, with the legend beneath them
@@ -171,7 +178,7 @@ def main():
                                                            "platforms/asap7"), help="the kit's platform folder")
     parser.add_argument("--partition-run", default="partition-8", help="run of build/rtf_partition")
     parser.add_argument("--top-run", default="top-30", help="run of build/rtf_top")
-    parser.add_argument("--eco-run", default="eco-15-1", help="run of build/rtf_top_eco")
+    parser.add_argument("--eco-run", default="eco-6", help="run of build/rtf_top_eco")
     parser.add_argument("--eco-def", help="the ECO's layout, in place of build/rtf_top_eco/final.def")
     args = parser.parse_args()
 
