@@ -258,6 +258,7 @@ class Filter:
         self.members = frozenset()
         self.state = STATE_EMPTY
         self.overflow = False
+        self.overflow_sticky = False
         self.key_count = 0
         self.bounds = None
         self.build_count = 0
@@ -324,6 +325,7 @@ class Filter:
         kept = sorted(set(raw[:KEY_LIMIT]))
         self.members = frozenset(kept)
         self.overflow = len(raw) > KEY_LIMIT
+        self.overflow_sticky = self.overflow_sticky or self.overflow
         self.key_count = len(kept)
         self.layout.load(kept)
         self.state = STATE_SEARCHABLE
@@ -428,6 +430,7 @@ class Filter:
             | int(self.bist_fail) << 5
             | int(self.bist_rejected) << 6
             | int(self.bounds is not None) << 7
+            | int(self.overflow or self.overflow_sticky) << 8
             | self.key_count << 16
         )
 
@@ -477,6 +480,9 @@ class Filter:
             self.probe_beats = 0
             self.mask_beats = 0
             self.probe_stalls = 0
+
+            # Set the sticky bit again at once while overflow holds
+            self.overflow_sticky = self.overflow
         if data & CONTROL_BIST_START:
             self.start_bist(core_idle)
         return OKAY
