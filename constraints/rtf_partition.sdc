@@ -12,8 +12,21 @@ if {![info exists ::timing_views]} {
     set ::timing_views 0
 }
 
+# Take the at-speed period of clk_core in ps from the grade
+# Sign-off's configurations give core_period_ps for their grade (888.9 for 1.125 GHz, 800 for 1.25 GHz); the flow and
+# the project's own timing scripts give it as CORE_PERIOD_PS in the environment. With neither the constraints stop.
+if {![info exists ::core_period_ps]} {
+    if {![info exists ::env(CORE_PERIOD_PS)]} {
+        error "core_period_ps is not set: give it as a variable or as CORE_PERIOD_PS in the environment"
+    }
+    set ::core_period_ps $::env(CORE_PERIOD_PS)
+}
+if {![string is double -strict $::core_period_ps] || $::core_period_ps < 500 || $::core_period_ps > 2000} {
+    error "core_period_ps must be a period in ps between 500 and 2000, not $::core_period_ps"
+}
+
 # Define the core clock
-set core_period [expr {$::timing_mode eq "shift" ? 10000.0 : 888.9}]
+set core_period [expr {$::timing_mode eq "shift" ? 10000.0 : double($::core_period_ps)}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # Set the clock margins

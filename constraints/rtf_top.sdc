@@ -11,6 +11,19 @@ if {$::timing_mode ni {flow func bist shift}} {
 if {![info exists ::timing_views]} {
     set ::timing_views 0
 }
+
+# Take the at-speed period of clk_core in ps from the grade
+# Sign-off's configurations give core_period_ps for their grade (888.9 for 1.125 GHz, 800 for 1.25 GHz); the flow and
+# the project's own timing scripts give it as CORE_PERIOD_PS in the environment. With neither the constraints stop.
+if {![info exists ::core_period_ps]} {
+    if {![info exists ::env(CORE_PERIOD_PS)]} {
+        error "core_period_ps is not set: give it as a variable or as CORE_PERIOD_PS in the environment"
+    }
+    set ::core_period_ps $::env(CORE_PERIOD_PS)
+}
+if {![string is double -strict $::core_period_ps] || $::core_period_ps < 500 || $::core_period_ps > 2000} {
+    error "core_period_ps must be a period in ps between 500 and 2000, not $::core_period_ps"
+}
 set in_shift [expr {$::timing_mode eq "shift"}]
 
 # Set the periods
@@ -19,7 +32,7 @@ if {$in_shift} {
     set core_period 10000.0
     set cfg_period 10000.0
 } else {
-    set core_period 888.9
+    set core_period [expr {double($::core_period_ps)}]
     set cfg_period [expr {2 * $core_period}]
 }
 

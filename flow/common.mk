@@ -4,6 +4,10 @@ export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 export PLATFORM = asap7
 
+# Lay every level out at the faster grade's period of clk_core, in ps
+# The constraints take it from here, and sign-off times the same layout at 800 and at 888.9 ps.
+export CORE_PERIOD_PS = 800
+
 # Pin the thread count so that runs repeat
 export NUM_CORES = 4
 

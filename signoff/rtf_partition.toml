@@ -10,17 +10,17 @@ gds = "build/rtf_partition/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rtf_partition.sdc"]
-vars = { timing_mode = "func" }
+vars = { timing_mode = "func", core_period_ps = 888.9 }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rtf_partition.sdc"]
-vars = { timing_mode = "shift" }
+vars = { timing_mode = "shift", core_period_ps = 888.9 }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/rtf_partition.sdc"]
-vars = { timing_mode = "bist" }
+vars = { timing_mode = "bist", core_period_ps = 888.9 }
 
 # Test ports, 60% of the period outside: they come from the top's west pins with no register on the way
 [[timing.port]]

@@ -17,17 +17,17 @@ gds = "build/rtf_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rtf_top.sdc"]
-vars = { timing_mode = "func" }
+vars = { timing_mode = "func", core_period_ps = 888.9 }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rtf_top.sdc"]
-vars = { timing_mode = "shift" }
+vars = { timing_mode = "shift", core_period_ps = 888.9 }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/rtf_top.sdc"]
-vars = { timing_mode = "bist" }
+vars = { timing_mode = "bist", core_period_ps = 888.9 }
 
 # Scan data at speed, with the core reset's budget at the west pins
 [[timing.port]]
@@ -41,12 +41,13 @@ output_ns = [0.0, 0.32]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# Hardened partition, eight copies
+# Hardened partition, eight copies, whose power is its rtf_partition run's at this grade
 [[macro]]
 name = "rtf_partition"
 lef = "$partition_views/rtf_partition.lef"
 gds = "$partition_views/rtf_partition.gds"
 lib = { slow = "$partition_views/rtf_partition_slow.lib", typical = "$partition_views/rtf_partition_typical.lib", fast = "$partition_views/rtf_partition_fast.lib" }
+report = "build/signoff/rtf_partition/report.json"
 
 # Scan stitched after placement
 [[inserted]]
