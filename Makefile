@@ -21,12 +21,11 @@ LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(LEF_DIR)/fakeram_256x64.lef
 
-.PHONY: test model-test function function-partition function-top early early-partition early-top \
-  floorplan-check floorplan-check-fault floorplan-check-spare-fault lock eco-model-test function-top-eco
+.PHONY: test model-test function function-partition function-top function-partition-1250 function-top-1250 early \
+  early-partition early-top floorplan-check floorplan-check-fault floorplan-check-spare-fault lock
 
 # Run the integration tests
-test: model-test lock function eco-sources eco-model-test function-top-eco bench-stale-fault bench-overflow-fault \
-  partition-global-place partition-equivalence early partition-place floorplan-check floorplan-check-fault \
+test: model-test lock function bench-stale-fault bench-overflow-fault partition-global-place partition-equivalence early partition-place floorplan-check floorplan-check-fault \
   floorplan-check-spare-fault
 	@echo "make test: every step passed"
 
@@ -35,46 +34,44 @@ model-test:
 	@echo "== reference model"
 	python3 -m unittest -v model.test_rtf_model
 
-# Test the ECO's patched copy of the reference model
-# Link the committed vector cases beside the copy, because its tests compare them with the model.
-eco-model-test: eco-sources
-	@echo "== reference model of the ECO"
-	ln -sfn $(FLOW_ROOT)/tests $(ECO_SOURCES)/tests
-	cd $(ECO_SOURCES) && python3 -m unittest -v model.test_rtf_model
-
 # Compare the locked limits
 lock:
 	@echo "== locked limits"
 	signoff lock
 
-# Run the partition's bench, design, mutant and coverage checks, and the design and bench checks of release 1.4's top
-# The top's mutants and coverage are judged on the ECO's patched RTL and bench (function-top-eco).
-function: function-partition function-top
+# Run each level's design, bench, mutant and coverage checks at 1.125 GHz, and its design and bench checks at 1.25 GHz
+# The 1.25 GHz design files run every bench at 0.8 ns, so the benches pass at both periods.
+function: function-partition function-top function-partition-1250 function-top-1250
 
 function-partition:
 	@echo "== sign-off function checks of rtf_partition"
 	signoff run signoff/rtf_partition.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/rtf_partition.function
 
 function-top:
-	@echo "== sign-off bench checks of rtf_top"
-	signoff run signoff/rtf_top.toml -j $(FUNCTION_JOBS) --only lock,design,bench --out build/signoff/rtf_top.function
+	@echo "== sign-off function checks of rtf_top"
+	signoff run signoff/rtf_top.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/rtf_top.function
 
-function-top-eco: eco-sources
-	@echo "== sign-off function checks of the ECO's rtf_top"
-	signoff run signoff/rtf_top_eco.toml -j $(FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/rtf_top_eco.function
+function-partition-1250:
+	@echo "== sign-off bench checks of rtf_partition at 1.25 GHz"
+	signoff run signoff/rtf_partition_1250.toml -j $(FUNCTION_JOBS) --only lock,design,bench \
+	  --out build/signoff/rtf_partition_1250.function
 
-# Judge constraints and taps before routing
+function-top-1250:
+	@echo "== sign-off bench checks of rtf_top at 1.25 GHz"
+	signoff run signoff/rtf_top_1250.toml -j $(FUNCTION_JOBS) --only lock,design,bench --out build/signoff/rtf_top_1250.function
+
+# Judge constraints and taps before routing, at the faster grade
 early: early-partition early-top
 
 early-partition: partition-global-place
-	@echo "== early sign-off of rtf_partition"
-	signoff run signoff/rtf_partition.toml -j $(SIGNOFF_JOBS) --early build/rtf_partition/global_placed.def --out build/signoff/rtf_partition.early
+	@echo "== early sign-off of rtf_partition at 1.25 GHz"
+	signoff run signoff/rtf_partition_1250.toml -j $(SIGNOFF_JOBS) --early build/rtf_partition/global_placed.def \
+	  --out build/signoff/rtf_partition_1250.early
 
 early-top: top-synth
-	@echo "== early sign-off of rtf_top"
-	signoff run signoff/rtf_top.toml -j $(SIGNOFF_JOBS) -D partition_views=build/rtf_partition/placed_views \
-	  --early build/rtf_top/synth.v --out build/signoff/rtf_top.early
+	@echo "== early sign-off of rtf_top at 1.25 GHz"
+	signoff run signoff/rtf_top_1250.toml -j $(SIGNOFF_JOBS) -D partition_views=build/rtf_partition/placed_views \
+	  --early build/rtf_top/synth.v --out build/signoff/rtf_top_1250.early
 
 # Hold the placed partition to the floorplan and scan targets
 # The check reads the legal placement, because global placement still lets cells overlap the banks.
@@ -110,26 +107,31 @@ floorplan-check-spare-fault: partition-place
 	grep -q "^FLOORPLAN CHECK FAIL: .*spare flops" build/checks/spare_link.log
 	@echo "floorplan check failed on the linked spare flop, as it must"
 
-.PHONY: signoff signoff-partition signoff-top signoff-top-eco checks handoff handoff-fault handoff-spare-fault
+.PHONY: signoff signoff-partition signoff-top signoff-partition-1250 signoff-top-1250 checks handoff handoff-fault \
+  handoff-spare-fault
 
-# Rebuild both levels to GDS, apply the ECO to the top, then run the whole sign-off of the partition and of the ECO's
-# top, and the project's own checks
+# Rebuild both levels to GDS, then run the whole sign-off of each level at both grades, on the same layouts, and the
+# project's own checks
 # Give RECORD=--record to write a passing run's figures to runs/signoff.csv, and RELEASE=--release for the release
-# bars, under which nothing may stay open. signoff-top signs off release 1.4's top (run top-30) alone.
-signoff: signoff-partition signoff-top-eco checks eco-reconnect-fault eco-timing-fault
+# bars, under which nothing may stay open. Each grade's top takes the partition copies' power from the same grade's
+# partition run, so each partition run goes first.
+signoff: signoff-partition signoff-top signoff-partition-1250 signoff-top-1250 checks
 
 signoff-partition: partition-views partition-sources
 	@echo "== whole sign-off of rtf_partition"
 	signoff run signoff/rtf_partition.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_partition
 
-# The top's levels check reads the partition's run, so the partition goes first
 signoff-top: signoff-partition top-views
 	@echo "== whole sign-off of rtf_top"
 	signoff run signoff/rtf_top.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top
 
-signoff-top-eco: signoff-partition eco-views eco-synth eco-sources
-	@echo "== whole sign-off of the ECO's rtf_top"
-	signoff run signoff/rtf_top_eco.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top_eco
+signoff-partition-1250: partition-views partition-sources
+	@echo "== whole sign-off of rtf_partition at 1.25 GHz"
+	signoff run signoff/rtf_partition_1250.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_partition_1250
+
+signoff-top-1250: signoff-partition-1250 top-views
+	@echo "== whole sign-off of rtf_top at 1.25 GHz"
+	signoff run signoff/rtf_top_1250.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top_1250
 
 # The own checks judge release 1.5's top, the metal-only ECO in build/rtf_top_eco with its sign-off run in
 # build/signoff/rtf_top_eco, unless TOP_RESULT=1.4 names run top-30's. Give TOP_ECO and TOP_ECO_SIGNOFF for another
