@@ -2,11 +2,6 @@
 
 ECO_BUILD = $(BUILD_ROOT)/rtf_top_eco
 ECO_STAMPS = $(ECO_BUILD)/stamps
-ECO_SOURCES = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard $(FLOW_ROOT)/eco/overflow_seen/*.patch))
-ECO_SOURCE_FILES = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/tb/*.sv $(FLOW_ROOT)/tb/*/*.sv \
-  $(FLOW_ROOT)/model/*.py))
-ECO_RTL = $(patsubst $(FLOW_ROOT)/%,$(ECO_SOURCES)/%,$(FLOW_RTL))
 
 # Run the stock flow's make on the ECO's own folders: $(1) folder under the ECO's build
 eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_ROOT)/tools/orfs.mk \
@@ -16,36 +11,6 @@ eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_R
   OPENROAD_EXE=$(LAYPNR_EXE) GATESYN_EXE=$(GATESYN_EXE) EQCHECK_EXE=$(EQCHECK_EXE) PICTURE_EXE=$(PICTURE_EXE) \
   LEVEL_SDC=$(TOP_SDC) SYNTH_DONT_USE_CELLS='$(FLOW_DONT_USE)' DONT_USE_CELLS='$(FLOW_DONT_USE_rtf_top)' \
   SHELL=/bin/bash
-
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO_STAMPS)/sources.done
-eco-synth: $(ECO_STAMPS)/synth.done
-
-# Copy the RTL, the benches and the model, and apply the ECO's patches to the copy
-$(ECO_STAMPS)/sources.stamp: flow-force
-	$(call flow_stamp,$@,$(ECO_PATCHES) $(ECO_SOURCE_FILES),patch -p1)
-
-$(ECO_STAMPS)/sources.done: $(ECO_STAMPS)/sources.stamp
-	@echo "flow: ECO sources"
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r $(FLOW_ROOT)/rtl $(FLOW_ROOT)/tb $(FLOW_ROOT)/model $(ECO_SOURCES)/
-	rm -rf $(ECO_SOURCES)/model/__pycache__
-	for patch in $(ECO_PATCHES); do echo "flow: applying $$(basename $$patch)"; \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; done
-	@touch $@
-
-# Synthesize the patched RTL with the top's own script, in a folder of its own
-$(ECO_STAMPS)/synth.stamp: $(ECO_STAMPS)/sources.done $(TOP_SYNTH_VIEWS_DONE) flow-force
-	$(call flow_stamp,$@,$(ECO_RTL) $(TOP_SDC) $(TOP_CONFIG) $(FLOW_ROOT)/tools/top_synthesis.tcl $(wildcard $(TOP_SYNTH_VIEWS)/*.lib) $(TOP_SYNTH_VIEWS)/rtf_partition.lef,$(FLOW_TOOLS) $(FLOW_DONT_USE))
-
-$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.stamp
-	@echo "flow: synthesis of the patched rtf_top"
-	mkdir -p $(ECO_BUILD)/synth/results $(ECO_BUILD)/synth/reports $(ECO_BUILD)/synth/logs
-	$(call eco_orfs,synth) PARTITION_VIEWS=$(TOP_SYNTH_VIEWS) VERILOG_FILES='$(ECO_RTL)' run-yosys \
-	  YOSYS_EXE=$(GATESYN_EXE) RUN_YOSYS_ARGS=$(FLOW_ROOT)/tools/top_synthesis.tcl 2>&1 | \
-	  tee $(ECO_BUILD)/synth/logs/1_2_gatesyn.log; test $${PIPESTATUS[0]} -eq 0
-	cp $(ECO_BUILD)/synth/results/1_2_yosys.v $(ECO_BUILD)/synth.v
-	@touch $@
 
 # Layout of the change, made of spare cells joined to the top's final layout in metal and vias alone
 # The endpoints are patterns of pins or ports whose slack the timing script prints, with * in place of the $ of the

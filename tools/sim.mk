@@ -137,23 +137,26 @@ bench-stale-fault:
 	test "$$(grep -c 'BENCH FAIL bist_result at' $(SIM_STALE_LOG))" -eq "$$(grep -cE '$(SIM_STALE_LINE)' $(SIM_STALE_LOG))"
 	@echo "the bist_result run failed on release 1.2's RTL on the previous test's word at offsets 2, 3 and 4, as it must"
 
-# Show that the ECO's bench fails on release 1.4's RTL, where STATUS bit 8 reads 0
-# The rebuild run is taken from the ECO's design file and the bench from the patched copy that eco-sources makes. Its
-# first failure must be the read after the overflow's rise, and every failure must differ from the reference in bit 8
-# alone, so a failure of any other kind fails here.
+# Show that the bench fails on release 1.4's RTL, where STATUS bit 8 reads 0
+# That RTL is rtl/ with eco/overflow_seen/rtl.patch taken back, in a copy. The rebuild run's first failure must be the
+# read after the overflow's rise that release 1.5's record names, and every failure must differ from the reference in
+# bit 8 alone, so a failure of any other kind fails here.
 SIM_OVERFLOW = $(SIM_BUILD)/overflow
-SIM_OVERFLOW_DESIGN = $(SIM_ROOT)/designs/rtf_top_eco.json
-SIM_OVERFLOW_RUN = $(shell python3 -c 'import json, sys; [print(entry) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"] if entry.split()[0] == "+test=rebuild"]' $(SIM_OVERFLOW_DESIGN))
+SIM_OVERFLOW_RTL = $(addprefix $(SIM_OVERFLOW)/rtl/,$(notdir $(SIM_RTL)))
+SIM_OVERFLOW_RUN = $(shell python3 -c 'import json, sys; [print(entry) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"] if entry.split()[0] == "+test=rebuild"]' $(SIM_DESIGN))
 SIM_OVERFLOW_LOG = $(SIM_OVERFLOW)/run.log
-SIM_OVERFLOW_FIRST = BENCH FAIL rebuild at cycle [0-9]+ .*: rebuild overflow, after the rise: STATUS reads [0-9a-f]{8} at cycle [0-9]+, [0-9]+ cycles after cycle [0-9]+, expected [0-9a-f]{8} \(bits 00000100 differ\)
+SIM_OVERFLOW_FIRST = BENCH FAIL rebuild at cycle [0-9]+ .*: rebuild overflow, after the rise: STATUS reads 00000005 at cycle [0-9]+, [0-9]+ cycles after cycle [0-9]+, expected 00000105 \(bits 00000100 differ\)
 
 .PHONY: bench-overflow-fault
 
-bench-overflow-fault: eco-sources
-	@echo "== ECO bench's rebuild run on release 1.4's RTL, which must fail"
+bench-overflow-fault:
+	@echo "== rebuild run on release 1.4's RTL, which must fail"
 	test -n "$(SIM_OVERFLOW_RUN)"
 	rm -rf $(SIM_OVERFLOW) && mkdir -p $(SIM_OVERFLOW)
-	cd $(SIM_ROOT) && poppy sim $(POPPY_FLAGS) --seed $(SEED) $(SIM_RTL) $(SIM_MODELS) $(ECO_SOURCES)/tb/rtf_tb.sv $(SIM_CELLS) \
+	cp -r $(SIM_ROOT)/rtl $(SIM_OVERFLOW)/rtl
+	patch -R -p1 --force --no-backup-if-mismatch -d $(SIM_OVERFLOW) < $(SIM_ROOT)/eco/overflow_seen/rtl.patch
+	! diff -q $(SIM_ROOT)/rtl $(SIM_OVERFLOW)/rtl > /dev/null
+	cd $(SIM_ROOT) && poppy sim $(POPPY_FLAGS) --seed $(SEED) $(SIM_OVERFLOW_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_CELLS) \
 		$(SIM_OVERFLOW_RUN) +period_ns=$(PERIOD_NS) > $(SIM_OVERFLOW_LOG) 2>&1; test $$? -eq 1
 	grep -E 'STATUS read|BENCH FAIL' $(SIM_OVERFLOW_LOG)
 	grep -qE '^BENCH FAIL rebuild: [0-9]+ errors' $(SIM_OVERFLOW_LOG)
