@@ -17,33 +17,38 @@ Hand-off views
 ==============
 
 ``make handoff`` writes one folder a level under ``build/handoff/``, ``rtf_partition/`` for the
-partition and ``rtf_top_eco/`` for the top of release 1.5, whose module is still ``rtf_top``. Each folder holds a ``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names
+partition and ``rtf_top/`` for the top. Each folder holds a ``MANIFEST.csv`` with the size, SHA-256, run and commit of every file, and names
 the sign-off runs that read the same bytes. The partition's views are the ones that the top's
-sign-off read, and each level's GDS is the layout that its own sign-off run read.
+sign-off read, and each level's GDS is the layout that its own sign-off runs read, one a grade.
 
-=========================  ===============================================================
-file                       contents
-=========================  ===============================================================
-``NAME.gds``               layout, with its date stamps cleared
-``NAME.lef``               abstract
-``NAME_CORNER.lib``        timing view at ``slow``, ``typical`` and ``fast``
-``NAME.v``                 final netlist
-``NAME.spef``              parasitics extracted by sign-off, which timed the level on them
-``NAME_MODE_CORNER.sdc``   constraints of mode ``func``, ``shift`` or ``bist`` at a corner
-``NAME_spare_cells.csv``   spare cells, placed as in the final DEF (lower-left corner, um),
-                           with the used ones marked and each used pin's net
-``pin_order.csv``          pin order of ``rtf_top``, described below
-``bump_plan.csv``          bump plan of ``rtf_top``, described below
-=========================  ===============================================================
+==============================  ===========================================================
+file                            contents
+==============================  ===========================================================
+``NAME.gds``                    layout, with its date stamps cleared
+``NAME.lef``                    abstract
+``NAME_CORNER.lib``             timing view at ``slow``, ``typical`` and ``fast``
+``NAME.v``                      final netlist
+``NAME.spef``                   parasitics extracted by sign-off, which timed the level on them
+``NAME_MODE_CORNER.sdc``        constraints of mode ``func``, ``shift`` or ``bist`` at a corner,
+                                at 1.125 GHz
+``NAME_1250_MODE_CORNER.sdc``   the same at 1.25 GHz
+``NAME_spare_cells.csv``        spare cells, placed as in the final DEF (lower-left corner, um),
+                                with the used ones marked and each used pin's net
+``pin_order.csv``               pin order of ``rtf_top``, described below
+``bump_plan.csv``               bump plan of ``rtf_top``, described below
+==============================  ===========================================================
 
-``NAME`` is ``rtf_partition`` or ``rtf_top_eco``, so the top's netlist is ``rtf_top_eco.v`` and
-its constraints in ``func`` at the slow corner are ``rtf_top_eco_func_slow.sdc``. The pin order and the
-bump plan are in the top's folder, and each folder has its own table of spare cells. Each SDC is the level's constraints with ``timing_mode`` set, as
-sign-off times that mode, and reads no other file. Sign-off counts every port budget from the
+``NAME`` is ``rtf_partition`` or ``rtf_top``, so the top's netlist is ``rtf_top.v`` and its
+constraints in ``func`` at the slow corner are ``rtf_top_func_slow.sdc`` at 1.125 GHz and
+``rtf_top_1250_func_slow.sdc`` at 1.25 GHz. The pin order and the
+bump plan are in the top's folder, and each folder has its own table of spare cells. Each SDC is
+the level's constraints with ``timing_mode`` and ``core_period_ps`` set (888.9 or 800 ps), as
+sign-off times that mode at that grade, and reads no other file. The other views serve both
+grades. Sign-off counts every port budget from the
 clock pin of the register nearest the mean clock arrival, which differs by corner, so each SDC
 names the register that sign-off chose at its corner as ``-reference_pin``, on the final netlist
 and sign-off's own extraction. ``NAME.spef`` is that extraction, the same bytes at every corner.
-``make handoff`` times each level, mode and corner in OpenSTA from the hand-off folder and the
+``make handoff`` times each level, grade, mode and corner in OpenSTA from the hand-off folder and the
 kit's Liberty alone, with clocks propagated, and holds the worst setup and hold slack to within
 1 ps of sign-off's. Like sign-off, it reads the kit's clock gates without the condition on their
 falling arc, which in ``shift`` stops OpenSTA passing a rising edge through a gate held open. A
@@ -53,7 +58,17 @@ up to 22 ps less setup slack than sign-off on the partition and up to 51 ps less
 Clocks
 ======
 
-``clk_core`` runs at 1.125 GHz (888.9 ps). ``clk_cfg`` must be ``clk_core`` divided by 2, with
+The block is signed off at two grades on one layout. Time it with the constraints of the grade
+that you run (section Hand-off views). The port budgets are the same at both.
+
+=========  ==========  ======================
+grade      clk_core    clk_cfg
+=========  ==========  ======================
+1.25 GHz   800 ps      1.6 ns (625 MHz)
+1.125 GHz  888.9 ps    1,777.8 ps (562.5 MHz)
+=========  ==========  ======================
+
+``clk_cfg`` must be ``clk_core`` divided by 2, with
 its rising edges on rising edges of ``clk_core``. The block times every path between the two
 clocks as synchronous and has no synchronizers, so your divider must keep the two clock ports
 in phase.
@@ -137,9 +152,9 @@ In ``func`` and ``bist`` only hold is timed on the scan ports, because no scan f
 scan input while ``scan_en`` is 0. No path runs from a north input to a north output, because
 every north output comes straight from a flop and both TREADY outputs are registered.
 
-If you time a partition on its own, its spine-edge ports have 40% of the period (355.6 ps at
-speed) of input and output delay and its test ports 60% (533.3 ps), with the same driver and
-load.
+If you time a partition on its own, its spine-edge ports have 40% of the period (320 ps at
+1.25 GHz, 355.6 ps at 1.125 GHz) of input and output delay and its test ports 60% (480 ps and
+533.3 ps), with the same driver and load.
 
 Abutment and pins
 =================
@@ -222,13 +237,14 @@ driver that polls BIST_RESULT alone therefore reads a finished test's word only.
 registers of BIST_RESULT's bits now take a gate from the core's done flag, a ``clk_core`` to
 ``clk_cfg`` path timed like the other core-side reads.
 
-Release 1.5 adds STATUS bit 8, ``overflow_seen``: overflow OR a sticky bit that overflow sets and
-that COUNTER_CLEAR and a core reset clear. A driver that runs a batch of builds can read STATUS
-once at the end, and bit 8 tells it whether any build since its last COUNTER_CLEAR overflowed;
-bit 2 still shows the current set alone, and clears 9 ``clk_core`` cycles after the next build's
-first beat. Write COUNTER_CLEAR only once overflow reads 0 if you want bit 8 to read 0 after it.
-Release 1.4 reads bit 8 as 0. The bit's read data register takes a term from the core's control
-through spare cells, timed like the other core-side reads.
+STATUS bit 8, ``overflow_seen``, is overflow OR a sticky bit that overflow sets and that
+COUNTER_CLEAR and a core reset clear. A driver that runs a batch of builds can read STATUS once
+at the end, and bit 8 tells it whether any build since its last COUNTER_CLEAR overflowed. Bit 2
+still shows the current set alone, and clears 9 ``clk_core`` cycles after the next build's first
+beat. Write COUNTER_CLEAR only once overflow reads 0 if you want bit 8 to read 0 after it. Its
+path from the core's control to the read data register is timed like the other core-side reads.
+Release 1.4 reads bit 8 as 0, release 1.5 added it as a metal-only change of the top, and from
+release 2.0 it is part of the RTL.
 
 Test
 ====
@@ -257,16 +273,8 @@ chains      clock     flops                          each        run
 The scan flops of the kit have an inverted output only, so a chain may invert its data. Trace
 each chain's polarity from the netlist.
 
-Release 1.5 adds one non-scan flop to the top, ``spare_c15_flop_0``, which holds the sticky bit
-of STATUS bit 8 (``overflow_seen``). It is clocked by ``clk_core`` with its scan enable and scan
-input tied low, so it keeps release 1.4's chains unchanged, and shift leaves its value unknown.
-Its output reaches one scan flop, ``s_axil_rdata[8]`` of chain 147, through the read term, and
-only in a capture with ``read_ready``, the STATUS read select and core availability at 1 and
-overflow at 0. Mark the flop as an unknown source in the pattern generator, so that such a
-capture masks bit 8 of chain 147's unload. A capture with overflow at 1, or with the counters'
-clear or a core reset, loads a known value, so a pattern that needs the bit known captures twice.
-The flop's own faults and those of its next-state gate are then covered only by functional test
-(the STATUS reads of the bench).
+The sticky bit of STATUS bit 8 (``overflow_seen``) is an ordinary ``clk_core`` scan flop of the
+top, on one of chains 128 to 146.
 
 The memory test runs March C- with a solid and a checkerboard background on all 64 banks, the
 eight banks of each partition in parallel, in 5,120 ``clk_core`` cycles. You reach it over
@@ -339,12 +347,13 @@ Drop
 The static drop limit is 3% of VDD (0.7 V) at 1.25 times the power-virus power, which is 2.4% at
 the virus power itself. It is split between the levels:
 
-=========  ===============  ==========================
-level      at virus power   at 1.25 times virus power
-=========  ===============  ==========================
-top        1.9%             2.375%
-partition  0.5%             0.625%
-=========  ===============  ==========================
+=========  ==========  ===========  ==========  ===========
+level      1.125 GHz,  1.125 GHz,   1.25 GHz,   1.25 GHz,
+           virus       1.25 times   virus       1.25 times
+=========  ==========  ===========  ==========  ===========
+top        1.9%        2.375%       2.0%        2.5%
+partition  0.5%        0.625%       0.4%        0.5%
+=========  ==========  ===========  ==========  ===========
 
 ================================  ==================  ==================  ===========
 figure                            VDD                 VSS                 run
@@ -358,8 +367,9 @@ top drop, 1.25 times              2.116%              2.060%              top-30
 sum at a partition, 1.25 times    2.518% (copy 6)     2.387% (copy 5)     both
 ================================  ==================  ==================  ===========
 
-Both levels meet their shares. The top's worst points lie at the partitions' supply pins,
-whose current crosses the top's M7 to M9 grid to the bumps. Read the top's figure there as the
+These figures are at 1.125 GHz, and both levels meet their shares there. Their estimates at
+1.25 GHz are in *Barmouth-RTF specification*, section Power grid and bumps. The top's worst
+points lie at the partitions' supply pins, whose current crosses the top's M7 to M9 grid to the bumps. Read the top's figure there as the
 check's figure: the top's drop check feeds each partition copy at the centres of its M6 supply
 pins, 2.5 and 7.5 um from the nearest M7 straps of each net, so the top's figure at a copy also
 counts that stretch of the partition's own M6, about 6.1 mV of the 11.8 mV at copy 6 (VDD) and of

@@ -11,12 +11,16 @@ through the ports listed at the end of this document.
 Clocks
 ======
 
-========  ==========  ================================================================
-clock     period      source
-========  ==========  ================================================================
-clk_core  888.9 ps    1.125 GHz from the integration
-clk_cfg   1,777.8 ps  ``clk_core`` divided by 2 outside the block, rising edges aligned
-========  ==========  ================================================================
+========  ==========  ==========  ===================================================
+clock     1.25 GHz    1.125 GHz   source
+========  ==========  ==========  ===================================================
+clk_core  800 ps      888.9 ps    from the integration
+clk_cfg   1.6 ns      1,777.8 ps  ``clk_core`` divided by 2 outside the block, rising
+                                  edges aligned
+========  ==========  ==========  ===================================================
+
+The block is signed off at both grades, 1.25 GHz and the standard 1.125 GHz, on one layout.
+The port budgets below are the same at both.
 
 Each rising edge of ``clk_cfg`` is aligned with a rising edge of ``clk_core``, and all paths
 between the two clocks are synchronous and timed. The integration must keep an aligned pair
@@ -183,7 +187,8 @@ searchable.
 overflow_seen is overflow ORed with a sticky bit, which is set while overflow is 1 and cleared
 by COUNTER_CLEAR and by a core reset. The next build and a memory test leave it, so bit 8 tells
 you whether any build since the last COUNTER_CLEAR or core reset has overflowed. Release 1.4
-reads bit 8 as 0.
+reads bit 8 as 0, release 1.5 added it as a metal-only change of the top, and from release 2.0
+it is part of the RTL.
 
 The core changes STATUS and the counters a fixed number of ``clk_core`` cycles after each event,
 counted from the edge of the event to the edge at which the value changes. The edge of a CONTROL
@@ -191,8 +196,8 @@ write is the edge at which it takes effect, and the edge of a build beat is the 
 is transferred. A read sees a change when its address transfer comes at a later edge. The last
 column gives the first such transfer, in ``clk_cfg`` cycles after a write edge and in
 ``clk_core`` cycles after a beat, whose edge need not be a ``clk_cfg`` edge. The figures were
-measured in simulation of release 1.4's RTL, which release 1.5 changes in bit 8 alone, and the
-testbench's rebuild run reads STATUS at each of these points.
+measured in simulation of the RTL, and the testbench's rebuild run reads STATUS at each of these
+points.
 
 ===========================================  ===============================  ========  ================
 event                                        change                           clk_core  first read

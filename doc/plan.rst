@@ -6,8 +6,9 @@ Barmouth-RTF is the IN-list runtime filter that sits beside the column engine in
 pipeline. You load a set of up to 1,024 unsigned 64-bit keys over a build stream. The block
 sorts the keys, removes duplicates, holds the set in SRAM and returns its minimum and maximum
 for pruning. It then answers probe beats of eight keys with an exact pass mask, one bit a key,
-in probe order and with the row tag of each beat. The block is built in ASAP7 at 1.125 GHz as
-one top level, ``rtf_top``, over eight copies of one hardened partition, ``rtf_partition``.
+in probe order and with the row tag of each beat. The block is built in ASAP7 as one top
+level, ``rtf_top``, over eight copies of one hardened partition, ``rtf_partition``, and runs at
+1.25 GHz or at the standard 1.125 GHz (section Clocks).
 Each partition keeps a sorted copy of the set in eight ``fakeram_256x64`` banks and answers
 one key of each probe beat. The block has about 236,700 placed instances (205,000 in the first
 plan, see Sizes and margins) and 64 SRAM macros.
@@ -88,11 +89,12 @@ cycles after the start because they return over the spine's status registers.
 
 Overflow and the key count return from partition 0 over the same registers. They change 9
 cycles after the build beat that sets or clears them and 8 cycles after a memory test start,
-while the state changes 2 cycles after the start. From release 1.5, status bit 8
-(overflow_seen) is the overflow flag ORed with a sticky bit in the core's control. The sticky
-bit is set while overflow is 1 and is cleared with the event counters, by COUNTER_CLEAR and by
-the core reset, the clear taking precedence. The next build and a memory test leave it, so bit 8
-tells you whether any build since the last clear has overflowed. Release 1.4 reads bit 8 as 0.
+while the state changes 2 cycles after the start. Status bit 8 (overflow_seen) is the overflow
+flag ORed with a sticky bit in the core's control. The sticky bit is set while overflow is 1 and
+is cleared with the event counters, by COUNTER_CLEAR and by the core reset, the clear taking
+precedence. The next build and a memory test leave it, so bit 8 tells you whether any build
+since the last clear has overflowed. Bit 8 came in release 1.5 as a metal-only change of the
+top, and from release 2.0 it is part of the RTL.
 The read timing of every field is given in *Barmouth-RTF ports and registers*, section
 Registers.
 
@@ -301,6 +303,21 @@ sits next to the spine edge, and the search stages run from there toward the far
 Clocks
 ======
 
+Both levels are laid out once, at 800 ps, and the same layout is signed off at two grades:
+
+=========  ========  ======================
+grade      clk_core  clk_cfg
+=========  ========  ======================
+1.25 GHz   800 ps    1.6 ns (625 MHz)
+1.125 GHz  888.9 ps  1,777.8 ps (562.5 MHz)
+=========  ========  ======================
+
+Every other requirement of this specification holds at both grades. The top's port budgets are
+fixed in ps, so they are the same at both, while the partition's are shares of the period
+(section Timing budgets). Only the drop budget is split differently (section Power grid and
+bumps). The constraints take the period of ``clk_core`` from the grade, and each level has one
+sign-off run a grade.
+
 ``clk_core`` enters on the west edge at the height of the spine. The top's tree is built by the
 tree builder from that pin, with each partition's clock pin (at the centre of its spine edge) as
 a sink whose insertion delay is the 173 ps that the partition's own tree takes at SS (run
@@ -348,32 +365,72 @@ and M6 straps that are its supply pins.
 
 The static drop limit is 3% of VDD at 1.25 times virus power, which is 3% / 1.25 = 2.4% at
 virus power, because static drop is linear in current. The top's grid carries the current of
-each bump 50 to 70 um sideways to the partitions and gets the larger share:
+each bump 50 to 70 um sideways to the partitions and gets the larger share. The split depends
+on the grade:
 
-=========  =================  ===========================
-level      at virus power     at 1.25 times virus power
-=========  =================  ===========================
-top        1.9%               2.375%
-partition  0.5%               0.625%
-total      2.4%               3.0%
-=========  =================  ===========================
+=========  ==========  ===========  ==========  ===========
+level      1.125 GHz,  1.125 GHz,   1.25 GHz,   1.25 GHz,
+           virus       1.25 times   virus       1.25 times
+=========  ==========  ===========  ==========  ===========
+top        1.9%        2.375%       2.0%        2.5%
+partition  0.5%        0.625%       0.4%        0.5%
+total      2.4%        3.0%         2.4%        3.0%
+=========  ==========  ===========  ==========  ===========
 
 The drop run of a partition is fed only at the points where the M7 straps of the top cross its
 M6 straps, at the pitch and offset of the top's pattern over it. The drop along M6 between
-these crossings is therefore counted in the partition's 0.5%. The top's drop check feeds each
+these crossings is therefore counted in the partition's share. The top's drop check feeds each
 copy at the centres of its M6 supply pins instead, 2.5 and 7.5 um from the nearest M7 straps of
 each net, so the top's figure at a copy also counts that stretch of the partition's M6, about
-6.1 mV at the virus power. The sum of both levels' figures at a copy counts it twice, and the
-top's figure is met with that stretch inside.
+6.1 mV at the virus power at 1.125 GHz (run top-21). The sum of both levels' figures at a copy
+counts it twice, and the top's figure is met with that stretch inside.
 
 The power virus is a phase of the testbench's workload run, after its sustained phase on
 uniform random keys. All partitions probe in each cycle, and each lane alternates between 0
 and the largest 64-bit key (all ones), so that each key bit and each fence and stage compare
-toggles in each cycle. The bank clocks run in each cycle. The bank Liberty of the kit gives
-1.345 pJ on each clock edge, which is 2 x 1.345 pJ x 1.125 GHz = 3.03 mW a bank and 194 mW for
-the 64 banks.
-This covers the required 3.0 mW a bank, and sign-off adds nothing to it. The bank figures are
-estimates, because that Liberty is typical only. The power window is the virus phase.
+toggles in each cycle. The bank clocks run in each cycle. The bank Liberty of the kit
+(``fakeram_256x64``) gives the clock pin an internal energy of 1.345 pJ on each rising and each
+falling edge, the same at both input slews of its table, at its only operating condition
+(typical, 0.7 V and 25 degrees). Its capacitance unit is the pF and its voltage unit the V, so
+its energies are in pJ. A bank therefore takes 2 x 1.345 pJ times the clock frequency:
+
+=========  ====================================  ========  ===============
+grade      a bank                                64 banks  required a bank
+=========  ====================================  ========  ===============
+1.125 GHz  2 x 1.345 pJ x 1.125 GHz = 3.03 mW    194 mW    3.0 mW
+1.25 GHz   2 x 1.345 pJ x 1.25 GHz = 3.36 mW     215 mW    3.33 mW
+=========  ====================================  ========  ===============
+
+The required 3.0 mW a bank at 1.125 GHz scales to 3.33 mW at 1.25 GHz, and the Liberty covers
+it at both grades, so sign-off adds nothing to it. Sign-off of run partition-8 reads 3.03 to
+3.04 mW of internal power in each bank at 1.125 GHz, and 128.9 uW of leakage from the same
+Liberty. The bank figures are estimates, because that Liberty is typical only. The power window
+is the virus phase.
+
+=============  =========  ==========  =============
+virus power    1.125 GHz  1.25 GHz    run
+=============  =========  ==========  =============
+partition      41.7 mW    46.2 mW     partition-8
+top's own      18.3 mW    20.3 mW     eco-6
+whole block    352.0 mW   390.1 mW    eco-6
+=============  =========  ==========  =============
+
+The 1.125 GHz figures are sign-off's on release 1.5's layouts. The 1.25 GHz figures scale all
+but the leakage (1.04 mW in a partition, 0.02 mW in the top's own cells) by 1.25 / 1.125, and
+they are estimates until the sign-off runs at 1.25 GHz measure them. The drop grows with the
+current. Release 1.5's worst drop (VDD) at virus power, scaled whole by 1.25 / 1.125, which
+slightly overstates it, leaves this growth before each level reaches its share:
+
+=========  =========  ======  =========  ======  ===========
+level      1.125 GHz  growth  1.25 GHz   growth  run
+=========  =========  ======  =========  ======  ===========
+partition  0.322%     55%     0.357%     11.9%   partition-8
+top        1.693%     12.3%   1.881%     6.3%    eco-6
+=========  =========  ======  =========  ======  ===========
+
+Under the standard grade's 1.9%, the top's figure at 1.25 GHz would leave only 1.0% of growth.
+Both levels added at a copy, at 1.25 times the virus power, read 2.518% at 1.125 GHz (copy 6,
+runs partition-8 and eco-6) and about 2.80% at 1.25 GHz, against 3%.
 
 Test
 ====
