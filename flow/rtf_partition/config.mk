@@ -98,8 +98,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
-# Route in detail only while setup at global route misses by 2% of the period at most, in ps
-export ROUTE_SLACK_FLOOR = -18
+# Route in detail only while setup at global route misses by 2% of the 800 ps period at most, in ps
+export ROUTE_SLACK_FLOOR = -16
 
 # Timing views, one corner a session
 export VIEW_SDC = $(PROJECT_ROOT)/constraints/rtf_partition_views.sdc

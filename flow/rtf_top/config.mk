@@ -123,12 +123,19 @@ include $(PROJECT_ROOT)/flow/rtf_top/spares.mk
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_wire_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
-# Spare flops off the tree builder, then hung on the nearest ungated leaf of their clock
+# Low-threshold clock gates behind the north inputs, swapped before the tree is built
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_start.tcl
+export CLOCK_GATE_FAST_CELL = ICGx1_ASAP7_75t_SL
+export CLOCK_GATE_FAST_INSTANCES = u_probe_ingress.u_main_gate.u_icg u_probe_ingress.u_skid_gate.u_icg
 
 # Timing repair after the tree, with the constraints read again
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(SDC_FILE)
+
+# Registers whose clock takes one more buffer after the tree, and that buffer
+export USEFUL_SKEW_REGISTERS = u_probe_ingress.beats_waiting* u_probe_ingress.s_probe_tready*
+export USEFUL_SKEW_BUFFER = BUFx4_ASAP7_75t_L
 
 # Delay buffer of the clk_cfg port, chained until that tree meets the clk_core latency less a lead in ps
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
@@ -158,8 +165,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 export GLOBAL_ROUTE_REPAIR_DESIGN = 0
 
-# Route in detail only while setup at global route misses by 2% of the period at most, in ps
-export ROUTE_SLACK_FLOOR = -18
+# Route in detail only while setup at global route misses by 2% of the 800 ps period at most, in ps
+export ROUTE_SLACK_FLOOR = -16
 
 # Final report, with resistance on the power-only layers M8 and M9
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
@@ -185,6 +192,11 @@ export ECO_HOLD_MARGIN_PS = 12
 # Hold margin in ps at scan inputs: sign-off read a scan link between two clock gates 8.5 ps below the flow (run
 # top-19, +3.4 ps against +11.9 ps or more)
 export ECO_SCAN_HOLD_MARGIN_PS = 16
+
+# Hold margin in ps behind the north inputs: sign-off read s_probe_tdata[23] 8.3 ps below the flow at FF (run top-30,
+# +3.5 ps against +11.8 ps), so the flow keeps the 4 ps asked above that gap with a few ps in hand
+export ECO_NORTH_PORTS = s_build_* s_probe_* m_mask_tready m_bounds_tready
+export ECO_NORTH_HOLD_MARGIN_PS = 15
 
 # Hold margin in ps at the D pins of the registers that sample the other clock: sign-off read the clk_cfg reset
 # flag's sample 17.7 ps below the flow at FF (run top-29, -0.4 ps against +17.3 ps), so the flow keeps the 4 ps asked

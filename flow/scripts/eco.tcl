@@ -292,7 +292,15 @@ proc pad_limit { pins } {
   }
   return $::env(ECO_PAD_CELLS)
 }
+# Endpoints whose hold path starts at a north input take a margin of their own, where the level gives one
+# Sign-off read s_probe_tdata[23] 8.3 ps below the flow at FF (run top-30, +3.5 ps against +11.8 ps).
+set north_margin [expr { [info exists ::env(ECO_NORTH_HOLD_MARGIN_PS)] ? $::env(ECO_NORTH_HOLD_MARGIN_PS) : $margin }]
+set north_ports [expr { [info exists ::env(ECO_NORTH_PORTS)] ? $::env(ECO_NORTH_PORTS) : "" }]
+set north_pins [dict create]
 proc pin_margin { pin } {
+  if { [dict exists $::north_pins $pin] } {
+    return $::north_margin
+  }
   foreach pattern $::crossing_pins {
     if { [string match $pattern $pin] } {
       return $::crossing_margin
@@ -320,9 +328,15 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   set endpoints {}
   set under [dict create]
   foreach corner { slow fast } {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max [expr { max($margin, $scan_margin) }] \
-      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -corner $corner \
+      -slack_max [expr { max($margin, $scan_margin, $north_margin) }] -group_path_count 100000 -endpoint_path_count 1] {
       set pin [get_full_name [get_property $path endpoint]]
+      set start [get_full_name [get_property $path startpoint]]
+      foreach pattern $north_ports {
+        if { [string match $pattern $start] && [get_ports -quiet $start] ne "" } {
+          dict set north_pins $pin 1
+        }
+      }
       if { [get_property $path slack] >= [pin_margin $pin] } {
         continue
       }
@@ -333,7 +347,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
     }
   }
   puts "eco: round $round, [llength $endpoints] endpoints under $margin ps of hold, $scan_margin ps at scan inputs,\
-    at the slow or fast corner"
+    $north_margin ps behind north inputs, at the slow or fast corner"
 
   # Open the routing again after the first round, which opened it before the take-back
   if { $round > 1 } {
