@@ -10,6 +10,11 @@ import sys
 # Core: starting utilization of cells and banks, the planned 139 x 130 um shape, rows and margins
 UTILIZATION = 0.52
 ASPECT = 130.0 / 139.0
+
+# Core frozen at release 1.4's outline, which the top's floorplan, pin order and bump plan are built around
+# The netlist synthesized at 800 ps asks 0.1 um more width at 52%, which moved the top's outline too.
+FROZEN_CORE = (136.080, 127.440)
+LARGEST_UTILIZATION = 0.55
 SITE = (0.054, 0.270)
 CORE_MARGIN = (20, 4)
 SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
@@ -155,6 +160,12 @@ def plan_core(figures, bank_size):
     area = (figures["scan_area"] + figures["macro_area"]) / UTILIZATION
     width = snap(math.sqrt(area / ASPECT), SITE[0])
     height = snap(area / width, 2 * SITE[1], up=True)
+    print("floorplan: {:.0%} would take a core of {:.3f} x {:.3f} um, the frozen core is {:.3f} x {:.3f} um".format(
+        UTILIZATION, width, height, *FROZEN_CORE))
+    width, height = FROZEN_CORE
+    utilization = (figures["scan_area"] + figures["macro_area"]) / (width * height)
+    if utilization > LARGEST_UTILIZATION:
+        sys.exit(f"floorplan: the frozen core would start at {utilization:.1%}, above {LARGEST_UTILIZATION:.0%}")
     bank_width, bank_height = bank_size
     room = width - 4 * bank_width
     if height < 2 * bank_height + 30.0:
