@@ -10,7 +10,6 @@ include tools/flow.mk
 -include flow/sources.mk
 -include tools/targets.mk
 -include flow/breakdown.mk
--include tools/metal_trial.mk
 -include tools/eco.mk
 
 SIGNOFF_JOBS ?= 4
@@ -114,8 +113,9 @@ floorplan-check-spare-fault: partition-place
 # project's own checks
 # Give RECORD=--record to write a passing run's figures to runs/signoff.csv, and RELEASE=--release for the release
 # bars, under which nothing may stay open. Each grade's top takes the partition copies' power from the same grade's
-# partition run, so each partition run goes first.
-signoff: signoff-partition signoff-top signoff-partition-1250 signoff-top-1250 checks
+# partition run, so each partition run goes first. The metal-only ECO method's fault runs close it, on each level's
+# one-spare trial (tools/eco.mk).
+signoff: signoff-partition signoff-top signoff-partition-1250 signoff-top-1250 checks eco-reconnect-fault eco-timing-fault
 
 signoff-partition: partition-views partition-sources
 	@echo "== whole sign-off of rtf_partition"

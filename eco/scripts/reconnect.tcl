@@ -5,7 +5,7 @@ set list_path $::env(ECO_LIST)
 set reach $::env(SPARE_REACH_UM)
 file delete $eco_dir/placed.def $eco_dir/touched_nets.txt
 
-# Read the top's final layout from its DEF
+# Read the level's final layout from its DEF
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -315,7 +315,8 @@ dict for { name cluster } $used_spares {
 
 # Read the links that may exceed the reach, each with its length and reason
 # A link where the spare grid has no cluster within reach is listed on its own, so that it is a written exception and
-# any other long segment still stops the list.
+# any other long segment still stops the list. Names are compared without the DEF's escapes, as the netlist writes
+# them.
 set long_links [dict create]
 if { [info exists ::env(ECO_LONG_LINKS)] && $::env(ECO_LONG_LINKS) ne "" } {
   set file [open $::env(ECO_LONG_LINKS)]
@@ -326,7 +327,7 @@ if { [info exists ::env(ECO_LONG_LINKS)] && $::env(ECO_LONG_LINKS) ne "" } {
   }
   foreach line [lrange $lines 1 end] {
     lassign [split $line ,] load net length
-    dict set long_links $load/$net $length
+    dict set long_links [string map {\\ {}} $load/$net] $length
   }
 }
 
@@ -341,7 +342,7 @@ foreach edit $edits {
   set net_name [[$iterm getNet] getName]
   set driver [dict get $drivers $net_name]
   set length [distance $driver $iterm]
-  set key [pin_name $iterm]/$net_name
+  set key [string map {\\ {}} [pin_name $iterm]/$net_name]
   if { $length > $reach && [dict exists $long_links $key] } {
     set bound [dict get $long_links $key]
     if { $length > $bound } {

@@ -1,11 +1,11 @@
-# Extraction and timing of the ECO's top
+# Extraction and timing of a metal-only ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_dir $::env(ECO_DIR)
 set name $::env(ECO_TIMING_NAME)
 set endpoint_patterns [regexp -all -inline {\S+} $::env(ECO_ENDPOINTS)]
 
-# Read the layout, its libraries and the top's final constraints
+# Read the layout, its libraries and the level's final constraints
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
@@ -28,8 +28,18 @@ foreach corner $::env(CORNERS) {
 set_propagated_clock [all_clocks]
 
 # Read the constraints again on the extracted layout, so that port budgets count from the routed tree
+# The final stage's constraints carry the period of the grade that the layout was built at. The level's own take it
+# from CORE_PERIOD_PS, which every run must give, so that the ECO is judged at a period that the run names.
+if { ![info exists ::env(CORE_PERIOD_PS)] } {
+  utl::error FLW 1134 "CORE_PERIOD_PS is not set: give clk_core's period in ps for the ECO's timing."
+}
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
+set period [get_property [get_clocks clk_core] period]
+if { abs($period - $::env(CORE_PERIOD_PS)) > 0.01 } {
+  utl::error FLW 1134 "clk_core has a period of $period ps after the constraints, not CORE_PERIOD_PS\
+    ($::env(CORE_PERIOD_PS) ps)."
+}
 
 # Read the touched nets and open the report
 set file [open $eco_dir/touched_nets.txt]
@@ -40,6 +50,7 @@ proc report_line { line } {
   puts "eco timing: $line"
   puts $::report $line
 }
+report_line "clk_core at $::env(CORE_PERIOD_PS) ps"
 
 # Print each touched net's routed length
 foreach net_name $touched {
@@ -118,7 +129,7 @@ foreach corner_name { slow fast } {
   set corner [sta::find_corner $corner_name]
   if { [sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0 } {
     report_checks -path_delay min_max -corner $corner -fields {slew cap} -digits 1 -format full_clock_expanded
-    utl::error FLW 1133 "The $name layout misses timing at $corner_name."
+    utl::error FLW 1133 "The $name layout misses timing at $corner_name with clk_core at $::env(CORE_PERIOD_PS) ps."
   }
 }
 

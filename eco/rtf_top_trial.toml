@@ -1,34 +1,36 @@
-include = ["signoff/rtf_top.limits.toml", "flow/rtf_top/power_sources.toml"]
-design = "designs/rtf_top.json"
+# One-spare ECO trial of the top level, at the grade that the layout is built at
+
+include = ["signoff/rtf_top_1250.limits.toml", "flow/rtf_top/power_sources.toml"]
+design = "designs/rtf_top_1250.json"
 
 # clk_cfg is clk_core divided by 2 outside the block, with aligned rising edges
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# Partition views, as the trial's start copied them from the partition's own run
+# Partition views, as the ECO's start copied them from the partition's own run
 [vars]
-partition_views = "build/metal_trial/rtf_top/partition_views"
+partition_views = "build/eco/rtf_top/partition_views"
 
-# The level's synthesized netlist as the trial's start copied it, and the trial's layout
+# The level's synthesized netlist as the ECO's start copied it, and the ECO's layout
 [files]
-synth = "build/metal_trial/rtf_top/synth.v"
-def = "build/metal_trial/rtf_top/final.def"
-gds = "build/metal_trial/rtf_top/final.gds"
+synth = "build/eco/rtf_top/start_synth.v"
+def = "build/eco/rtf_top/final.def"
+gds = "build/eco/rtf_top/final.gds"
 
 # Timing modes
 [[mode]]
 name = "func"
 sdc = ["constraints/rtf_top.sdc"]
-vars = { timing_mode = "func" }
+vars = { timing_mode = "func", core_period_ps = 800 }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rtf_top.sdc"]
-vars = { timing_mode = "shift" }
+vars = { timing_mode = "shift", core_period_ps = 800 }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/rtf_top.sdc"]
-vars = { timing_mode = "bist" }
+vars = { timing_mode = "bist", core_period_ps = 800 }
 
 # Scan data at speed, with the core reset's budget at the west pins
 [[timing.port]]
@@ -70,8 +72,8 @@ to = ["g_partition[*].u_partition.scan_in"]
 modes = ["func", "bist"]
 reason = "scan data only: outside shift scan_en is 0, so no partition register takes its SI pin, and the chains are timed in shift at 100 MHz"
 
-# The trial starts from the level's final layout and changes only wires and vias
+# The ECO starts from the level's final layout and changes only wires and vias
 [frozen]
-start = "build/metal_trial/rtf_top/start.def"
+start = "build/eco/rtf_top/start.def"
 keep = ["base_layers", "ports", "pins", "outline"]
-reason = "a metal-only ECO trial: one spare buffer joins a net and drives half its loads, and no cell is added, moved or removed"
+reason = "a metal-only ECO trial: one spare buffer joins a data net and drives part of its loads, and no cell is added, moved or removed"

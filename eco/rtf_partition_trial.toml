@@ -1,27 +1,29 @@
-include = ["signoff/rtf_partition.limits.toml", "signoff/rtf_partition.sources.toml"]
-design = "designs/rtf_partition.json"
+# One-spare ECO trial of the probe partition, at the grade that the layout is built at
 
-# The level's synthesized netlist as the trial's start copied it, and the trial's layout
+include = ["signoff/rtf_partition_1250.limits.toml", "signoff/rtf_partition.sources.toml"]
+design = "designs/rtf_partition_1250.json"
+
+# The level's synthesized netlist as the ECO's start copied it, and the ECO's layout
 [files]
-synth = "build/metal_trial/rtf_partition/synth.v"
-def = "build/metal_trial/rtf_partition/final.def"
-gds = "build/metal_trial/rtf_partition/final.gds"
+synth = "build/eco/rtf_partition/start_synth.v"
+def = "build/eco/rtf_partition/final.def"
+gds = "build/eco/rtf_partition/final.gds"
 
 # Timing modes
 [[mode]]
 name = "func"
 sdc = ["constraints/rtf_partition.sdc"]
-vars = { timing_mode = "func" }
+vars = { timing_mode = "func", core_period_ps = 800 }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rtf_partition.sdc"]
-vars = { timing_mode = "shift" }
+vars = { timing_mode = "shift", core_period_ps = 800 }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/rtf_partition.sdc"]
-vars = { timing_mode = "bist" }
+vars = { timing_mode = "bist", core_period_ps = 800 }
 
 # Test ports, 60% of the period outside: they come from the top's west pins with no register on the way
 [[timing.port]]
@@ -55,8 +57,8 @@ workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
-# The trial starts from the level's final layout and changes only wires and vias
+# The ECO starts from the level's final layout and changes only wires and vias
 [frozen]
-start = "build/metal_trial/rtf_partition/start.def"
+start = "build/eco/rtf_partition/start.def"
 keep = ["base_layers", "ports", "pins", "outline"]
-reason = "a metal-only ECO trial: one spare buffer joins a net and drives half its loads, and no cell is added, moved or removed"
+reason = "a metal-only ECO trial: one spare buffer joins a data net and drives part of its loads, and no cell is added, moved or removed"
