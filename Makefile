@@ -133,67 +133,73 @@ signoff-top-1250: signoff-partition-1250 top-views
 	@echo "== whole sign-off of rtf_top at 1.25 GHz"
 	signoff run signoff/rtf_top_1250.toml -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) --out build/signoff/rtf_top_1250
 
-# The own checks judge release 1.5's top, the metal-only ECO in build/rtf_top_eco with its sign-off run in
-# build/signoff/rtf_top_eco, unless TOP_RESULT=1.4 names run top-30's. Give TOP_ECO and TOP_ECO_SIGNOFF for another
-# layout of the ECO. Flat timing and the drop maps run before the targets check, which reads their reports.
+# The own checks judge each level's final layout in build/rtf_partition and build/rtf_top, and the whole sign-off runs
+# of both grades in build/signoff: rtf_partition and rtf_top at 1.125 GHz, rtf_partition_1250 and rtf_top_1250 at
+# 1.25 GHz. Flat timing, the virus phase and the drop maps run before the targets check, which reads their reports.
 checks: scan-shift scan-shift-fault scan-shift-spare-fault four-state four-state-fault flat-timing flat-timing-signoff \
-  flat-timing-fault ir-map ir-map-fault targets targets-fault $(call for_top_result,targets-eco-fault) footprint \
-  footprint-fault
+  flat-timing-fault virus-phase virus-phase-fault ir-map ir-map-fault targets targets-fault footprint footprint-fault
 
 # Collect the hand-off views of each level: GDS, abstract, timing views, netlist, sign-off's parasitics and the
-# constraints of each mode and corner, then time every level, mode and corner from the hand-off alone
-# The partition's views are the ones that the top's sign-off read, and each view that a sign-off run read must still
-# have its bytes. Each SDC names the port budgets' reference registers that sign-off counted from, resolved first in
-# timer sessions of their own, and the check compares the hand-off's slack with sign-off's figures (tools/handoff.mk).
-# The top is release 1.5's metal-only ECO, handed off as rtf_top_eco from its own layout and sign-off run, unless
-# TOP_RESULT=1.4 names run top-30's. The HANDOFF_TOP_* variables of tools/handoff.mk name its files, and the layout
-# must be the one that its run read. Each level's spare table marks the spares that its layout uses.
-# Give the runs' names and commit when the build came from another checkout.
+# constraints of each grade, mode and corner, then time every level, grade, mode and corner from the hand-off alone
+# Both grades sign off one layout a level, so a level hands off one set of views and one SDC a grade, mode and corner,
+# named after the grade's sign-off configuration: LEVEL_MODE_CORNER.sdc at 1.125 GHz (clk_core 888.9 ps) and
+# LEVEL_1250_MODE_CORNER.sdc at 1.25 GHz (800 ps), as in the integration notes. Each SDC sets timing_mode and
+# core_period_ps itself and names the port budgets' reference registers that the grade's sign-off counted from,
+# resolved first in timer sessions of their own, and the check compares the hand-off's slack with each grade's
+# sign-off figures (tools/handoff.mk). The partition's views are the ones that the top's sign-off read, each view that
+# a sign-off run read must still have its bytes, and both grades' runs must have read the layout. Each level's spare
+# table marks the spares that its layout uses. The runs' names are those of tools/targets.mk unless given here; give
+# them and the commit when the build came from another checkout.
 include tools/handoff.mk
 HANDOFF = build/handoff
-HANDOFF_PARTITION_RUN ?= partition-8
-HANDOFF_ECO_RUN ?= eco-6
-HANDOFF_TOP_RUN ?= $(call handoff_for_top,$(HANDOFF_ECO_RUN),top-30)
+HANDOFF_PARTITION_RUN ?= $(SIGNOFF_RUN_rtf_partition)
+HANDOFF_PARTITION_1250_RUN ?= $(SIGNOFF_RUN_rtf_partition_1250)
+HANDOFF_TOP_RUN ?= $(SIGNOFF_RUN_rtf_top)
+HANDOFF_TOP_1250_RUN ?= $(SIGNOFF_RUN_rtf_top_1250)
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12)
-HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json \
-  --judged $(HANDOFF_TOP_RUN)=$(HANDOFF_TOP_SIGNOFF)/report.json
-HANDOFF_PARTITION_SOURCES = --netlist build/rtf_partition/final.v --layout build/rtf_partition/final.def \
-  --views build/rtf_partition/views --parasitics build/signoff/rtf_partition/parasitics \
-  --signoff-timing build/signoff/rtf_partition/timing
-HANDOFF_TOP_SOURCES = --netlist $(HANDOFF_TOP_NETLIST) --layout $(HANDOFF_TOP_DEF) --views $(HANDOFF_TOP_VIEWS) \
-  --parasitics $(HANDOFF_TOP_PARASITICS) --signoff-timing $(HANDOFF_TOP_SIGNOFF)/timing
-HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_NETLIST) $(HANDOFF_TOP_DEF) \
-  $(addprefix $(HANDOFF_TOP_VIEWS)/rtf_top,.gds .lef _slow.lib _typical.lib _fast.lib) \
-  $(addprefix $(HANDOFF_TOP_PARASITICS)/,SS.spef TT.spef FF.spef) $(HANDOFF_TOP_SIGNOFF)/report.json
+handoff_run = $(HANDOFF_$(if $(filter rtf_top,$(1)),TOP,PARTITION)$(if $(filter 1250,$(2)),_1250)_RUN)
 
-# Collect one level: $(1) module, $(2) hand-off name, $(3) run, $(4) sources, $(5) folder, $(6) further options
-handoff_level = python3 scripts/handoff.py collect --level $(1) --name $(2) --run $(3) --commit $(HANDOFF_COMMIT) \
-  $(4) --constraints constraints --resolved $(HANDOFF_WORK)/$(2) --out $(5) $(HANDOFF_REPORTS) \
-  $(addprefix --lef ,$(HANDOFF_LEFS)) $(6)
+# Sources of a level's hand-off: $(1) level, $(2) netlist, $(3) layout, $(4) views folder, then each grade's run,
+# sign-off folder and references
+handoff_sources = --netlist $(2) --layout $(3) --views $(4) $(foreach grade,$(HANDOFF_GRADES), \
+  --grade $(grade)=$(call handoff_period,$(grade)) --run $(grade)=$(call handoff_run,$(1),$(grade)) \
+  --signoff $(grade)=$(call handoff_signoff,$(1),$(grade)) --resolved $(grade)=$(HANDOFF_WORK)/$(1)/$(grade))
+handoff_built = $(call handoff_sources,$(1),build/$(1)/final.v,build/$(1)/final.def,build/$(1)/views)
+
+# The other level's runs, whose reports name the views that they read: $(1) level
+handoff_judged = $(foreach grade,$(HANDOFF_GRADES), \
+  --judged $(call handoff_run,$(1),$(grade))=$(call handoff_signoff,$(1),$(grade))/report.json)
+
+# Collect one level: $(1) level, $(2) sources, $(3) folder, $(4) further options
+handoff_level = python3 scripts/handoff.py collect --level $(1) --commit $(HANDOFF_COMMIT) $(2) --constraints constraints \
+  --out $(3) $(addprefix --lef ,$(HANDOFF_LEFS)) $(4)
 handoff_make = $(MAKE) --no-print-directory -f tools/handoff.mk
 
-# Build the ECO's views first, or run top-30's with TOP_RESULT=1.4
-HANDOFF_TOP_PREREQUISITES ?= $(call handoff_for_top,eco-views,top-views)
+# Build both levels' views, then hand them off
+.PHONY: handoff-collect
+handoff: partition-views top-views
+	@$(MAKE) --no-print-directory handoff-collect
 
-handoff: partition-views $(HANDOFF_TOP_PREREQUISITES)
-	@echo "== hand-off views of rtf_partition (run $(HANDOFF_PARTITION_RUN)) and of rtf_top as $(HANDOFF_TOP_NAME)" \
-	  "(run $(HANDOFF_TOP_RUN))"
-	@missing="$(strip $(foreach file,$(HANDOFF_TOP_INPUTS),$(if $(wildcard $(file)),,$(file))))"; \
-	  test -z "$$missing" || { echo "handoff: FAIL $(HANDOFF_TOP_NAME): missing $$missing"; exit 1; }
+# Hand off the views that the build holds, building nothing
+handoff-collect:
+	@echo "== hand-off views of rtf_partition (runs $(HANDOFF_PARTITION_1250_RUN) at 1.25 GHz and" \
+	  "$(HANDOFF_PARTITION_RUN) at 1.125 GHz) and of rtf_top (runs $(HANDOFF_TOP_1250_RUN) and $(HANDOFF_TOP_RUN))"
 	rm -rf $(HANDOFF)
-	$(handoff_make) handoff-resolve HANDOFF_LEVEL=rtf_partition
-	$(call handoff_level,rtf_partition,rtf_partition,$(HANDOFF_PARTITION_RUN),$(HANDOFF_PARTITION_SOURCES), \
-	  $(HANDOFF)/rtf_partition)
-	$(handoff_make) handoff-resolve HANDOFF_LEVEL=$(HANDOFF_TOP_NAME)
-	$(call handoff_level,rtf_top,$(HANDOFF_TOP_NAME),$(HANDOFF_TOP_RUN),$(HANDOFF_TOP_SOURCES), \
-	  $(HANDOFF)/$(HANDOFF_TOP_NAME),--table flow/rtf_top/pin_order.csv --table flow/rtf_top/bump_plan.csv)
+	for level in $(HANDOFF_LEVELS); do \
+	  for grade in $(HANDOFF_GRADES); do \
+	    $(handoff_make) handoff-resolve HANDOFF_LEVEL=$$level HANDOFF_GRADE=$$grade || exit 1; \
+	  done; \
+	done
+	$(call handoff_level,rtf_partition,$(call handoff_built,rtf_partition),$(HANDOFF)/rtf_partition, \
+	  $(call handoff_judged,rtf_top))
+	$(call handoff_level,rtf_top,$(call handoff_built,rtf_top),$(HANDOFF)/rtf_top,$(call handoff_judged,rtf_partition) \
+	  --table flow/rtf_top/pin_order.csv --table flow/rtf_top/bump_plan.csv)
 	$(handoff_make) handoff-check HANDOFF_CHECK_FROM=$(HANDOFF) HANDOFF_CHECK_OUT=$(HANDOFF_WORK)/check
 
 # Show that the hand-off refuses the partition's final layout with its spare cells taken out
 # The copy is not the layout that sign-off read either, and the spare table is judged all the same, so both messages
 # must be there.
 HANDOFF_SPARE_FAULT ?= $(HANDOFF)_spare_fault
-handoff-spare-fault: HANDOFF_REPORTS = --judged $(HANDOFF_PARTITION_RUN)=build/signoff/rtf_partition/report.json
 handoff-spare-fault:
 	@echo "== hand-off from the partition's final layout without its spare cells, which must fail"
 	rm -rf $(HANDOFF_SPARE_FAULT) && mkdir -p $(HANDOFF_SPARE_FAULT)
@@ -205,10 +211,9 @@ handoff-spare-fault:
 	  > $(HANDOFF_SPARE_FAULT)/no_spares.def
 	grep -qE '^ +- spare_\S+ [A-Za-z]' build/rtf_partition/final.def
 	! grep -qE '^ +- spare_\S+ [A-Za-z]' $(HANDOFF_SPARE_FAULT)/no_spares.def
-	{ $(call handoff_level,rtf_partition,rtf_partition,$(HANDOFF_PARTITION_RUN), \
-	  $(subst build/rtf_partition/final.def,$(HANDOFF_SPARE_FAULT)/no_spares.def,$(HANDOFF_PARTITION_SOURCES)), \
-	  $(HANDOFF_SPARE_FAULT)/rtf_partition); echo $$? > $(HANDOFF_SPARE_FAULT)/status; } \
-	  | tee $(HANDOFF_SPARE_FAULT)/collect.log
+	{ $(call handoff_level,rtf_partition,$(call handoff_sources,rtf_partition,build/rtf_partition/final.v, \
+	  $(HANDOFF_SPARE_FAULT)/no_spares.def,build/rtf_partition/views),$(HANDOFF_SPARE_FAULT)/rtf_partition); \
+	  echo $$? > $(HANDOFF_SPARE_FAULT)/status; } | tee $(HANDOFF_SPARE_FAULT)/collect.log
 	test "$$(cat $(HANDOFF_SPARE_FAULT)/status)" -eq 1
 	grep -q "^handoff: FAIL rtf_partition: .*/no_spares.def has no spare_ component, so there is no spare cell table" \
 	  $(HANDOFF_SPARE_FAULT)/collect.log
@@ -219,17 +224,18 @@ handoff-spare-fault:
 
 # Show that the hand-off fails on a missing Liberty view, on an abstract that the top's sign-off did not read, on a
 # layout that the level's sign-off did not read and on a layout without spare cells, and that its timing check fails on
-# an SDC whose reference register was moved and on a missing SDC
-# The collection reads the references that 'make handoff' resolved, and the timing faults change a copy of its hand-off.
+# an SDC whose reference register was moved, on a missing SDC and on the other grade's SDC
+# The collection reads the references that 'make handoff' resolved, and the timing faults change a copy of its hand-off
+# at 1.125 GHz.
 HANDOFF_FAULT ?= $(HANDOFF)_fault
-HANDOFF_FAULT_SOURCES = --netlist $(HANDOFF_FAULT)/build/rtf_partition/final.v --layout build/rtf_partition/final.def \
-  --views $(HANDOFF_FAULT)/build/rtf_partition/views --parasitics build/signoff/rtf_partition/parasitics \
-  --signoff-timing build/signoff/rtf_partition/timing
+HANDOFF_FAULT_SOURCES = $(call handoff_sources,rtf_partition,$(HANDOFF_FAULT)/build/rtf_partition/final.v, \
+  build/rtf_partition/final.def,$(HANDOFF_FAULT)/build/rtf_partition/views)
+HANDOFF_FAULT_TIMING = $(HANDOFF_FAULT)/timing/rtf_partition
 # The partition's earliest clk_core register at SS in run partition-8, 5.2 ps before the reference register that
 # sign-off chose
 HANDOFF_FAULT_PIN ?= u_fence_index.compare_above\\[22\\]$$_DFFE_PP_/CLK
 handoff-fault: handoff-spare-fault
-	@test -f $(HANDOFF_WORK)/rtf_partition/func/slow.ref -a -f $(HANDOFF)/rtf_partition/MANIFEST.csv || \
+	@test -f $(HANDOFF_WORK)/rtf_partition/1125/func/slow.ref -a -f $(HANDOFF)/rtf_partition/MANIFEST.csv || \
 	  { echo "handoff-fault: run make handoff first, for its references and its hand-off"; exit 1; }
 	@echo "== hand-off without the typical view, then with a changed abstract, then from the placed layout, each of" \
 	  "which must fail"
@@ -237,8 +243,8 @@ handoff-fault: handoff-spare-fault
 	for file in build/rtf_partition/views/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT)/build/rtf_partition/views/; done
 	ln -s $$(realpath build/rtf_partition/final.v) $(HANDOFF_FAULT)/build/rtf_partition/final.v
 	rm $(HANDOFF_FAULT)/build/rtf_partition/views/rtf_partition_typical.lib
-	{ $(call handoff_level,rtf_partition,rtf_partition,$(HANDOFF_PARTITION_RUN),$(HANDOFF_FAULT_SOURCES), \
-	  $(HANDOFF_FAULT)/missing); echo $$? > $(HANDOFF_FAULT)/missing.status; } | tee $(HANDOFF_FAULT)/missing.log
+	{ $(call handoff_level,rtf_partition,$(HANDOFF_FAULT_SOURCES),$(HANDOFF_FAULT)/missing,$(call \
+	  handoff_judged,rtf_top)); echo $$? > $(HANDOFF_FAULT)/missing.status; } | tee $(HANDOFF_FAULT)/missing.log
 	test "$$(cat $(HANDOFF_FAULT)/missing.status)" -eq 1
 	grep -q "^handoff: FAIL rtf_partition: 1 views missing: .*rtf_partition_typical.lib" $(HANDOFF_FAULT)/missing.log
 	ln -s $$(realpath build/rtf_partition/views/rtf_partition_typical.lib) $(HANDOFF_FAULT)/build/rtf_partition/views/
@@ -246,32 +252,36 @@ handoff-fault: handoff-spare-fault
 	sed 's/^END LIBRARY/# changed after sign-off\nEND LIBRARY/' build/rtf_partition/views/rtf_partition.lef \
 	  > $(HANDOFF_FAULT)/build/rtf_partition/views/rtf_partition.lef
 	! cmp -s build/rtf_partition/views/rtf_partition.lef $(HANDOFF_FAULT)/build/rtf_partition/views/rtf_partition.lef
-	{ $(call handoff_level,rtf_partition,rtf_partition,$(HANDOFF_PARTITION_RUN),$(HANDOFF_FAULT_SOURCES), \
-	  $(HANDOFF_FAULT)/changed); echo $$? > $(HANDOFF_FAULT)/changed.status; } | tee $(HANDOFF_FAULT)/changed.log
+	{ $(call handoff_level,rtf_partition,$(HANDOFF_FAULT_SOURCES),$(HANDOFF_FAULT)/changed,$(call \
+	  handoff_judged,rtf_top)); echo $$? > $(HANDOFF_FAULT)/changed.status; } | tee $(HANDOFF_FAULT)/changed.log
 	test "$$(cat $(HANDOFF_FAULT)/changed.status)" -eq 1
 	grep -q "^handoff: FAIL rtf_partition: rtf_partition.lef differs from build/rtf_partition/views/rtf_partition.lef" \
 	  $(HANDOFF_FAULT)/changed.log
-	{ $(call handoff_level,rtf_partition,rtf_partition,$(HANDOFF_PARTITION_RUN), \
-	  $(subst /final.def,/placed.def,$(HANDOFF_PARTITION_SOURCES)),$(HANDOFF_FAULT)/layout); \
-	  echo $$? > $(HANDOFF_FAULT)/layout.status; } | tee $(HANDOFF_FAULT)/layout.log
+	{ $(call handoff_level,rtf_partition,$(call handoff_sources,rtf_partition,build/rtf_partition/final.v, \
+	  build/rtf_partition/placed.def,build/rtf_partition/views),$(HANDOFF_FAULT)/layout,$(call \
+	  handoff_judged,rtf_top)); echo $$? > $(HANDOFF_FAULT)/layout.status; } | tee $(HANDOFF_FAULT)/layout.log
 	test "$$(cat $(HANDOFF_FAULT)/layout.status)" -eq 1
 	grep -q "^handoff: FAIL rtf_partition: build/rtf_partition/placed.def (.*) is not the layout that sign-off run" \
 	  $(HANDOFF_FAULT)/layout.log
 	@echo "hand-off failed on the missing view, on the changed abstract and on the placed layout, as it must"
-	@echo "== hand-off timing with func's reference at SS moved to another register and without bist's SDC at FF," \
-	  "each of which must fail"
-	mkdir -p $(HANDOFF_FAULT)/timing/rtf_partition
-	for file in $(HANDOFF)/rtf_partition/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT)/timing/rtf_partition/; done
-	rm $(HANDOFF_FAULT)/timing/rtf_partition/rtf_partition_func_slow.sdc $(HANDOFF_FAULT)/timing/rtf_partition/rtf_partition_bist_fast.sdc
-	sed -E 's|(-reference_pin \[get_pins \{)[^}]*(\}\])|\1$(HANDOFF_FAULT_PIN)\2|' $(HANDOFF)/rtf_partition/rtf_partition_func_slow.sdc \
-	  > $(HANDOFF_FAULT)/timing/rtf_partition/rtf_partition_func_slow.sdc
-	! cmp -s $(HANDOFF)/rtf_partition/rtf_partition_func_slow.sdc $(HANDOFF_FAULT)/timing/rtf_partition/rtf_partition_func_slow.sdc
+	@echo "== hand-off timing at 1.125 GHz with func's reference at SS moved to another register, without bist's SDC" \
+	  "at FF and with the 1.25 GHz SDC in place of func's at FF, each of which must fail"
+	mkdir -p $(HANDOFF_FAULT_TIMING)
+	for file in $(HANDOFF)/rtf_partition/*; do ln -s $$(realpath $$file) $(HANDOFF_FAULT_TIMING)/; done
+	rm $(HANDOFF_FAULT_TIMING)/rtf_partition_func_slow.sdc $(HANDOFF_FAULT_TIMING)/rtf_partition_bist_fast.sdc \
+	  $(HANDOFF_FAULT_TIMING)/rtf_partition_func_fast.sdc
+	sed -E 's|(-reference_pin \[get_pins \{)[^}]*(\}\])|\1$(HANDOFF_FAULT_PIN)\2|' \
+	  $(HANDOFF)/rtf_partition/rtf_partition_func_slow.sdc > $(HANDOFF_FAULT_TIMING)/rtf_partition_func_slow.sdc
+	! cmp -s $(HANDOFF)/rtf_partition/rtf_partition_func_slow.sdc $(HANDOFF_FAULT_TIMING)/rtf_partition_func_slow.sdc
+	cp $(HANDOFF)/rtf_partition/rtf_partition_1250_func_fast.sdc $(HANDOFF_FAULT_TIMING)/rtf_partition_func_fast.sdc
 	{ $(handoff_make) handoff-check HANDOFF_CHECK_FROM=$(HANDOFF_FAULT)/timing HANDOFF_CHECK_OUT=$(HANDOFF_FAULT)/timing_check \
-	  HANDOFF_CHECK_LEVELS=rtf_partition HANDOFF_CHECK_MODES='func bist' HANDOFF_CHECK_CORNERS='slow fast'; \
-	  echo $$? > $(HANDOFF_FAULT)/timing.status; } | tee $(HANDOFF_FAULT)/timing.log
+	  HANDOFF_CHECK_LEVELS=rtf_partition HANDOFF_CHECK_GRADES=1125 HANDOFF_CHECK_MODES='func bist' \
+	  HANDOFF_CHECK_CORNERS='slow fast'; echo $$? > $(HANDOFF_FAULT)/timing.status; } | tee $(HANDOFF_FAULT)/timing.log
 	test "$$(cat $(HANDOFF_FAULT)/timing.status)" -ne 0
-	grep -q "^HANDOFF TIMING FAIL: .*rtf_partition func slow: hold " $(HANDOFF_FAULT)/timing.log
-	grep -q "^HANDOFF TIMING FAIL: .*rtf_partition bist fast: session failed .*rtf_partition_bist_fast.sdc is missing" \
+	grep -q "^HANDOFF TIMING FAIL: .*rtf_partition 1125 func slow: hold " $(HANDOFF_FAULT)/timing.log
+	grep -q "^HANDOFF TIMING FAIL: .*rtf_partition 1125 bist fast: session failed .*rtf_partition_bist_fast.sdc is missing" \
 	  $(HANDOFF_FAULT)/timing.log
-	test "$$(grep -cE '^rtf_partition +(func +fast|bist +slow) .* ok$$' $(HANDOFF_FAULT)/timing.log)" -eq 2
-	@echo "hand-off timing failed on the moved reference and on the missing SDC, as it must"
+	grep -q "^HANDOFF TIMING FAIL: .*rtf_partition 1125 func fast: session failed .*rtf_partition_func_fast.sdc sets core_period_ps to 800, not the grade's 888.9 ps" \
+	  $(HANDOFF_FAULT)/timing.log
+	test "$$(grep -cE '^rtf_partition +1125 +bist +slow .* ok$$' $(HANDOFF_FAULT)/timing.log)" -eq 1
+	@echo "hand-off timing failed on the moved reference, on the missing SDC and on the other grade's SDC, as it must"

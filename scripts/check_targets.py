@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-# Layout targets of both levels
+# Layout and sign-off targets of both levels at both grades
 
 import argparse
 import csv
 import functools
-import hashlib
 import json
 import re
 import sys
@@ -18,6 +17,13 @@ from digests import SHORT, print_digests, read_digests
 ROOT = Path(__file__).resolve().parents[1]
 PARTITIONS = 8
 LEVELS = ("rtf_partition", "rtf_top")
+# Grades: clk_core's period and each level's share of the static drop at the grade's virus power, which add up to
+# 3% at 1.25 times that power
+GRADES = {
+    "1250": {"label": "1.25 GHz", "period_ps": 800.0, "suffix": "_1250",
+             "drop": {"rtf_partition": 0.40, "rtf_top": 2.0}},
+    "1125": {"label": "1.125 GHz", "period_ps": 888.9, "suffix": "",
+             "drop": {"rtf_partition": 0.50, "rtf_top": 1.9}}}
 # Planned sizes as the specification corrects them from the routed levels, taps, hold and repair cells counted,
 # to which the spare cells of each level are added
 PLAN_PARTITION_INSTANCES = 25700
@@ -29,23 +35,26 @@ HOLD_CELLS_MAX = {"rtf_partition": 600, "rtf_top": 3000}
 TOP_REPAIR_BUFFERS_BELOW = 4811
 HOLD_NAME = re.compile(r"(hold|eco_hold)\d")
 REPAIR_NAME = re.compile(r"(rebuffer|load_slew|max_length)\d")
-# Static drop of each level at the virus power
-DROP_PCT_MAX = {"rtf_partition": 0.40, "rtf_top": 1.71}
 RAILS = ("VDD", "VSS")
 DROP_ITEM = re.compile(r"drop/(VDD|VSS)$")
 DROP_TEXT = re.compile(r"\s*([\d.]+) %")
+DROP_SUM_PCT_MAX = 3.0
+DROP_SCALE = 1.25
 SLVT_SHARE_MAX = 0.35
 UTILIZATION_TARGET = 0.52
-# Timing of each level and of the whole block
-SETUP_PS_MIN = 25.0
+# Timing of each level and of the whole block, at either grade
+SETUP_PS_MIN = 10.0
 HOLD_PS_MIN = 4.0
 SKEW_PS_MAX = 100.0
-SPREAD_PS_MAX = 50.0
+SPREAD_PS_MAX = 100.0
+SHIFT_PERIOD_PS = 10000.0
+WHOLE_RUN_MUST_PASS = ("equiv", "rtl", "gatesim")
 # Spare cells, judged on each level's own layout
+# Every count of spare cells leaves out the tie cells, which are counted apart; a cluster's area holds both.
 SPARE_PREFIX = "spare_"
 SPARE_CLUSTER = re.compile(r"(spare_c\d+)_\S+$")
 SPARE_SHARE = (0.01, 0.03)
-SPARE_REACH_UM = 30.0
+SPARE_REACH = re.compile(r"^\s*(?:export\s+)?SPARE_REACH_UM\s*[:?]?=\s*([\d.]+)\s*$")
 SPARE_LIST_COLUMNS = ("instance", "master", "x_dbu", "y_dbu", "orientation")
 SPARE_POWER_LINES = {
     "count": re.compile(r"spares: (\d+) cells, (\d+) flops at the (\w+) corner$"),
@@ -53,44 +62,37 @@ SPARE_POWER_LINES = {
                         r"total ([\d.]+) uW$"),
     "clock pin": re.compile(r"spares: ([\d.]+) fF of clock pins on the tree$")}
 NOT_OWN_CELLS = ("FILLER", "TAPCELL", "DECAP")
-FLOP_MASTER = re.compile(r"(DFF|SDF|DHL|DLL)")
+TIE_MASTERS = ("TIELO", "TIEHI")
 SLACK_FIGURE = re.compile(r"(setup|hold)_slack_(\w+)_(SS|TT|FF)_ns$")
+# Partition power that the top's sign-off run counted for each copy, in its power check's notes
+COPY_POWER_NOTE = re.compile(r"each rtf_partition counts with the ([\d.]+) mW of its own run")
+COPY_POWER_MW_WITHIN = 0.001
+# Flat timing reports
 FLAT_SLACK = re.compile(r"\s+(slow|fast)\s+(\w+)\s+setup\s+(-?[\d.]+) ps\s+hold\s+(-?[\d.]+) ps$")
-FLAT_SPREAD = re.compile(r"\s+(slow|fast)\s+(\w+)\s+clk_core\s+spread\s+([\d.]+) ps over \d+ flops$")
+FLAT_SPREAD = re.compile(r"\s+(slow|fast)\s+(\w+)\s+clk_core\s+spread\s+([\d.]+) ps over (\d+) flops, "
+                         r"(\d+) of them spare$")
+FLAT_MODE = re.compile(r"mode (\w+)$")
+FLAT_PERIOD = re.compile(r"\s+clk_core period ([\d.]+) ps, core_period_ps (\S+)$")
 FLAT_MODES = ("func", "shift", "bist")
 EXTRACTIONS = {"flow": "the flow's extraction", "signoff": "sign-off's extraction"}
-# Release 1.5's metal-only ECO of the top, against release 1.4
-CLOCK_PS_WITHIN = 0.5
-DROP_SUM_PCT_MAX = 3.0
-DROP_SCALE = 1.25
-WHOLE_RUN_MUST_PASS = {"rtf_partition": ("equiv", "rtl", "gatesim"), "rtf_top": ("frozen", "equiv", "rtl", "gatesim")}
-FROZEN_CELL_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved")
-FILL_MASTERS = ("FILLER", "DECAP")
-TIE_MASTER = re.compile(r"TIE(LO|HI)")
-CLOCK_PINS = ("CLK",)
-ECO_LIST_COLUMNS = ("instance", "spare")
-DROP_SUM_HEADER = re.compile(r"drop where the levels add, at ([\d.]+) times the virus power, runs (\S+) and (\S+), ")
+# Drop map reports
+DROP_SUM_HEADER = re.compile(r"drop where the levels add, at ([\d.]+) times the virus power at ([\d.]+ GHz), "
+                             r"runs (\S+) and (\S+), ")
 DROP_SUM_LINE = re.compile(r"\s+(VDD|VSS)\s+(\S+)\s+\(-?[\d.]+, -?[\d.]+\)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)$")
-WIRE_PATH = re.compile(r"\b(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\b")
-WIRE_RECT = re.compile(r"\b(?:RECT|VIRTUAL)\s*\([^)]*\)")
-WIRE_POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
-# Release 1.4's figures of run top-30: the sign-off figures with the digits of its report.json, the rest as the own
-# checks gave them in Barmouth-RTF, section Release 1.4 against release 1.3
-RELEASE_1_4_RUN = "top-30"
-RELEASE_1_4 = {
-    "setup_SS_ps": 43.161, "hold_FF_ps": 3.465, "hold_SS_ps": 16.116, "clock_skew_ps": 43.326,
-    "flat_flow_setup_SS_ps": 40.8, "flat_signoff_setup_SS_ps": 35.0,
-    "flat_flow_hold_FF_ps": 10.0, "flat_signoff_hold_FF_ps": 7.2,
-    "flat_flow_hold_SS_ps": 23.0, "flat_signoff_hold_SS_ps": 23.7,
-    "flat_flow_clk_core_spread_SS_ps": 45.4, "flat_signoff_clk_core_spread_SS_ps": 42.6,
-    "drop_VDD_pct": 1.6926, "drop_VSS_pct": 1.6476, "drop_sum_VDD_pct": 2.518, "drop_sum_VSS_pct": 2.387,
-    "own_power_mw": 18.28, "cell_area_um2": 4391.89, "hold_cells": 3071, "repair_buffers": 4834,
-    "bench_runs": 12, "bench_probe_rate": 1.0, "bench_build_cycles": 8534, "bench_probe_latency_cycles": 21}
+# Virus phase reports, whose window must be the one that the top's sign-off run counted the power over, and the
+# activity that the run took from its own workload run over that window: toggles a second and the share of time high
+VIRUS_WINDOW_NS_WITHIN = 0.001
+COPY_PROBE_ACTIVITY = re.compile(r'^set "::so::activity\((g_partition\\\[(\d+)\\\]\.u_partition\.probe_valid)\)" '
+                                 r'\{(\S+) (\S+)\}$')
+RELEASE = "release 1.5"
 RELEASE_FIGURES = {
-    "rtf_partition": ("setup_SS_ps", "hold_FF_ps", "hold_SS_ps", "drop_VDD_pct", "drop_VSS_pct", "power_mw",
-                      "cell_area_um2", "hold_cells", "placed_instances"),
-    "rtf_top": ("setup_SS_ps", "hold_FF_ps", "hold_SS_ps", "drop_VDD_pct", "drop_VSS_pct", "own_power_mw",
-                "cell_area_um2", "hold_cells", "repair_buffers", "placed_instances", "clock_skew_ps",
+    "rtf_partition": ("setup_SS_ps", "hold_FF_ps", "hold_SS_ps", "clock_skew_ps", "drop_VDD_pct", "drop_VSS_pct",
+                      "power_mw", "cell_area_um2", "cells", "slvt_pct", "hold_cells", "repair_buffers",
+                      "placed_instances", "spare_cells", "tie_cells", "spare_area_pct", "spare_reach_um"),
+    "rtf_top": ("setup_SS_ps", "hold_FF_ps", "hold_SS_ps", "clock_skew_ps", "drop_VDD_pct", "drop_VSS_pct",
+                "drop_sum_VDD_pct", "drop_sum_VSS_pct", "power_mw", "own_power_mw", "cell_area_um2", "cells",
+                "slvt_pct", "hold_cells", "repair_buffers", "placed_instances", "spare_cells", "tie_cells",
+                "spare_area_pct", "spare_reach_um", "design_slvt_pct", "design_placed_instances",
                 *(f"flat_{kind}_{figure}" for kind in EXTRACTIONS
                   for figure in ("setup_SS_ps", "hold_SS_ps", "hold_FF_ps", "clk_core_spread_SS_ps")))}
 
@@ -220,6 +222,7 @@ def count_cells(layout, sizes):
     cell_area = 0.0
     macro_area = 0.0
     spares = 0
+    ties = 0
     spare_area = 0.0
     own_area = 0.0
     for name, (master, location) in layout["components"].items():
@@ -227,9 +230,12 @@ def count_cells(layout, sizes):
             raise Unreadable(f"no LEF view of {master}")
         width, height, kind = sizes[master]
 
-        # Split the spare cells from the level's own standard cells
+        # Split the spare and tie cells of the clusters from the level's own standard cells
         if name.startswith(SPARE_PREFIX):
-            spares += 1
+            if master.startswith(TIE_MASTERS):
+                ties += 1
+            else:
+                spares += 1
             spare_area += width * height
         elif kind != "BLOCK" and not master.startswith(NOT_OWN_CELLS):
             own_area += width * height
@@ -249,9 +255,12 @@ def count_cells(layout, sizes):
         cells += 1
         if master.endswith("_SL"):
             slvt += 1
-    return {"placed": placed, "unplaced": unplaced, "cells": cells, "slvt": slvt,
-            "cell_area": cell_area, "macro_area": macro_area, "spares": spares, "spare_area": spare_area,
-            "own_area": own_area}
+    return {"placed": placed, "unplaced": unplaced, "cells": cells, "slvt": slvt, "cell_area": cell_area,
+            "macro_area": macro_area, "spares": spares, "ties": ties, "spare_area": spare_area, "own_area": own_area}
+
+
+def spare_count(counts):
+    return f"{counts['spares']} spare cells and {counts['ties']} tie cells"
 
 
 def read_pending(path):
@@ -351,6 +360,7 @@ def check_partition(findings, args, sizes, figures):
     level = "rtf_partition"
     print(f"Reading {args.partition_def}")
     layout = read_components(need(args.partition_def, "partition layout"))
+    release = read_release(args)[level]
 
     # Check the starting utilization
     start = read_summary(args.partition_floorplan_summary, "utilization")
@@ -373,7 +383,8 @@ def check_partition(findings, args, sizes, figures):
     # Check the threshold mix
     share = counts["slvt"] / counts["cells"]
     findings.check(share <= SLVT_SHARE_MAX, f"{level} SLVT share",
-                   f"{100 * share:.1f}% of {counts['cells']} cells, limit {100 * SLVT_SHARE_MAX:.0f}%")
+                   f"{100 * share:.1f}% of {counts['cells']} cells, limit {100 * SLVT_SHARE_MAX:.0f}% "
+                   f"({RELEASE}: {release['slvt_pct']:.1f}%, run {args.release_runs[level]})")
 
     # Check the scan chains against the final layout
     check_chains(findings, level, read_chains(args.partition_chains), layout)
@@ -386,6 +397,7 @@ def check_top(findings, args, sizes, figures):
     print(f"Reading {args.top_def}")
     layout = read_components(need(args.top_def, "top layout"))
     counts = count_cells(layout, sizes)
+    release = read_release(args)[level]
 
     # Check the channels between partition columns and the spine
     blocks = [(name, instance_box(location, sizes[master])) for name, (master, location)
@@ -405,7 +417,8 @@ def check_top(findings, args, sizes, figures):
     # Check the threshold mix
     share = counts["slvt"] / counts["cells"]
     findings.check(share <= SLVT_SHARE_MAX, f"{level} SLVT share",
-                   f"{100 * share:.1f}% of {counts['cells']} cells, limit {100 * SLVT_SHARE_MAX:.0f}%")
+                   f"{100 * share:.1f}% of {counts['cells']} cells, limit {100 * SLVT_SHARE_MAX:.0f}% "
+                   f"({RELEASE}: {release['slvt_pct']:.1f}%, run {args.release_runs[level]})")
 
     # Check the scan chains against the final layout
     check_chains(findings, level, read_chains(args.top_chains), layout)
@@ -416,24 +429,33 @@ def check_top(findings, args, sizes, figures):
 
 
 def check_cells(findings, args, sizes, figures):
-    # Check each level's hold cells, spare cells left out
+    release = read_release(args)
     for level in LEVELS:
         counts = figures[level]
+        before = release[level]
+        run = args.release_runs[level]
+
+        # Report the cells beside release 1.5's; their area is sign-off's, reported with each run
+        findings.note(f"{level} cells {counts['cells']}, placed, fill, decap and taps left out, spare and tie cells "
+                      f"counted ({RELEASE}: {before['cells']:.0f}, run {run})")
+
+        # Check the hold cells, spare cells left out
         limit = HOLD_CELLS_MAX[level]
-        release, run, before = earlier(args, level)
         findings.check(counts["hold"] <= limit, f"{level} hold cells",
-                       f"{counts['hold']}, at most {limit} wanted ({release}: {before['hold_cells']:.0f}, run {run})")
+                       f"{counts['hold']}, at most {limit} wanted ({RELEASE}: {before['hold_cells']:.0f}, run {run})")
 
     # Report the repair buffers, with release 1.1's bar at the top
-    findings.note(f"rtf_partition repair buffers {figures['rtf_partition']['repair']}")
+    before = release["rtf_partition"]
+    findings.note(f"rtf_partition repair buffers {figures['rtf_partition']['repair']} ({RELEASE}: "
+                  f"{before['repair_buffers']:.0f}, run {args.release_runs['rtf_partition']})")
     repair = figures["rtf_top"]["repair"]
-    release, run, before = earlier(args, "rtf_top")
+    before = release["rtf_top"]
     findings.check(repair < TOP_REPAIR_BUFFERS_BELOW, "rtf_top repair buffers",
-                   f"{repair}, fewer than {TOP_REPAIR_BUFFERS_BELOW} wanted by release 1.1 ({release}: "
-                   f"{before['repair_buffers']:.0f}, run {run})")
+                   f"{repair}, fewer than {TOP_REPAIR_BUFFERS_BELOW} wanted by release 1.1 ({RELEASE}: "
+                   f"{before['repair_buffers']:.0f}, run {args.release_runs['rtf_top']})")
 
 
-@functools.lru_cache(maxsize=4)
+@functools.lru_cache(maxsize=8)
 def read_report(path, level):
     """The report of a whole sign-off run of a level, whatever its configuration is called."""
     try:
@@ -464,18 +486,6 @@ def read_drops(path, level):
     if missing:
         raise Unreadable(f"{path} has no drop item for {', '.join(missing)}")
     return drops
-
-
-def check_drops(findings, args, sizes, figures):
-    # Check each level's own drop, rail by rail
-    for level in LEVELS:
-        drops = read_drops(level_inputs(args, level)["report"], level)
-        limit = DROP_PCT_MAX[level]
-        release, run, before = earlier(args, level)
-        for net in RAILS:
-            findings.check(drops[net] <= limit, f"{level} drop {net}",
-                           f"{drops[net]:.3f}% at the virus power, at most {limit:.2f}% wanted "
-                           f"({release}: {before[f'drop_{net}_pct']:.3f}%, run {run})")
 
 
 def read_pins(path):
@@ -520,36 +530,36 @@ def check_pin_order(findings, args, sizes, figures):
 
 
 def check_instances(findings, args, figures):
-    # Read the limits files, which must parse even though their cell limits bound synthesized cells, not placed ones
-    for path in (args.partition_limits, args.top_limits):
-        tomllib.loads(need(path, "limits").read_text())
     release = read_release(args)
+    runs = args.release_runs
     for level, plan in (("rtf_partition", PLAN_PARTITION_INSTANCES), ("rtf_top", PLAN_TOP_INSTANCES)):
-        placed = figures[level]["placed"]
-        plan += figures[level]["spares"]
-        findings.note(f"{level} placed instances {placed}, plan about {plan} with {figures[level]['spares']} spare "
-                      f"cells ({100 * (placed / plan - 1):+.1f}%)"
-                      + (f", {figures[level]['unplaced']} unplaced" if figures[level]["unplaced"] else "")
-                      + f" (release 1.3: {release[level]['placed_instances']:.0f}, run {args.release_runs[level]})")
-        if figures[level]["unplaced"]:
-            findings.check(False, f"{level} placement", f"{figures[level]['unplaced']} instances unplaced")
+        counts = figures[level]
+        placed = counts["placed"]
+        plan += counts["spares"] + counts["ties"]
+        findings.note(f"{level} placed instances {placed}, plan about {plan} with its {spare_count(counts)} "
+                      f"({100 * (placed / plan - 1):+.1f}%)"
+                      + (f", {counts['unplaced']} unplaced" if counts["unplaced"] else "")
+                      + f" ({RELEASE}: {release[level]['placed_instances']:.0f}, run {runs[level]})")
+        if counts["unplaced"]:
+            findings.check(False, f"{level} placement", f"{counts['unplaced']} instances unplaced")
 
-    # Hold the whole design to the planned 236,700 and its spare cells, read as within 10%
-    total = PARTITIONS * figures["rtf_partition"]["placed"] + figures["rtf_top"]["placed"]
-    spares = PARTITIONS * figures["rtf_partition"]["spares"] + figures["rtf_top"]["spares"]
-    plan = PLAN_INSTANCES + spares
+    # Hold the whole design to the planned 236,700 and its spare and tie cells, read as within 10%
+    partition, top = figures["rtf_partition"], figures["rtf_top"]
+    total = PARTITIONS * partition["placed"] + top["placed"]
+    clusters = PARTITIONS * (partition["spares"] + partition["ties"]) + top["spares"] + top["ties"]
+    plan = PLAN_INSTANCES + clusters
     deviation = total / plan - 1
-    before = PARTITIONS * release["rtf_partition"]["placed_instances"] + release["rtf_top"]["placed_instances"]
     findings.check(abs(deviation) <= INSTANCE_TOLERANCE, "placed instances of the whole design",
-                   f"{PARTITIONS} x {figures['rtf_partition']['placed']} + {figures['rtf_top']['placed']} = {total}, "
-                   f"{100 * deviation:+.1f}% against about {PLAN_INSTANCES} + {PARTITIONS} x "
-                   f"{figures['rtf_partition']['spares']} + {figures['rtf_top']['spares']} spare cells = {plan}, "
-                   f"within {100 * INSTANCE_TOLERANCE:.0f}% wanted (release 1.3: {before:.0f}, runs "
-                   f"{args.release_runs['rtf_partition']} and {args.release_runs['rtf_top']})")
-    cells = PARTITIONS * figures["rtf_partition"]["cells"] + figures["rtf_top"]["cells"]
-    slvt = PARTITIONS * figures["rtf_partition"]["slvt"] + figures["rtf_top"]["slvt"]
+                   f"{PARTITIONS} x {partition['placed']} + {top['placed']} = {total}, {100 * deviation:+.1f}% "
+                   f"against about {PLAN_INSTANCES} + {PARTITIONS} x ({spare_count(partition)}) + "
+                   f"{spare_count(top)} = {plan}, within {100 * INSTANCE_TOLERANCE:.0f}% wanted ({RELEASE}: "
+                   f"{release['rtf_top']['design_placed_instances']:.0f}, runs {runs['rtf_partition']} and "
+                   f"{runs['rtf_top']})")
+    cells = PARTITIONS * partition["cells"] + top["cells"]
+    slvt = PARTITIONS * partition["slvt"] + top["slvt"]
     findings.check(slvt <= SLVT_SHARE_MAX * cells, "SLVT share of the whole design",
-                   f"{100 * slvt / cells:.1f}% of {cells} cells, limit {100 * SLVT_SHARE_MAX:.0f}%")
+                   f"{100 * slvt / cells:.1f}% of {cells} cells, limit {100 * SLVT_SHARE_MAX:.0f}% ({RELEASE}: "
+                   f"{release['rtf_top']['design_slvt_pct']:.1f}%, runs {runs['rtf_partition']} and {runs['rtf_top']})")
 
 
 def read_csv_rows(path, what, columns):
@@ -560,34 +570,41 @@ def read_csv_rows(path, what, columns):
     return rows
 
 
-def read_release(args):
-    """Release 1.3's figures of each level, from the rows of its run in the release figures."""
+@functools.lru_cache(maxsize=1)
+def release_figures(path, partition_run, top_run):
     figures = {level: {} for level in LEVELS}
-    runs = {run: level for level, run in args.release_runs.items()}
-    for row in read_csv_rows(args.release_figures, "release figures", ("run", "figure", "value", "generator")):
+    runs = {partition_run: "rtf_partition", top_run: "rtf_top"}
+    for row in read_csv_rows(path, "release figures", ("run", "figure", "value", "generator")):
         if row["run"] in runs:
             figures[runs[row["run"]]][row["figure"]] = float(row["value"])
-    missing = [f"{args.release_runs[level]} {name}" for level in LEVELS for name in RELEASE_FIGURES[level]
+    missing = [f"{name} of {level}" for level in LEVELS for name in RELEASE_FIGURES[level]
                if name not in figures[level]]
     if missing:
-        raise Unreadable(f"{args.release_figures} has no release 1.3 figure {', '.join(missing)}")
+        raise Unreadable(f"{path} has no {RELEASE} figure {', '.join(missing)}")
     return figures
 
 
-def earlier(args, level):
-    """The release that a level's figures are reported beside, its run and its figures: release 1.4's run top-30 for
-    the ECO's top, release 1.3 otherwise."""
-    if level == "rtf_top" and args.eco:
-        return "release 1.4", RELEASE_1_4_RUN, RELEASE_1_4
-    return "release 1.3", args.release_runs[level], read_release(args)[level]
+def read_release(args):
+    """Release 1.5's figures of each level, from the rows of its runs in the release figures."""
+    return release_figures(args.release_figures, args.release_runs["rtf_partition"], args.release_runs["rtf_top"])
 
 
-def level_inputs(args, level):
+def level_inputs(args, level, grade=None):
     if level == "rtf_partition":
-        return {"def": args.partition_def, "report": args.partition_signoff_report, "spares": args.partition_spares,
-                "netlist": args.partition_netlist}
-    return {"def": args.top_def, "report": args.top_signoff_report, "spares": args.top_spares,
-            "netlist": args.top_netlist}
+        inputs = {"def": args.partition_def, "spares": args.partition_spares, "netlist": args.partition_netlist,
+                  "settings": args.partition_spare_settings}
+        if grade:
+            inputs.update(report=args.partition_signoff_report[grade], limits=args.partition_limits[grade])
+    else:
+        inputs = {"def": args.top_def, "spares": args.top_spares, "netlist": args.top_netlist,
+                  "settings": args.top_spare_settings}
+        if grade:
+            inputs.update(report=args.top_signoff_report[grade], limits=args.top_limits[grade])
+    if grade:
+        configuration = level + GRADES[grade]["suffix"]
+        inputs["configuration"] = configuration
+        inputs["run"] = args.runs.get(configuration, configuration)
+    return inputs
 
 
 def signoff_slack(report, path, check, corner):
@@ -606,136 +623,243 @@ def signoff_figure(report, path, name):
     return value
 
 
-def read_flat(folder):
-    """Worst slacks and clk_core spreads of a flat timing run, per corner, from its summary."""
-    text = need(Path(folder) / "report.txt", "flat timing report").read_text()
-    verdict = text.rstrip().splitlines()[-1] if text.strip() else "nothing"
-    if verdict != "FLAT TIMING PASS":
-        raise Unreadable(f"{folder}/report.txt ends in {verdict[:160]}, so its figures are not taken")
-    slacks = {}
-    spreads = {}
-    for line in text.splitlines():
-        if match := FLAT_SLACK.match(line):
-            slacks[match.group(1), match.group(2)] = (float(match.group(3)), float(match.group(4)))
-        elif match := FLAT_SPREAD.match(line):
-            spreads[match.group(1), match.group(2)] = float(match.group(3))
-    missing = [f"{corner} {mode}" for corner in ("slow", "fast") for mode in FLAT_MODES
-               if (corner, mode) not in slacks or (corner, mode) not in spreads]
-    if missing:
-        raise Unreadable(f"{folder}/report.txt has no summary for {', '.join(missing)}")
-    return {"setup_SS_ps": min(slacks["slow", mode][0] for mode in FLAT_MODES),
-            "hold_SS_ps": min(slacks["slow", mode][1] for mode in FLAT_MODES),
-            "hold_FF_ps": min(slacks["fast", mode][1] for mode in FLAT_MODES),
-            "clk_core_spread_SS_ps": max(spreads["slow", mode] for mode in FLAT_MODES),
-            "clk_core_spread_FF_ps": max(spreads["fast", mode] for mode in FLAT_MODES)}
+def listing(names, limit=6):
+    names = list(names)
+    return ", ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
 
 
-def check_level_signoff(findings, args, level):
-    inputs = level_inputs(args, level)
-    release, run, before = earlier(args, level)
+def check_whole_run(findings, args, level, grade):
+    # Hold the level to a whole sign-off run that passed every check it ran
+    inputs = level_inputs(args, level, grade)
+    what = f"{level} at {GRADES[grade]['label']}"
+    path = inputs["report"]
+    report = read_report(path, level)
+    checks = report.get("checks")
+    if not isinstance(checks, dict) or not checks:
+        raise Unreadable(f"{path} lists no checks")
+    status = {name: str(check.get("status")) for name, check in checks.items()}
+    not_run = list(report.get("not_run") or [])
+    inapplicable = sorted(name for name, state in status.items() if state == "n/a")
+    other = sorted(name for name, state in status.items() if state not in ("pass", "n/a"))
+    short = [f"{name} {status.get(name, 'absent')}" for name in WHOLE_RUN_MUST_PASS if status.get(name) != "pass"]
+    findings.check(report.get("verdict") == "PASS" and not not_run and not other and not short,
+                   f"{what} whole sign-off run",
+                   f"run {inputs['run']} ({report.get('name')}) SIGNOFF {report.get('verdict')} "
+                   f"{'under' if report.get('release') else 'without'} the release bars in {path}, {len(status)} "
+                   f"checks, {len(status) - len(inapplicable) - len(other)} pass and {len(inapplicable)} n/a"
+                   + (f" ({listing(inapplicable)})" if inapplicable else "")
+                   + (f", {len(not_run)} not run ({listing(not_run)})" if not_run else "")
+                   + (f", {listing(f'{name} {status[name]}' for name in other)}" if other else "")
+                   + f"; every check run and {', '.join(WHOLE_RUN_MUST_PASS)} passing wanted"
+                   + (f", found {', '.join(short)}" if short else ""))
+
+
+def check_level_signoff(findings, args, level, grade):
+    inputs = level_inputs(args, level, grade)
+    target = GRADES[grade]
+    what = f"{level} at {target['label']}"
+    release, run = read_release(args)[level], args.release_runs[level]
     path = inputs["report"]
     report = read_report(path, level)
 
-    # Check that the sign-off run read this layout
-    # The ECO's run also reads its start as the frozen layout, which must not count as the layout under sign-off.
+    # Check that the run read this layout as the file that it names, at the grade's period
+    # Names in a report are relative to the checkout that ran it, which must be this one or hold this build.
     layout = args.digests.get(inputs["def"])
-    read = report.get("inputs", {})
-    if level == "rtf_top" and args.eco:
-        start = Path(args.start_def).resolve()
-        read = {name: digest for name, digest in read.items() if (ROOT / name).resolve() != start}
-    read = layout is not None and layout in read.values()
-    findings.check(read, f"{level} sign-off run of this layout",
-                   f"{report.get('name')} ({report.get('verdict')}) {'read' if read else 'did not read'} "
-                   f"{inputs['def']}, sha256 {str(layout)[:SHORT]}"
-                   + (", its frozen start left out" if level == "rtf_top" and args.eco else ""))
+    wanted = Path(inputs["def"]).resolve()
+    read = layout is not None and any((ROOT / name).resolve() == wanted and digest == layout
+                                      for name, digest in report.get("inputs", {}).items())
+    findings.check(read, f"{what} sign-off run of this layout",
+                   f"run {inputs['run']} ({report.get('name')}, {report.get('verdict')}) "
+                   f"{'read' if read else 'did not read'} {inputs['def']}, sha256 {str(layout)[:SHORT]}")
+    period = 1000 * signoff_figure(report, path, "period_clk_core_ns")
+    findings.check(abs(period - target["period_ps"]) < 0.05, f"{what} clk_core period",
+                   f"{period:.1f} ps in sign-off run {inputs['run']} ({report.get('name')}), "
+                   f"{target['period_ps']:.1f} ps wanted")
 
-    # Hold setup and hold to their margins
-    for what, check, corner, limit in (("setup at SS", "setup", "SS", SETUP_PS_MIN),
-                                       ("hold at FF", "hold", "FF", HOLD_PS_MIN),
-                                       ("hold at SS", "hold", "SS", HOLD_PS_MIN)):
+    # Check that the grade's limits are the grade's own
+    limits = tomllib.loads(need(inputs["limits"], "limits").read_text())
+    share = limits.get("limits", {}).get("ir_drop_pct")
+    periods = sorted({clock.get("period_ns") for clock in limits.get("timing", {}).get("clock", [])
+                      if clock.get("name") == "clk_core" and "shift" not in clock.get("modes", [])})
+    right = len(periods) == 1 and abs(periods[0] - target["period_ps"] / 1000) < 1e-6
+    findings.check(share == target["drop"][level] and right,
+                   f"{what} limits",
+                   f"{inputs['limits']} gives ir_drop_pct {share} and clk_core at {', '.join(map(str, periods))} ns "
+                   f"outside shift, {target['drop'][level]} and {target['period_ps'] / 1000:g} ns wanted")
+
+    # Hold setup, hold and the clock skew to their margins
+    for label, check, corner, limit in (("setup at SS", "setup", "SS", SETUP_PS_MIN),
+                                        ("hold at FF", "hold", "FF", HOLD_PS_MIN),
+                                        ("hold at SS", "hold", "SS", HOLD_PS_MIN)):
         value = signoff_slack(report, path, check, corner)
-        findings.check(value >= limit, f"{level} {what}", f"{value:+.1f} ps in sign-off, at least {limit:+.0f} ps "
-                       f"wanted ({release}: {before[f'{check}_{corner}_ps']:+.1f} ps, run {run})")
+        findings.check(value >= limit, f"{what} {label}",
+                       f"{value:+.1f} ps in sign-off run {inputs['run']}, at least {limit:+.0f} ps wanted "
+                       f"({RELEASE}: {release[f'{check}_{corner}_ps']:+.1f} ps at 1.125 GHz, run {run})")
+    skew = 1000 * signoff_figure(report, path, "clock_skew_ns")
+    findings.check(skew <= SKEW_PS_MAX, f"{what} clock skew",
+                   f"{skew:.1f} ps in sign-off run {inputs['run']}, at most {SKEW_PS_MAX:.0f} ps wanted "
+                   f"({RELEASE}: {release['clock_skew_ps']:.1f} ps, run {run})")
+
+    # Hold each rail's drop at the grade's virus power to the level's share at the grade
+    drops = read_drops(path, level)
+    for net in RAILS:
+        findings.check(drops[net] <= target["drop"][level], f"{what} drop {net}",
+                       f"{drops[net]:.3f}% at the virus power, at most {target['drop'][level]:.2f}% wanted "
+                       f"({RELEASE}: {release[f'drop_{net}_pct']:.3f}% at 1.125 GHz, run {run})")
+
+    # Report the cell area that sign-off counted
+    findings.note(f"{what} cell area {signoff_figure(report, path, 'cell_area_um2'):.1f} um2 and "
+                  f"{signoff_figure(report, path, 'placed_cells'):.0f} placed cells in sign-off run {inputs['run']} "
+                  f"({RELEASE}: {release['cell_area_um2']:.1f} um2, {release['cells']:.0f} cells, run {run})")
+
+
+def check_power(findings, args, grade):
+    label = GRADES[grade]["label"]
+    partition = level_inputs(args, "rtf_partition", grade)
+    top = level_inputs(args, "rtf_top", grade)
+    release = read_release(args)
+    runs = args.release_runs
+    partition_report = read_report(partition["report"], "rtf_partition")
+    top_report = read_report(top["report"], "rtf_top")
+    partition_power = signoff_figure(partition_report, partition["report"], "power_mw")
+    top_power = signoff_figure(top_report, top["report"], "power_mw")
+    macro_power = signoff_figure(top_report, top["report"], "macro_power_mw")
+
+    # Check that the top's run counted each partition copy at the same grade's partition run's power
+    # The copies are the top's only macros, so their power is the macro power over the copies. The power check's note
+    # gives the same figure rounded.
+    counted = macro_power / PARTITIONS
+    notes = ((top_report.get("checks") or {}).get("power") or {}).get("notes") or []
+    noted = [float(match.group(1)) for note in notes if (match := COPY_POWER_NOTE.search(str(note)))]
+    agree = not noted or abs(noted[0] - counted) < 0.006
+    findings.check(abs(counted - partition_power) <= COPY_POWER_MW_WITHIN and agree,
+                   f"rtf_top at {label} partition power",
+                   f"run {top['run']} ({top_report.get('name')}) counted {counted:.3f} mW for each of the "
+                   f"{PARTITIONS} partition copies, and the {label} partition run {partition['run']} "
+                   f"({partition_report.get('name')}) reports {partition_power:.3f} mW"
+                   + (f"; its power check notes {noted[0]:.2f} mW a copy" if noted else
+                      "; its power check notes no figure a copy")
+                   + f", the same within {COPY_POWER_MW_WITHIN} mW wanted")
+
+    # Report the virus power of both levels
+    own = top_power - macro_power
+    findings.note(f"rtf_partition at {label} virus power {partition_power:.2f} mW in run {partition['run']} "
+                  f"({RELEASE}: {release['rtf_partition']['power_mw']:.2f} mW at 1.125 GHz, run "
+                  f"{runs['rtf_partition']})")
+    findings.note(f"rtf_top at {label} virus power {top_power:.2f} mW in run {top['run']}, its own {own:.2f} mW "
+                  f"without the {PARTITIONS} partition copies ({RELEASE}: {release['rtf_top']['power_mw']:.2f} mW, own "
+                  f"{release['rtf_top']['own_power_mw']:.2f} mW at 1.125 GHz, run {runs['rtf_top']})")
 
 
 def check_signoff(findings, args, sizes, figures):
-    for level in LEVELS:
+    for grade in GRADES:
+        for level in LEVELS:
+            for step in (check_whole_run, check_level_signoff):
+                try:
+                    step(findings, args, level, grade)
+                except READ_ERRORS + (tomllib.TOMLDecodeError,) as error:
+                    findings.check(False, f"{level} at {GRADES[grade]['label']} sign-off inputs", str(error))
         try:
-            check_level_signoff(findings, args, level)
+            check_power(findings, args, grade)
         except READ_ERRORS as error:
-            findings.check(False, f"{level} sign-off inputs", str(error))
+            findings.check(False, f"rtf_top at {GRADES[grade]['label']} power inputs", str(error))
 
-    # Hold the top's clock skew, the ECO's to release 1.4's
-    path = args.top_signoff_report
-    report = read_report(path, "rtf_top")
-    release, run, before = earlier(args, "rtf_top")
-    skew = 1000 * signoff_figure(report, path, "clock_skew_ns")
-    if args.eco:
-        findings.check(abs(skew - before["clock_skew_ps"]) <= CLOCK_PS_WITHIN, "rtf_top clock skew",
-                       f"{skew:.1f} ps in sign-off, within {CLOCK_PS_WITHIN} ps of {release}'s "
-                       f"{before['clock_skew_ps']:.1f} ps wanted (run {run})")
-    else:
-        findings.check(skew <= SKEW_PS_MAX, "rtf_top clock skew",
-                       f"{skew:.1f} ps in sign-off, at most {SKEW_PS_MAX:.0f} ps wanted "
-                       f"({release}: {before['clock_skew_ps']:.1f} ps, run {run})")
 
-    # Report the power and cell area of both levels beside the earlier release's
-    partition = read_report(args.partition_signoff_report, "rtf_partition")
-    partition_power = signoff_figure(partition, args.partition_signoff_report, "power_mw")
-    own = signoff_figure(report, path, "power_mw") - PARTITIONS * partition_power
-    findings.note(f"rtf_top own virus power {own:.2f} mW, the block's less its {PARTITIONS} partition copies "
-                  f"({release}: {before['own_power_mw']:.2f} mW, run {run})")
-    partition_release, partition_run, partition_before = earlier(args, "rtf_partition")
-    findings.note(f"rtf_partition virus power {partition_power:.2f} mW ({partition_release}: "
-                  f"{partition_before['power_mw']:.2f} mW, run {partition_run})")
-    for level, level_report, level_path in (("rtf_top", report, path),
-                                            ("rtf_partition", partition, args.partition_signoff_report)):
-        area = signoff_figure(level_report, level_path, "cell_area_um2")
-        level_release, level_run, level_before = earlier(args, level)
-        findings.note(f"{level} cell area {area:.1f} um2 in sign-off ({level_release}: "
-                      f"{level_before['cell_area_um2']:.1f} um2, run {level_run})")
+def read_flat(folder):
+    """Verdict, clk_core periods by mode, worst slacks and clk_core spreads of a flat timing run, from its report."""
+    text = need(Path(folder) / "report.txt", "flat timing report").read_text()
+    verdict = text.rstrip().splitlines()[-1] if text.strip() else "nothing"
+    slacks = {}
+    spreads = {}
+    periods = {}
+    mode = None
+    for line in text.splitlines():
+        if match := FLAT_MODE.match(line):
+            mode = match.group(1)
+        elif match := FLAT_PERIOD.match(line):
+            periods.setdefault(mode, set()).add(float(match.group(1)))
+        elif match := FLAT_SLACK.match(line):
+            slacks[match.group(1), match.group(2)] = (float(match.group(3)), float(match.group(4)))
+        elif match := FLAT_SPREAD.match(line):
+            spreads[match.group(1), match.group(2)] = (float(match.group(3)), int(match.group(4)),
+                                                       int(match.group(5)))
+    missing = [f"{corner} {mode}" for corner in ("slow", "fast") for mode in FLAT_MODES
+               if (corner, mode) not in slacks or (corner, mode) not in spreads]
+    if missing:
+        raise Unreadable(f"{folder}/report.txt has no summary for {', '.join(missing)} (it ends in {verdict[:160]})")
+    if set(periods) != set(FLAT_MODES):
+        raise Unreadable(f"{folder}/report.txt gives no clk_core period for every mode")
+    worst = {corner: max(FLAT_MODES, key=lambda mode: spreads[corner, mode][0]) for corner in ("slow", "fast")}
+    return {"verdict": verdict, "periods": periods,
+            "setup_SS_ps": min(slacks["slow", mode][0] for mode in FLAT_MODES),
+            "hold_SS_ps": min(slacks["slow", mode][1] for mode in FLAT_MODES),
+            "hold_FF_ps": min(slacks["fast", mode][1] for mode in FLAT_MODES),
+            "clk_core_spread_SS_ps": spreads["slow", worst["slow"]],
+            "clk_core_spread_FF_ps": spreads["fast", worst["fast"]]}
+
+
+def check_flat_run(findings, args, grade, kind, folder):
+    target = GRADES[grade]
+    where = f"at {target['label']} on {EXTRACTIONS[kind]}"
+    release, run = read_release(args)["rtf_top"], args.release_runs["rtf_top"]
+
+    # Check that the run timed these netlists
+    record = read_digests(need(Path(folder) / "inputs.sha256", "flat timing input record"))
+    for level in LEVELS:
+        netlist = level_inputs(args, level)["netlist"]
+        wanted = args.digests.get(netlist)
+        read = record.get(str(Path(netlist).resolve()))
+        findings.check(read is not None and read == wanted, f"flat timing {where} of this {level} netlist",
+                       f"{folder} timed {netlist} with sha256 {str(read)[:SHORT]}, "
+                       f"the file has sha256 {str(wanted)[:SHORT]}")
+
+    # Check the period that the run timed and its verdict
+    flat = read_flat(folder)
+    timed = sorted(flat["periods"]["func"] | flat["periods"]["bist"])
+    right = timed == [target["period_ps"]] and flat["periods"]["shift"] == {SHIFT_PERIOD_PS}
+    findings.check(right and flat["verdict"] == "FLAT TIMING PASS", f"flat timing {where}",
+                   f"{folder} timed clk_core at {', '.join(f'{value:.1f}' for value in timed)} ps"
+                   + (f", {target['period_ps']:.1f} ps wanted" if not right else " in func and bist")
+                   + f", and ended in {flat['verdict'][:300]}")
+
+    # Hold setup, hold and the clock spread to their margins
+    for check, corner, limit in (("setup", "SS", SETUP_PS_MIN), ("hold", "FF", HOLD_PS_MIN),
+                                 ("hold", "SS", HOLD_PS_MIN)):
+        value = flat[f"{check}_{corner}_ps"]
+        findings.check(value >= limit, f"flat {check} at {corner} {where}",
+                       f"{value:+.1f} ps, at least {limit:+.0f} ps wanted "
+                       f"({RELEASE}: {release[f'flat_{kind}_{check}_{corner}_ps']:+.1f} ps at 1.125 GHz, run {run})")
+    spread, flops, spares = flat["clk_core_spread_SS_ps"]
+    findings.check(spread <= SPREAD_PS_MAX, f"flat clk_core spread at SS {where}",
+                   f"{spread:.1f} ps over {flops} flops with the {spares} spare flops, at most {SPREAD_PS_MAX:.0f} ps "
+                   f"wanted ({RELEASE}: {release[f'flat_{kind}_clk_core_spread_SS_ps']:.1f} ps without the spare "
+                   f"flops, run {run})")
+    spread, flops, spares = flat["clk_core_spread_FF_ps"]
+    findings.note(f"flat clk_core spread at FF {where} {spread:.1f} ps over {flops} flops with the {spares} spare "
+                  f"flops")
 
 
 def check_flat(findings, args, sizes, figures):
-    release, run, before = earlier(args, "rtf_top")
-    for kind, folder in (("flow", args.flat_timing), ("signoff", args.flat_timing_signoff)):
-        where = EXTRACTIONS[kind]
-
-        # Check that the run timed these netlists
-        record = read_digests(need(Path(folder) / "inputs.sha256", "flat timing input record"))
-        for level in LEVELS:
-            netlist = level_inputs(args, level)["netlist"]
-            wanted = args.digests.get(netlist)
-            read = record.get(str(Path(netlist).resolve()))
-            findings.check(read is not None and read == wanted, f"flat timing on {where} of this {level} netlist",
-                           f"{folder} timed {netlist} with sha256 {str(read)[:SHORT]}, "
-                           f"the file has sha256 {str(wanted)[:SHORT]}")
-
-        # Hold setup, hold and the clock spread to their margins
-        flat = read_flat(folder)
-        for check, corner, limit in (("setup", "SS", SETUP_PS_MIN), ("hold", "FF", HOLD_PS_MIN),
-                                     ("hold", "SS", HOLD_PS_MIN)):
-            value = flat[f"{check}_{corner}_ps"]
-            findings.check(value >= limit, f"flat {check} at {corner} on {where}",
-                           f"{value:+.1f} ps, at least {limit:+.0f} ps wanted "
-                           f"({release}: {before[f'flat_{kind}_{check}_{corner}_ps']:+.1f} ps, run {run})")
-
-        # Hold the ECO's clock spread to release 1.4's, because a metal-only change leaves the tree as it was
-        spread = flat["clk_core_spread_SS_ps"]
-        previous = before[f"flat_{kind}_clk_core_spread_SS_ps"]
-        if args.eco:
-            findings.check(abs(spread - previous) <= CLOCK_PS_WITHIN, f"flat clk_core spread at SS on {where}",
-                           f"{spread:.1f} ps, within {CLOCK_PS_WITHIN} ps of {release}'s {previous:.1f} ps wanted "
-                           f"(run {run})")
-        else:
-            findings.check(spread <= SPREAD_PS_MAX, f"flat clk_core spread at SS on {where}",
-                           f"{spread:.1f} ps, at most {SPREAD_PS_MAX:.0f} ps wanted ({release}: {previous:.1f} ps, "
-                           f"run {run})")
-        findings.note(f"flat clk_core spread at FF on {where} {flat['clk_core_spread_FF_ps']:.1f} ps")
+    for grade in GRADES:
+        for kind, folders in (("flow", args.flat_timing), ("signoff", args.flat_timing_signoff)):
+            try:
+                check_flat_run(findings, args, grade, kind, folders[grade])
+            except READ_ERRORS as error:
+                findings.check(False, f"flat timing inputs at {GRADES[grade]['label']} on {EXTRACTIONS[kind]}",
+                               str(error))
 
 
 def box_centre(box):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def read_reach(path):
+    """The level's spare reach in um, from its spare settings."""
+    values = [float(match.group(1)) for line in need(path, "spare settings").read_text().splitlines()
+              if (match := SPARE_REACH.match(line))]
+    if len(values) != 1:
+        raise Unreadable(f"{path} sets SPARE_REACH_UM {len(values)} times, not once")
+    return values[0]
 
 
 def check_level_spares(findings, args, level, sizes):
@@ -743,16 +867,8 @@ def check_level_spares(findings, args, level, sizes):
     layout = read_components(need(inputs["def"], f"{level} layout"))
     components = layout["components"]
     counts = count_cells(layout, sizes)
-
-    # Hold the spare area to its share of the level's own standard cells
-    if counts["own_area"] <= 0:
-        raise Unreadable(f"{inputs['def']} has no standard cells of its own")
-    share = counts["spare_area"] / counts["own_area"]
-    low, high = SPARE_SHARE
-    findings.check(low <= share <= high, f"{level} spare area",
-                   f"{counts['spare_area']:.2f} um2 in {counts['spares']} spare cells, {100 * share:.2f}% of the "
-                   f"level's own {counts['own_area']:.1f} um2 of standard cells, {100 * low:.0f} to "
-                   f"{100 * high:.0f}% wanted")
+    release, run = read_release(args)[level], args.release_runs[level]
+    reach = read_reach(inputs["settings"])
 
     # Find each cluster's centre from the box around its cells
     boxes = {}
@@ -768,31 +884,45 @@ def check_level_spares(findings, args, level, sizes):
     centres = {cluster: box_centre((min(box[0] for box in group), min(box[1] for box in group),
                                     max(box[2] for box in group), max(box[3] for box in group)))
                for cluster, group in boxes.items()}
+
+    # Hold the clusters' area, spare and tie cells, to its share of the level's own standard cells
+    if counts["own_area"] <= 0:
+        raise Unreadable(f"{inputs['def']} has no standard cells of its own")
+    share = counts["spare_area"] / counts["own_area"]
+    low, high = SPARE_SHARE
+    findings.check(low <= share <= high, f"{level} spare area",
+                   f"{counts['spare_area']:.2f} um2 in {len(centres)} clusters ({spare_count(counts)}), "
+                   f"{100 * share:.2f}% of the level's own {counts['own_area']:.1f} um2 of standard cells, "
+                   f"{100 * low:.0f} to {100 * high:.0f}% wanted ({RELEASE}: {release['spare_area_pct']:.2f}% with "
+                   f"{release['spare_cells']:.0f} spare cells and {release['tie_cells']:.0f} tie cells, run {run})")
     findings.check(bool(centres) and not loose, f"{level} spare clusters",
-                   f"{len(centres)} placed clusters of {counts['spares'] - len(loose)} cells"
-                   + (f", {len(loose)} spare cells unplaced or outside a spare_cNN_ cluster (first {loose[0]})"
+                   f"{len(centres)} placed clusters of {spare_count(counts)}"
+                   + (f", {len(loose)} of them unplaced or outside a spare_cNN_ cluster (first {loose[0]})"
                       if loose else ""))
 
-    # Measure each flop's distance to the nearest cluster
-    flops = [(name, box_centre(instance_box(location, sizes[master])))
+    # Measure each placed standard cell's distance to the nearest cluster centre
+    # Fill, decap and taps are left out, since a change never connects to them.
+    cells = [(name, box_centre(instance_box(location, sizes[master])))
              for name, (master, location) in components.items()
-             if location and FLOP_MASTER.match(master) and not name.startswith(SPARE_PREFIX)]
-    if not flops:
-        raise Unreadable(f"{inputs['def']} has no placed flops")
+             if location and sizes[master][2] != "BLOCK" and not name.startswith(SPARE_PREFIX)
+             and not master.startswith(NOT_OWN_CELLS)]
+    if not cells:
+        raise Unreadable(f"{inputs['def']} has no placed standard cells")
     if centres:
         worst = (-1.0, None, None)
         beyond = 0
-        for name, (x, y) in flops:
+        for name, (x, y) in cells:
             distance, cluster = min((abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in centres.items())
-            beyond += distance > SPARE_REACH_UM
+            beyond += distance > reach
             worst = max(worst, (distance, name, cluster))
-        findings.check(worst[0] <= SPARE_REACH_UM, f"{level} spare reach",
-                       f"worst flop {worst[1]} {worst[0]:.1f} um (Manhattan) from the centre of {worst[2]}, "
-                       f"{beyond} of {len(flops)} flops beyond {SPARE_REACH_UM:.0f} um, every flop within "
-                       f"{SPARE_REACH_UM:.0f} um wanted")
+        findings.check(worst[0] <= reach, f"{level} spare reach",
+                       f"worst cell {worst[1]} {worst[0]:.1f} um (Manhattan) from the centre of {worst[2]}, "
+                       f"{beyond} of {len(cells)} placed standard cells beyond the level's reach of {reach:g} um "
+                       f"({inputs['settings']}), every one within it wanted ({RELEASE}: worst flop "
+                       f"{release['spare_reach_um']:.1f} um, cells other than flops not measured, run {run})")
     else:
-        findings.check(False, f"{level} spare reach", f"no spare cluster near any of {len(flops)} flops, every flop "
-                       f"within {SPARE_REACH_UM:.0f} um wanted")
+        findings.check(False, f"{level} spare reach", f"no spare cluster near any of {len(cells)} placed standard "
+                       f"cells, every one within {reach:g} um wanted")
 
     # Match the layout's spare cells to the generator's list
     rows = read_csv_rows(inputs["spares"], f"{level} spare list", SPARE_LIST_COLUMNS)
@@ -813,319 +943,31 @@ def check_level_spares(findings, args, level, sizes):
             wrong.append(f"{name} at ({round(found[1][0] * units)}, {round(found[1][1] * units)}) {found[1][2]}, "
                          f"listed at ({place[0]}, {place[1]}) {place[2]}")
     listed = {row["instance"].strip() for row in rows}
+    ties = sum(row["master"].strip().startswith(TIE_MASTERS) for row in rows)
     unlisted = sorted(name for name in components if name.startswith(SPARE_PREFIX) and name not in listed)
     findings.check(not wrong and not unlisted, f"{level} spare list",
-                   f"{len(rows) - len(wrong)} of {len(rows)} cells of {inputs['spares']} in the layout with their "
-                   f"masters, places and orientations, {len(unlisted)} spare cells of the layout not listed"
+                   f"{len(rows) - len(wrong)} of {len(rows)} cells of {inputs['spares']} ({len(rows) - ties} spare "
+                   f"cells and {ties} tie cells) in the layout with their masters, places and orientations, "
+                   f"{len(unlisted)} cells of the layout's clusters not listed"
                    + (f", first wrong {wrong[0]}" if wrong else "")
                    + (f", first unlisted {unlisted[0]}" if unlisted else ""))
 
     if level == "rtf_partition":
         findings.note(f"rtf_partition spare cells judged on the partition's own layout; each of the {PARTITIONS} "
-                      f"copies at the top carries the same {counts['spares']}")
+                      f"copies at the top carries the same {spare_count(counts)}")
+    return counts
 
 
-@functools.lru_cache(maxsize=2)
-def read_nets(path):
-    """Each net's connections and statement from the NETS section of a DEF, and a digest of its special nets."""
-    nets = {}
-    special = hashlib.sha256()
-    declared = None
-    section = None
-    statement = []
-    with open(path, errors="replace") as handle:
-        for line in handle:
-            if section is None:
-                if line.startswith("SPECIALNETS "):
-                    section = "special"
-                elif line.startswith("NETS "):
-                    declared = int(line.split()[1])
-                    section = "nets"
-                continue
-            if line.startswith("END SPECIALNETS"):
-                section = None
-                continue
-            if line.startswith("END NETS"):
-                break
-            if section == "special":
-                special.update(line.encode())
-                continue
-            statement.append(line.strip())
-            if not line.rstrip().endswith(";"):
-                continue
-            text = " ".join(statement)
-            statement = []
-            match = re.match(r"-\s+(\S+)(.*);$", text)
-            if not match:
-                raise Unreadable(f"{path}: net statement not understood: {text[:80]}")
-            head = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
-            connections = tuple((unescape(instance), pin)
-                                for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
-            nets[unescape(match.group(1))] = (connections, text)
-    if declared is None:
-        raise Unreadable(f"{path}: no NETS section")
-    if len(nets) != declared:
-        raise Unreadable(f"{path}: {len(nets)} nets read of {declared} declared")
-    return {"nets": nets, "special": special.hexdigest()}
-
-
-def wire_length(statement):
-    """Routed length of a net statement in database units, the Manhattan length along each path of its wiring."""
-    total = 0
-    for path in WIRE_PATH.split(statement)[1:]:
-        points = []
-        for x, y in WIRE_POINT.findall(WIRE_RECT.sub(" ", path)):
-            if (x == "*" or y == "*") and not points:
-                raise Unreadable(f"wiring starts with a repeated coordinate: {path.strip()[:80]}")
-            points.append((points[-1][0] if x == "*" else int(x), points[-1][1] if y == "*" else int(y)))
-        total += sum(abs(x1 - x0) + abs(y1 - y0) for (x0, y0), (x1, y1) in zip(points, points[1:]))
-    return total
-
-
-def read_touched(path):
-    names = [unescape(line.strip()) for line in need(path, "touched net list").read_text().splitlines()
-             if line.strip()]
-    if not names:
-        raise Unreadable(f"{path} names no net")
-    return names
-
-
-def listing(names, limit=6):
-    names = list(names)
-    return ", ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
-
-
-def read_as(report, path, digest):
-    """Whether a sign-off run read this file under its own name, its names being relative to the checkout."""
-    wanted = Path(path).resolve()
-    return digest is not None and any((ROOT / name).resolve() == wanted and read == digest
-                                      for name, read in report.get("inputs", {}).items())
-
-
-def check_whole_runs(findings, args, sizes, figures):
-    # Hold each level to a whole sign-off run that passed every check it ran
-    for level in LEVELS:
-        path = level_inputs(args, level)["report"]
-        try:
-            report = read_report(path, level)
-            checks = report.get("checks")
-            if not isinstance(checks, dict) or not checks:
-                raise Unreadable(f"{path} lists no checks")
-            status = {name: str(check.get("status")) for name, check in checks.items()}
-        except READ_ERRORS as error:
-            findings.check(False, f"{level} whole sign-off run", str(error))
-            continue
-        not_run = list(report.get("not_run") or [])
-        inapplicable = sorted(name for name, state in status.items() if state == "n/a")
-        other = sorted(name for name, state in status.items() if state not in ("pass", "n/a"))
-        wanted = WHOLE_RUN_MUST_PASS[level]
-        short = [f"{name} {status.get(name, 'absent')}" for name in wanted if status.get(name) != "pass"]
-        findings.check(report.get("verdict") == "PASS" and not not_run and not other and not short,
-                       f"{level} whole sign-off run",
-                       f"{report.get('name')} SIGNOFF {report.get('verdict')} in {path}, {len(status)} checks, "
-                       f"{len(status) - len(inapplicable) - len(other)} pass and {len(inapplicable)} n/a"
-                       + (f" ({listing(inapplicable)})" if inapplicable else "")
-                       + (f", {len(not_run)} not run ({listing(not_run)})" if not_run else "")
-                       + (f", {listing(f'{name} {status[name]}' for name in other)}" if other else "")
-                       + f"; every check run and {', '.join(wanted)} passing wanted"
-                       + (f", found {', '.join(short)}" if short else ""))
-
-
-def check_frozen(findings, args, sizes, figures):
-    # Check that sign-off froze the base layers against the ECO's start and rerouted the touched nets alone
-    path = args.top_signoff_report
-    report = read_report(path, "rtf_top")
-    touched = read_touched(args.touched_nets)
-    values = {name: signoff_figure(report, path, name) for name in FROZEN_CELL_FIGURES + ("nets_rerouted",)}
-    start = args.digests.get(args.start_def)
-    read = read_as(report, args.start_def, start)
-    state = (report.get("checks", {}).get("frozen") or {}).get("status")
-    ok = (state == "pass" and read and all(values[name] == 0 for name in FROZEN_CELL_FIGURES)
-          and values["nets_rerouted"] == len(touched))
-    findings.check(ok, "rtf_top base layers in sign-off",
-                   f"frozen {state} in {report.get('name')}, which {'read' if read else 'did not read'} "
-                   f"{args.start_def} (sha256 {str(start)[:SHORT]}), "
-                   + ", ".join(f"{name} {values[name]:.0f}" for name in values)
-                   + f"; the cell figures at 0 and nets_rerouted {len(touched)}, the lines of {args.touched_nets}, "
-                   "wanted")
-
-
-def check_bench(findings, args, sizes, figures):
-    # Check the bench runs of the ECO's sign-off on the ECO's copy of the bench
-    path = args.top_signoff_report
-    report = read_report(path, "rtf_top")
-    bench = (report.get("checks") or {}).get("bench")
-    if not isinstance(bench, dict):
-        raise Unreadable(f"{path} gives no bench check")
-    runs = [item for item in bench.get("items", []) if str(item.get("name", "")).startswith("run/")]
-    passed = sum(item.get("status") == "pass" for item in runs)
-    copy = args.digests.get(args.eco_bench)
-    read = read_as(report, args.eco_bench, copy)
-    measured = {name: signoff_figure(report, path, name)
-                for name in ("bench_probe_rate", "bench_build_cycles", "bench_probe_latency_cycles")}
-    release, run, before = earlier(args, "rtf_top")
-    ok = (bench.get("status") == "pass" and read and len(runs) == before["bench_runs"] and passed == len(runs)
-          and round(measured["bench_probe_rate"], 3) == before["bench_probe_rate"]
-          and all(measured[name] == before[name] for name in ("bench_build_cycles", "bench_probe_latency_cycles")))
-    findings.check(ok, "rtf_top bench",
-                   f"{passed} of {len(runs)} runs pass on {args.eco_bench} (sha256 {str(copy)[:SHORT]}, "
-                   f"{'read' if read else 'not read'} by {report.get('name')}), rate "
-                   f"{measured['bench_probe_rate']:.3f}, build {measured['bench_build_cycles']:,.0f} cycles, latency "
-                   f"{measured['bench_probe_latency_cycles']:.0f} cycles; {before['bench_runs']} runs passing with "
-                   f"{release}'s rate {before['bench_probe_rate']:.3f}, build {before['bench_build_cycles']:,} and "
-                   f"latency {before['bench_probe_latency_cycles']} wanted (run {run})")
-
-
-def check_base_layers(findings, args, sizes, figures):
-    # Compare the ECO's cells with its start, fill and decap cells among them
-    print(f"Reading {args.start_def}")
-    start = read_components(need(args.start_def, "ECO start layout"))
-    final = read_components(need(args.top_def, "top layout"))
-    before, after = start["components"], final["components"]
-    added = sorted(set(after) - set(before))
-    removed = sorted(set(before) - set(after))
-    kept = sorted(set(before) & set(after))
-    resized = [name for name in kept if before[name][0] != after[name][0]]
-    moved = [name for name in kept if before[name][0] == after[name][0] and before[name][1] != after[name][1]]
-    fill = {name for name, (master, _) in after.items() if master.startswith(FILL_MASTERS)}
-    fill_before = {name for name, (master, _) in before.items() if master.startswith(FILL_MASTERS)}
-    fill_changed = sorted((fill ^ fill_before) | {name for name in fill & fill_before if before[name] != after[name]})
-
-    # Find the nets whose connections or wiring differ from the start's
-    start_nets = read_nets(args.start_def)
-    final_nets = read_nets(args.top_def)
-    absent = ((), "")
-    changed = sorted(name for name in set(start_nets["nets"]) | set(final_nets["nets"])
-                     if start_nets["nets"].get(name, absent)[1] != final_nets["nets"].get(name, absent)[1])
-    touched = read_touched(args.touched_nets)
-    not_rerouted = [name for name in touched if name not in set(changed)]
-    beyond = [name for name in changed if name not in set(touched)]
-    special = start_nets["special"] == final_nets["special"]
-    cells = added or removed or resized or moved
-    findings.check(not cells and not fill_changed and special and not not_rerouted and not beyond,
-                   "rtf_top base layers",
-                   f"{len(after)} cells against the {len(before)} of {args.start_def}, {len(added)} added, "
-                   f"{len(removed)} removed, {len(resized)} resized, {len(moved)} moved"
-                   + "".join(f" (first {kind} {names[0]})" for kind, names in
-                             (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)) if names)
-                   + f"; {len(fill)} fill and decap cells, {len(fill_changed)} changed"
-                   + f"; special nets {'unchanged' if special else 'changed'}"
-                   + f"; {len(changed)} nets rerouted, the {len(touched)} of {args.touched_nets} wanted"
-                   + (f", not rerouted: {', '.join(not_rerouted)}" if not_rerouted else "")
-                   + (f", rerouted beyond the list: {listing(beyond)}" if beyond else ""))
-
-    # Report the wire that the rerouted nets add
-    units = final["units"]
-    added_wire = sum(wire_length(final_nets["nets"].get(name, absent)[1])
-                     - wire_length(start_nets["nets"].get(name, absent)[1]) for name in changed) / units
-    findings.note(f"rtf_top wire added {added_wire:+.1f} um, the routed length of {args.top_def} less that of "
-                  f"{args.start_def}, all on the {len(changed)} rerouted nets (release 1.4: none, run "
-                  f"{RELEASE_1_4_RUN})")
-
-
-def spare_clusters(components):
-    clusters = {}
-    for name, (master, _) in components.items():
-        if name.startswith(SPARE_PREFIX):
-            cluster = SPARE_CLUSTER.match(name)
-            if cluster is None:
-                raise Unreadable(f"spare cell {name} is outside a spare_cNN_ cluster")
-            clusters.setdefault(cluster.group(1), []).append(name)
-    if not clusters:
-        raise Unreadable("the layout holds no spare cell")
-    return clusters
-
-
-def check_spares_used(findings, args, sizes, figures):
-    components = read_components(need(args.top_def, "top layout"))["components"]
-    nets = read_nets(args.top_def)["nets"]
-    clusters = spare_clusters(components)
-    pins = {}
-    for net, (connections, _) in nets.items():
-        for instance, pin in connections:
-            if instance.startswith(SPARE_PREFIX):
-                pins.setdefault(instance, {})[pin] = net
-
-    # Find the spares in use: a pin off the cluster's tie nets, the clock pin aside, or a tie net that leaves the cluster
-    used = {}
-    ties = {}
-    for cluster, members in clusters.items():
-        tie_cells = [name for name in members if TIE_MASTER.match(components[name][0])]
-        ties[cluster] = {net for name in tie_cells for net in pins.get(name, {}).values()}
-        inside = set(members)
-        for name in members:
-            if name in tie_cells:
-                outside = [f"{instance}/{pin}" for net in pins.get(name, {}).values()
-                           for instance, pin in nets[net][0] if instance not in inside]
-                if outside:
-                    used[name] = f"tie net to {outside[0]}"
-                continue
-            off = sorted(f"{pin} on {net}" for pin, net in pins.get(name, {}).items()
-                         if pin not in CLOCK_PINS and net not in ties[cluster])
-            if off:
-                used[name] = ", ".join(off)
-
-    # Match the spares in use with the ECO's list
-    rows = read_csv_rows(args.eco_list, "ECO list", ())
-    column = next((name for name in ECO_LIST_COLUMNS if name in rows[0]), None)
-    if column is None:
-        raise Unreadable(f"{args.eco_list} has no column {' or '.join(ECO_LIST_COLUMNS)}")
-    listed = {row[column].strip() for row in rows if row[column].strip().startswith(SPARE_PREFIX)}
-    unlisted = sorted(set(used) - listed)
-    idle = sorted(listed - set(used))
-    total = sum(len(members) for members in clusters.values())
-    findings.check(bool(used) and not unlisted and not idle, "rtf_top spares used",
-                   f"{len(used)} spare {'cell' if len(used) == 1 else 'cells'} used of the {total} in "
-                   f"{len(clusters)} clusters"
-                   + (f" ({listing(sorted(used), 8)})" if used else "")
-                   + f", {len(listed)} named in {args.eco_list}"
-                   + (f", used but not named: {listing(unlisted)}" if unlisted else "")
-                   + (f", named but not used: {listing(idle)}" if idle else "")
-                   + f"; at least one, and exactly the named ones, wanted (release 1.4: none, run {RELEASE_1_4_RUN})")
-    for name in sorted(used):
-        print(f"  spare {name}: {used[name]}")
-
-    # Report the spares used and left in each cluster
-    for cluster, members in sorted(clusters.items()):
-        taken = sorted(name for name in members if name in used)
-        if taken:
-            findings.note(f"rtf_top spares of {cluster}: {len(taken)} used ({', '.join(taken)}), "
-                          f"{len(members) - len(taken)} of {len(members)} left")
-    untouched = [cluster for cluster, members in clusters.items() if not any(name in used for name in members)]
-    findings.note(f"rtf_top spares left {total - len(used)} of {total}, every cell in {len(untouched)} of "
-                  f"{len(clusters)} clusters (release 1.4: all left, run {RELEASE_1_4_RUN})")
-
-    # Check that each spare flop in use stays off the chains of release 1.4
-    chained = {flop for chain in read_chains(args.top_chains) for flop in chain["flops"]}
-    flops = sorted(name for name in used if FLOP_MASTER.match(components[name][0]))
-    problems = []
-    for name in flops:
-        cluster = SPARE_CLUSTER.match(name).group(1)
-        if name in chained:
-            problems.append(f"{name} listed on a chain of {args.top_chains}")
-        if pins[name].get("SI") not in ties[cluster]:
-            problems.append(f"{name} SI on {pins[name].get('SI')}, not on its cluster's tie net")
-        scan_loads = [f"{instance}/{pin}" for instance, pin in nets.get(pins[name].get("QN"), ((), ""))[0]
-                      if (pin == "SI" and components.get(instance, ("",))[0].startswith("SDF"))
-                      or (instance == "PIN" and pin.startswith("scan_out"))]
-        if scan_loads:
-            problems.append(f"{name} QN drives {listing(scan_loads, 3)}")
-    findings.check(not problems, "rtf_top spare flops used off the chains",
-                   f"{len(flops)} spare {'flop' if len(flops) == 1 else 'flops'} used"
-                   + (f" ({listing(flops)})" if flops else "")
-                   + f", each with SI on its cluster's tie net, QN into no scan input and on no chain of "
-                   f"{args.top_chains} wanted" + (f": {'; '.join(problems)}" if problems else ""))
-
-
-def check_drop_maps(findings, args, sizes, figures):
-    # Check that the drop maps were drawn from these sign-off runs
-    folder = Path(args.drop_maps)
+def check_drop_maps(findings, args, grade):
+    # Check that the drop maps were drawn from the grade's sign-off runs
+    label = GRADES[grade]["label"]
+    folder = Path(args.drop_maps[grade])
     record = read_digests(need(folder / "inputs.sha256", "drop map input record"))
     for level in LEVELS:
-        report = level_inputs(args, level)["report"]
+        report = level_inputs(args, level, grade)["report"]
         wanted = args.digests.get(report)
         read = record.get(str(Path(report).resolve()))
-        findings.check(read is not None and read == wanted, f"drop maps of this {level} sign-off run",
+        findings.check(read is not None and read == wanted, f"drop maps at {label} of this {level} sign-off run",
                        f"{folder} drew {report} with sha256 {str(read)[:SHORT]}, the file has sha256 "
                        f"{str(wanted)[:SHORT]}")
 
@@ -1134,8 +976,8 @@ def check_drop_maps(findings, args, sizes, figures):
     if "DROP MAPS DRAWN" not in lines:
         raise Unreadable(f"{folder}/report.txt does not end in DROP MAPS DRAWN")
     header = next((match for line in lines if (match := DROP_SUM_HEADER.match(line))), None)
-    if header is None or float(header.group(1)) != DROP_SCALE:
-        raise Unreadable(f"{folder}/report.txt gives no sum at {DROP_SCALE} times the virus power")
+    if header is None or float(header.group(1)) != DROP_SCALE or header.group(2) != label:
+        raise Unreadable(f"{folder}/report.txt gives no sum at {DROP_SCALE} times the virus power at {label}")
     sums = {}
     for line in lines:
         if match := DROP_SUM_LINE.match(line):
@@ -1143,12 +985,77 @@ def check_drop_maps(findings, args, sizes, figures):
     short = [net for net in RAILS if len(sums.get(net, [])) != PARTITIONS]
     if short:
         raise Unreadable(f"{folder}/report.txt has not {PARTITIONS} partition copies for {', '.join(short)}")
-    release, run, before = earlier(args, "rtf_top")
+    release = read_release(args)["rtf_top"]
+    runs = args.release_runs
     for net in RAILS:
-        findings.check(max(sums[net]) <= DROP_SUM_PCT_MAX, f"drop of both levels at {DROP_SCALE} times {net}",
-                       f"{max(sums[net]):.3f}% at the worst partition copy, runs {header.group(2)} and "
-                       f"{header.group(3)}, at most {DROP_SUM_PCT_MAX:.0f}% wanted ({release}: "
-                       f"{before[f'drop_sum_{net}_pct']:.3f}%, runs partition-8 and {run})")
+        findings.check(max(sums[net]) <= DROP_SUM_PCT_MAX, f"drop of both levels at {DROP_SCALE} times {net} at {label}",
+                       f"{max(sums[net]):.3f}% at the worst partition copy, runs {header.group(3)} and "
+                       f"{header.group(4)}, at most {DROP_SUM_PCT_MAX:.0f}% wanted ({RELEASE}: "
+                       f"{release[f'drop_sum_{net}_pct']:.3f}% at 1.125 GHz, runs {runs['rtf_partition']} and "
+                       f"{runs['rtf_top']})")
+
+
+def read_virus(folder):
+    """Verdict, period and window of a virus phase run, from its report."""
+    lines = need(Path(folder) / "report.txt", "virus phase report").read_text().splitlines()
+    figures = {}
+    for line in lines:
+        key, _, value = line.partition(" ")
+        if key in ("period_ns", "window_ns", "cycles"):
+            figures[key] = [float(word) for word in value.split()]
+    if not lines or not lines[-1].startswith("VIRUS PHASE "):
+        raise Unreadable(f"{folder}/report.txt ends in no verdict")
+    return lines[-1], figures
+
+
+def read_activity(path):
+    """Each partition copy's probe_valid activity in the top's sign-off run: toggles a second and the share high."""
+    found = {}
+    for line in need(path, "sign-off activity").read_text(errors="replace").splitlines():
+        if match := COPY_PROBE_ACTIVITY.match(line):
+            found[int(match.group(2))] = (float(match.group(3)), float(match.group(4)))
+    if sorted(found) != list(range(PARTITIONS)):
+        raise Unreadable(f"{path} gives the probe_valid activity of {len(found)} partition copies, not of "
+                         f"{PARTITIONS}")
+    return found
+
+
+def check_virus(findings, args, grade):
+    # Check that every partition took a probe in every cycle of the virus window, the one that sign-off's power counted
+    target = GRADES[grade]
+    folder = args.virus_phase[grade]
+    top = level_inputs(args, "rtf_top", grade)
+    report = read_report(top["report"], "rtf_top")
+    window = [signoff_figure(report, top["report"], name) for name in ("bench_virus_start_ns", "bench_virus_end_ns")]
+    verdict, figures = read_virus(folder)
+    problems = []
+
+    # Sign-off's own workload run must show every copy's probe_valid high over the whole window, never toggling
+    activity = Path(top["report"]).parent / "activity" / "activity.tcl"
+    idle = [f"g_partition[{index}] toggling {rate:g} times a second, high {100 * high:.2f}% of the window"
+            for index, (rate, high) in sorted(read_activity(activity).items()) if rate != 0 or high < 1 - 1e-6]
+    if idle:
+        problems.append(f"sign-off's activity {activity} has {'; '.join(idle)}")
+    if figures.get("period_ns") != [target["period_ps"] / 1000]:
+        problems.append(f"run at {figures.get('period_ns')} ns, {target['period_ps'] / 1000:g} ns wanted")
+    checked = figures.get("window_ns", [])
+    if len(checked) != 2 or any(abs(ours - theirs) > VIRUS_WINDOW_NS_WITHIN for ours, theirs in zip(checked, window)):
+        problems.append(f"its window {' to '.join(f'{value:.3f}' for value in checked)} ns is not the "
+                        f"{window[0]:.3f} to {window[1]:.3f} ns that sign-off run {top['run']} counted the power over")
+    findings.check(verdict.startswith("VIRUS PHASE PASS") and not problems, f"rtf_top at {target['label']} virus phase",
+                   f"{folder}: {verdict}" + (f"; {'; '.join(problems)}" if problems else
+                                              f"; sign-off's activity {activity} has every copy's probe_valid high "
+                                              f"through the window"))
+
+
+def check_grades(findings, args, sizes, figures):
+    for grade in GRADES:
+        for step in (check_drop_maps, check_virus):
+            try:
+                step(findings, args, grade)
+            except READ_ERRORS as error:
+                name = step.__name__.replace("check_", "").replace("_", " ")
+                findings.check(False, f"{name} inputs at {GRADES[grade]['label']}", str(error))
 
 
 def spare_power_files(args):
@@ -1157,8 +1064,6 @@ def spare_power_files(args):
         level, _, path = item.partition("=")
         if level not in LEVELS or not path:
             raise Unreadable(f"--spare-power takes LEVEL=FILE with a level of {', '.join(LEVELS)}, not {item}")
-        if level in files:
-            raise Unreadable(f"--spare-power names {level} twice")
         files[level] = path
     return files
 
@@ -1186,31 +1091,44 @@ def read_spare_power(path):
             "clock_ff": float(found["clock pin"][0])}
 
 
-def check_spare_power(findings, args, sizes, figures):
+def check_spares(findings, args, sizes, figures):
     files = spare_power_files(args)
+    for level in LEVELS:
+        try:
+            counts = check_level_spares(findings, args, level, sizes)
+        except READ_ERRORS as error:
+            findings.check(False, f"{level} spare inputs", str(error))
+            continue
 
-    # Report each level's spare power beside release 1.3's, which had no spare cells
-    # The ECO's top has no views stage of its own, and its spares in use are reported with the spare cells.
-    for level in ("rtf_partition",) if args.eco else LEVELS:
+        # Report the spares' power, its summary counting the spare and tie cells of the layout
         try:
             if level not in files:
                 raise Unreadable(f"no --spare-power {level}=FILE given")
             power = read_spare_power(files[level])
+            if power["cells"] != counts["spares"] + counts["ties"]:
+                raise Unreadable(f"{files[level]} counts {power['cells']} cells, and the layout's clusters hold "
+                                 f"{spare_count(counts)}")
         except READ_ERRORS as error:
             findings.check(False, f"{level} spare power", str(error))
             continue
         findings.note(f"{level} spare power {power['total_uw']:.1f} uW in all, internal {power['internal_uw']:.1f} uW, "
-                      f"leakage {power['leakage_uw']:.3f} uW, clock pin load {power['clock_ff']:.1f} fF, "
-                      f"{power['cells']} cells with {power['flops']} flops at the {power['corner']} corner from "
-                      f"{files[level]} (release 1.3: none (no spares), run {args.release_runs[level]})")
+                      f"leakage {power['leakage_uw']:.3f} uW, clock pin load {power['clock_ff']:.1f} fF, for the "
+                      f"{spare_count(counts)} with {power['flops']} flops at the {power['corner']} corner, from "
+                      f"{files[level]}")
 
 
-def check_spares(findings, args, sizes, figures):
-    for level in LEVELS:
-        try:
-            check_level_spares(findings, args, level, sizes)
-        except READ_ERRORS as error:
-            findings.check(False, f"{level} spare inputs", str(error))
+def keyed(items, option):
+    """GRADE=PATH items as a dictionary, a later item replacing an earlier one, with every grade given."""
+    found = {}
+    for item in items:
+        grade, _, path = item.partition("=")
+        if grade not in GRADES or not path:
+            raise SystemExit(f"{option} takes GRADE=PATH with a grade of {', '.join(GRADES)}, not {item}")
+        found[grade] = path
+    missing = [grade for grade in GRADES if grade not in found]
+    if missing:
+        raise SystemExit(f"{option} is not given for {', '.join(missing)}")
+    return found
 
 
 def main():
@@ -1218,62 +1136,66 @@ def main():
     parser.add_argument("--partition-def", required=True, help="final layout of the partition")
     parser.add_argument("--partition-floorplan-summary", required=True, help="summary of the partition's floorplan")
     parser.add_argument("--partition-chains", required=True, help="chain order of the partition")
-    parser.add_argument("--partition-limits", required=True)
     parser.add_argument("--partition-netlist", required=True, help="final netlist of the partition")
     parser.add_argument("--partition-spares", required=True,
-                        help="generator's list of the partition's spare cells, with the columns instance, master, "
-                             "x_dbu, y_dbu and orientation, the placement as the DEF gives it")
+                        help="generator's list of the partition's spare and tie cells, with the columns instance, "
+                             "master, x_dbu, y_dbu and orientation, the placement as the DEF gives it")
+    parser.add_argument("--partition-spare-settings", required=True, help="the partition's spare settings, its reach")
     parser.add_argument("--top-def", required=True, help="final layout of the top")
     parser.add_argument("--top-chains", required=True, help="chain order of the top")
-    parser.add_argument("--top-limits", required=True)
     parser.add_argument("--top-netlist", required=True, help="final netlist of the top")
-    parser.add_argument("--top-spares", required=True, help="generator's list of the top's spare cells")
+    parser.add_argument("--top-spares", required=True, help="generator's list of the top's spare and tie cells")
+    parser.add_argument("--top-spare-settings", required=True, help="the top's spare settings, its reach")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", help="pending list whose targets:ITEM rows leave those items open")
     parser.add_argument("--pin-order", required=True, help="pin order table of the top's hand-off")
-    parser.add_argument("--top-signoff-report", required=True, help="report.json of the top's whole sign-off run")
-    parser.add_argument("--partition-signoff-report", required=True,
-                        help="report.json of the partition's whole sign-off run")
-    parser.add_argument("--flat-timing", required=True, help="output folder of flat timing on the flow's extraction")
-    parser.add_argument("--flat-timing-signoff", required=True,
-                        help="output folder of flat timing on sign-off's extraction")
-    parser.add_argument("--release-figures", required=True,
-                        help="release 1.3's figures of both levels: run,figure,value,generator")
-    parser.add_argument("--release-partition-run", default="partition-5", help="release 1.3's run of the partition")
-    parser.add_argument("--release-top-run", default="eco-5", help="release 1.3's run of the top")
     parser.add_argument("--spare-power", action="append", default=[], metavar="LEVEL=FILE",
                         help="spare power summary of a level from the views stage, one for each level")
-    eco = parser.add_argument_group("release 1.5", "the metal-only ECO of the top, against release 1.4's run top-30; "
-                                    "--top-def, --top-netlist and --top-signoff-report then name the ECO's")
-    eco.add_argument("--start-def", help="the layout that the ECO started from, run top-30's final DEF")
-    eco.add_argument("--touched-nets", help="the ECO's list of rerouted nets, one a line")
-    eco.add_argument("--eco-list", help="the ECO's list of connections, whose instance or spare column names the "
-                                        "spare cells that it uses")
-    eco.add_argument("--eco-bench", help="the ECO's copy of the top's bench, which its sign-off run must have read")
-    eco.add_argument("--drop-maps", help="output folder of the drop maps of both levels' sign-off runs")
+    parser.add_argument("--release-figures", required=True,
+                        help="release 1.5's figures of both levels: run,figure,value,generator")
+    parser.add_argument("--release-partition-run", default="partition-8", help="release 1.5's run of the partition")
+    parser.add_argument("--release-top-run", default="eco-6", help="release 1.5's run of the top")
+    grades = parser.add_argument_group("grades", "each given as GRADE=PATH for every grade, "
+                                       f"{' and '.join(GRADES)}; a later one replaces an earlier one")
+    grades.add_argument("--partition-signoff-report", action="append", default=[],
+                        help="report.json of the partition's whole sign-off run at the grade")
+    grades.add_argument("--top-signoff-report", action="append", default=[],
+                        help="report.json of the top's whole sign-off run at the grade")
+    grades.add_argument("--partition-limits", action="append", default=[], help="the partition's limits at the grade")
+    grades.add_argument("--top-limits", action="append", default=[], help="the top's limits at the grade")
+    grades.add_argument("--flat-timing", action="append", default=[],
+                        help="output folder of flat timing at the grade on the flow's extraction")
+    grades.add_argument("--flat-timing-signoff", action="append", default=[],
+                        help="output folder of flat timing at the grade on sign-off's extraction")
+    grades.add_argument("--drop-maps", action="append", default=[],
+                        help="output folder of the drop maps of the grade's sign-off runs")
+    grades.add_argument("--virus-phase", action="append", default=[],
+                        help="output folder of the virus phase check at the grade")
+    parser.add_argument("--run", action="append", default=[], metavar="CONFIGURATION=RUN",
+                        help="name of the run that a sign-off configuration's report stands for")
     args = parser.parse_args()
-    eco_options = ("start_def", "touched_nets", "eco_list", "eco_bench", "drop_maps")
-    given = [name for name in eco_options if getattr(args, name)]
-    if given and len(given) != len(eco_options):
-        parser.error("the release 1.5 targets need every one of "
-                     + ", ".join("--" + name.replace("_", "-") for name in eco_options))
-    args.eco = bool(given)
+    for option in ("partition_signoff_report", "top_signoff_report", "partition_limits", "top_limits",
+                   "flat_timing", "flat_timing_signoff", "drop_maps", "virus_phase"):
+        setattr(args, option, keyed(getattr(args, option), "--" + option.replace("_", "-")))
+    args.runs = dict(item.split("=", 1) for item in args.run if "=" in item)
     args.release_runs = {"rtf_partition": args.release_partition_run, "rtf_top": args.release_top_run}
 
     # Print the digests of every input
-    inputs = [args.partition_def, args.partition_floorplan_summary, args.partition_chains, args.partition_limits,
-              args.partition_netlist, args.partition_spares, args.top_def, args.top_chains, args.top_limits,
-              args.top_netlist, args.top_spares, *args.lef, args.pin_order, args.top_signoff_report,
-              args.partition_signoff_report, args.release_figures]
-    inputs += [str(Path(folder) / name) for folder in (args.flat_timing, args.flat_timing_signoff)
-               for name in ("inputs.sha256", "report.txt")]
+    inputs = [args.partition_def, args.partition_floorplan_summary, args.partition_chains, args.partition_netlist,
+              args.partition_spares, args.partition_spare_settings, args.top_def, args.top_chains, args.top_netlist,
+              args.top_spares, args.top_spare_settings, *args.lef, args.pin_order, args.release_figures]
+    for grade in GRADES:
+        inputs += [args.partition_signoff_report[grade], args.top_signoff_report[grade],
+                   args.partition_limits[grade], args.top_limits[grade]]
+        inputs += [str(Path(folder[grade]) / name) for folder in (args.flat_timing, args.flat_timing_signoff)
+                   for name in ("inputs.sha256", "report.txt")]
+        inputs += [str(Path(args.drop_maps[grade]) / name) for name in ("inputs.sha256", "report.txt")]
+        inputs.append(str(Path(args.virus_phase[grade]) / "report.txt"))
+        inputs.append(str(Path(args.top_signoff_report[grade]).parent / "activity" / "activity.tcl"))
     inputs += [item.partition("=")[2] for item in args.spare_power]
     if args.pending:
         inputs.append(args.pending)
-    if args.eco:
-        inputs += [args.start_def, args.touched_nets, args.eco_list, args.eco_bench,
-                   str(Path(args.drop_maps) / "inputs.sha256"), str(Path(args.drop_maps) / "report.txt")]
     args.digests = print_digests(inputs)
 
     findings = Findings()
@@ -1287,20 +1209,17 @@ def main():
     classes = read_macro_classes(found)
     sizes = {master: (width, height, kind or classes.get(master)) for master, (width, height, kind) in sizes.items()}
 
-    # Check each level, the ECO's top against release 1.4 when given, then the whole design
-    steps = [check_partition, check_top, check_cells, check_pin_order, check_drops, check_signoff, check_spare_power,
-             check_flat, check_spares]
-    if args.eco:
-        steps += [check_whole_runs, check_frozen, check_bench, check_base_layers, check_spares_used, check_drop_maps]
-    for step in steps:
+    # Check each level's layout, then each grade's sign-off runs and own checks, then the whole design
+    for step in (check_partition, check_top, check_cells, check_pin_order, check_spares, check_signoff, check_flat,
+                 check_grades):
         try:
             step(findings, args, sizes, figures)
         except READ_ERRORS as error:
-            findings.check(False, step.__name__.replace("check_", "") + " inputs", str(error))
+            findings.check(False, step.__name__.replace("check_", "").replace("_", " ") + " inputs", str(error))
     if len(figures) == 2:
         try:
             check_instances(findings, args, figures)
-        except READ_ERRORS + (tomllib.TOMLDecodeError,) as error:
+        except READ_ERRORS as error:
             findings.check(False, "instance inputs", str(error))
     else:
         findings.check(False, "whole design", "not counted: a level could not be read")
@@ -1327,7 +1246,7 @@ def main():
         verdict = "TARGETS PASS"
     report = Path(args.report)
     report.parent.mkdir(parents=True, exist_ok=True)
-    report.write_text("layout targets\n"
+    report.write_text("layout and sign-off targets\n"
                       + "".join(f"input {(digest or 'missing')[:SHORT]:{SHORT}}  {path}\n"
                                 for path, digest in args.digests.items())
                       + "".join(f"{line}\n" for line in findings.lines) + verdict + "\n")

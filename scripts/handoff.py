@@ -5,6 +5,7 @@ import argparse
 import csv
 import hashlib
 import io
+import itertools
 import json
 import os
 import re
@@ -14,11 +15,15 @@ from pathlib import Path
 
 MODES = ("func", "shift", "bist")
 CORNERS = ("slow", "typical", "fast")
+GRADES = {"1250": "1.25 GHz", "1125": "1.125 GHz"}
+# A grade's files carry the suffix of its sign-off configuration, none for the standard grade
+SUFFIXES = {"1250": "_1250", "1125": ""}
 # Sign-off names the corners as the kit's libraries do
 KIT_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 HELPER = "/opt/signoff/sdc.tcl"
 SPARE_PREFIX = "spare_"
 SPARE_CLUSTER = re.compile(r"(spare_c\d+)_")
+TIE_MASTERS = ("TIELO", "TIEHI")
 SPARE_COLUMNS = ("instance", "cell", "x_um", "y_um", "orientation", "used", "nets")
 OPEN_PIN = "unconnected"
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -48,23 +53,39 @@ def print_digest(path, digest=None, note=""):
     return digest
 
 
+def reader(run, path):
+    """A sign-off run as the manifest names it: the run and the folder of its report, which names the grade."""
+    return f"{run}:{Path(path).parent.name}"
+
+
 def judged_inputs(reports):
     """Hashes of every input that the named sign-off runs read, by path, with each run's own extraction."""
     inputs = {}
     for run, path in reports:
+        name = reader(run, path)
         try:
             report = json.loads(Path(path).read_text())
         except (OSError, ValueError) as error:
-            raise Missing(f"sign-off report of run {run} ({path}) is unreadable: {error}")
-        print_digest(path, note=f", sign-off report of run {run}")
-        for name, digest in report.get("inputs", {}).items():
-            inputs.setdefault(name, []).append((run, digest))
+            raise Missing(f"sign-off report of run {name} ({path}) is unreadable: {error}")
+        print_digest(path, note=f", sign-off report of run {name}")
+        for file_name, digest in report.get("inputs", {}).items():
+            inputs.setdefault(file_name, []).append((name, digest))
         # The run's timing read the parasitics that the run extracted beside its report
         for corner in KIT_CORNERS.values():
             spef = Path(path).parent / "parasitics" / f"{corner}.spef"
             if spef.is_file():
-                inputs.setdefault(spef.as_posix(), []).append((run, sha256(spef)))
+                inputs.setdefault(spef.as_posix(), []).append((name, sha256(spef)))
     return inputs
+
+
+def undated_digest(path):
+    """SHA-256 of a SPEF without its *DATE line."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE "):
+                digest.update(line)
+    return digest.hexdigest()
 
 
 def signoff_extraction(parasitics):
@@ -82,25 +103,31 @@ def signoff_extraction(parasitics):
     return files[0]
 
 
-def views(level, name, view_folder, netlist, constraints, parasitics):
-    """Each hand-off file, named after the hand-off, with the module's file that it copies; SDC files are written
-    instead."""
+def sdc_name(name, mode, corner, grade):
+    return f"{name}{SUFFIXES[grade]}_{mode}_{corner}.sdc"
+
+
+def views(level, name, view_folder, netlist, constraints, parasitics, grades):
+    """Each hand-off file, named after the hand-off, with the module's file that it copies; SDC files, one a grade,
+    mode and corner, are written instead."""
     files = [(f"{name}.gds", view_folder / f"{level}.gds"),
              (f"{name}.lef", view_folder / f"{level}.lef")]
     files += [(f"{name}_{corner}.lib", view_folder / f"{level}_{corner}.lib") for corner in CORNERS]
     files += [(f"{name}.v", netlist),
               (f"{name}.spef", parasitics)]
-    files += [(f"{name}_{mode}_{corner}.sdc", constraints / f"{level}.sdc") for mode in MODES for corner in CORNERS]
+    files += [(sdc_name(name, mode, corner, grade), constraints / f"{level}.sdc")
+              for grade in grades for mode in MODES for corner in CORNERS]
     return files
 
 
-def signed_off_layout(paths, run, judged):
-    """Fail unless each file holds the bytes of a file that the level's own sign-off run read."""
+def signed_off_layout(paths, runs, judged):
+    """Fail unless each file holds the bytes of a file that every one of the level's own sign-off runs read."""
     for path in paths:
         digest = sha256(path)
-        if not any(reader == run and expected == digest for entries in judged.values() for reader, expected in entries):
-            raise Missing(f"{shown(path)} ({digest[:16]}) is not the layout that sign-off run {run} read")
-        print_digest(path, digest, f", the layout that sign-off run {run} read")
+        for run in runs:
+            if not any(name == run and expected == digest for entries in judged.values() for name, expected in entries):
+                raise Missing(f"{shown(path)} ({digest[:16]}) is not the layout that sign-off run {run} read")
+        print_digest(path, digest, f", the layout that sign-off runs {', '.join(runs)} read")
 
 
 def read_masters(paths):
@@ -277,19 +304,23 @@ def spare_table(layout, name, masters):
     if decimals is None:
         raise Missing(f"{shown(layout)}: {units} database units a micron is not a DEF value")
     text = io.StringIO()
-    text.write(f"# {name} spare cells, written from the layout {shown(layout)} (sha256 {sha256(layout)}), each with "
+    text.write(f"# {name} spare cells and tie cells of the spare clusters, written from the layout {shown(layout)} "
+               f"(sha256 {sha256(layout)}), each with "
                f"the lower-left corner of its placement in um, its DEF orientation, whether the layout uses it and, "
                f"if so, the net on each of its pins\n")
     writer = csv.writer(text, lineterminator="\n")
     writer.writerow(SPARE_COLUMNS)
     used = []
+    ties = [row for row in rows if row[1].startswith(TIE_MASTERS)]
     for instance, cell, x, y, orientation, in_use, pins in rows:
         nets = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())) if in_use else ""
         writer.writerow([instance, cell, f"{x / units:.{decimals}f}", f"{y / units:.{decimals}f}", orientation,
                          "yes" if in_use else "no", nets])
         if in_use:
             used.append(f"  used {instance} ({cell}): {nets}")
-    print(f"  {len(rows)} spare cells in {shown(layout)}, {len(used)} of them used")
+    used_ties = sum(row[5] for row in ties)
+    print(f"  {len(rows) - len(ties)} spare cells and {len(ties)} tie cells in {shown(layout)}, "
+          f"{len(used) - used_ties} of the spare cells and {used_ties} of the tie cells used")
     print("\n".join(used), end="\n" if used else "")
     return text.getvalue()
 
@@ -376,8 +407,9 @@ def exact_pin(name):
     return "[get_pins {" + name.replace("[", "\\[").replace("]", "\\]") + "}]"
 
 
-def mode_sdc(stem, level, mode, corner, source, helper, calls, run, signoff):
-    """The level's constraints with the mode set and the port budgets' references of this corner resolved."""
+def mode_sdc(stem, level, mode, corner, grade, period, source, helper, calls, run, signoff):
+    """The level's constraints with the mode and the grade's period set and the port budgets' references of this corner
+    resolved."""
     lines = source.read_text().splitlines()
     start, block = budget_block(lines, helper)
     recorded = [(line, clock) for line, clock, _ in calls]
@@ -393,57 +425,92 @@ def mode_sdc(stem, level, mode, corner, source, helper, calls, run, signoff):
         if signoff is not None:
             chosen = signoff.get(clock, set())
             if chosen != ({pin} if pin else set()):
-                raise Missing(f"{level} {mode} {kit}: {clock} resolved to reference {pin or 'none'}, but sign-off "
-                              f"timed against {', '.join(sorted(chosen)) or 'none'}")
+                raise Missing(f"{level} {grade} {mode} {kit}: {clock} resolved to reference {pin or 'none'}, but "
+                              f"sign-off timed against {', '.join(sorted(chosen)) or 'none'}")
         settings.append(f"set {name} [list -clock {clock}"
                         + (f" -reference_pin {exact_pin(pin)}]" if pin else "]"))
-    comment = [f"# Resolved at the {corner} corner ({kit}) in mode {mode}, on the final netlist and sign-off's extraction "
-               f"(run {run}):",
+    comment = [f"# Resolved at the {corner} corner ({kit}) in mode {mode} at {period} ps, on the final netlist and sign-off's "
+               f"extraction (run {run}):",
                "# each budget counts from the clock pin of the register nearest the mean arrival of its clock, as "
                "sign-off chose it."]
     if not any("-reference_pin" in options for _, _, options in calls):
         comment[1] = "# each budget counts from its clock's edge, as sign-off counted it before the tree."
     body = lines[:start] + comment + settings + lines[start + 1 + len(block):]
 
-    header = [f"# {level} constraints in mode {mode} at the {corner} corner ({kit})",
-              f"# Taken from constraints/{source.name} with timing_mode set, as sign-off times this mode, and with the",
-              "# port budgets' reference registers of this corner written out, so that the file stands alone.",
-              f"set ::timing_mode {mode}", ""]
+    header = [f"# {level} constraints in mode {mode} at the {corner} corner ({kit}), {GRADES[grade]} grade",
+              f"# Taken from constraints/{source.name} with timing_mode and clk_core's period in ps set, as sign-off "
+              "times this",
+              "# mode at this grade, and with the port budgets' reference registers of this corner written out, so "
+              "that the",
+              "# file stands alone.",
+              f"set ::timing_mode {mode}",
+              f"set ::core_period_ps {period}", ""]
     text = "\n".join(header + body) + "\n"
     left = standalone(text, helper)
     if left:
-        raise Missing(f"{stem}_{mode}_{corner}.sdc still reads another file or asks the helper: {'; '.join(left)}")
+        raise Missing(f"{sdc_name(stem, mode, corner, grade)} still reads another file or asks the helper: "
+                      f"{'; '.join(left)}")
     return text
+
+
+def keyed(items, option, grades=None):
+    """GRADE=VALUE items as a dictionary, with every grade given once."""
+    found = {}
+    for item in items:
+        grade, _, value = item.partition("=")
+        if grade not in GRADES or not value or grade in found:
+            raise Missing(f"{option} takes GRADE=VALUE once a grade, with a grade of {', '.join(GRADES)}, not {item}")
+        found[grade] = value
+    if grades is not None and set(found) != set(grades):
+        raise Missing(f"{option} is given for {', '.join(found) or 'no grade'}, not for {', '.join(grades)}")
+    return found
 
 
 def collect(args):
     name = args.name or args.level
     out = Path(args.out)
-    print(f"handoff: {name} (module {args.level}) from run {args.run}, commit {args.commit}")
 
     # Check that every view is there before anything is copied
     try:
-        parasitics = signoff_extraction(Path(args.parasitics))
-        files = views(args.level, name, Path(args.views), Path(args.netlist), Path(args.constraints), parasitics)
+        grades = keyed(args.grade, "--grade")
+        if not grades:
+            raise Missing("no --grade is given")
+        runs = keyed(args.run, "--run", grades)
+        signoff = {grade: Path(folder) for grade, folder in keyed(args.signoff, "--signoff", grades).items()}
+        resolved = {grade: Path(folder) for grade, folder in keyed(args.resolved, "--resolved", grades).items()}
+        print(f"handoff: {name} (module {args.level}) from runs "
+              + ", ".join(f"{runs[grade]} at {GRADES[grade]}" for grade in grades) + f", commit {args.commit}")
+
+        # Hand off one extraction, the first grade's, which every grade's run must have made alike
+        # Each run writes its own date into the header, so the files are compared without that line.
+        extractions = {grade: signoff_extraction(signoff[grade] / "parasitics") for grade in grades}
+        if len({undated_digest(path) for path in extractions.values()}) != 1:
+            raise Missing("the grades' sign-off extractions differ beyond their *DATE lines: "
+                          + ", ".join(f"{shown(path)} {undated_digest(path)[:16]}" for path in extractions.values()))
+        parasitics = next(iter(extractions.values()))
+        files = views(args.level, name, Path(args.views), Path(args.netlist), Path(args.constraints), parasitics,
+                      grades)
         files += [(f"{name}_spare_cells.csv", Path(args.layout))]
         files += [(Path(table).name, Path(table)) for table in args.table]
         missing = list(dict.fromkeys(str(source) for _, source in files + [("layout", Path(args.layout))]
-                                     + [("lef", Path(lef)) for lef in args.lef] if not source.is_file()))
+                                     + [("lef", Path(lef)) for lef in args.lef]
+                                     + [("report", signoff[grade] / "report.json") for grade in grades]
+                                     if not source.is_file()))
         if missing:
             raise Missing(f"{len(missing)} views missing: {', '.join(missing)}")
         reports = [item.split("=", 1) for item in args.judged]
         if any(len(item) != 2 for item in reports):
             raise Missing(f"--judged takes RUN=REPORT, not {' '.join(args.judged)}")
-        if args.run not in dict(reports):
-            raise Missing(f"no sign-off report is given for run {args.run}")
-        judged = judged_inputs(reports)
+        own = {grade: (runs[grade], signoff[grade] / "report.json") for grade in grades}
+        judged = judged_inputs(list(own.values()) + reports)
+        readers = {grade: reader(*own[grade]) for grade in grades}
 
-        # Hand off only the layout that the level's own run signed off, and write its spare cell table
+        # Hand off only the layout that the level's own runs signed off, and write its spare cell table
         # Both are judged before either stops the hand-off, so that a layout without spares is named as such even when
         # it is not the signed-off one.
         problems = []
         try:
-            signed_off_layout([Path(args.layout), dict(files)[f"{name}.gds"]], args.run, judged)
+            signed_off_layout([Path(args.layout), dict(files)[f"{name}.gds"]], list(readers.values()), judged)
         except Missing as error:
             problems.append(str(error))
         try:
@@ -455,20 +522,22 @@ def collect(args):
         if problems:
             raise Missing("; ".join(problems))
 
-        # Write each mode's and corner's constraints in memory first, so that a bad block leaves no hand-off behind
-        for mode in MODES:
-            for corner in CORNERS:
-                calls = read_resolved(Path(args.resolved) / mode / f"{corner}.ref")
-                signoff = None
-                if args.signoff_timing:
-                    effective = Path(args.signoff_timing) / mode / KIT_CORNERS[corner] / "effective.sdc"
-                    signoff = signoff_references(effective)
-                source = Path(args.constraints) / f"{args.level}.sdc"
-                written[f"{name}_{mode}_{corner}.sdc"] = mode_sdc(name, args.level, mode, corner, source,
-                                                                  args.helper, calls, args.run, signoff)
+        # Write each grade's, mode's and corner's constraints in memory first, so that a bad block leaves no hand-off
+        for grade, period in grades.items():
+            for mode in MODES:
+                for corner in CORNERS:
+                    calls = read_resolved(resolved[grade] / mode / f"{corner}.ref")
+                    effective = signoff[grade] / "timing" / mode / KIT_CORNERS[corner] / "effective.sdc"
+                    source = Path(args.constraints) / f"{args.level}.sdc"
+                    written[sdc_name(name, mode, corner, grade)] = mode_sdc(
+                        name, args.level, mode, corner, grade, period, source, args.helper, calls, runs[grade],
+                        signoff_references(effective))
     except Missing as error:
         print(f"handoff: FAIL {name}: {error}")
         return 1
+    sdc_runs = {sdc_name(name, mode, corner, grade): runs[grade]
+                for grade in grades for mode in MODES for corner in CORNERS}
+    level_runs = " ".join(dict.fromkeys(runs.values()))
 
     # Copy the views and write each mode's and corner's constraints
     if out.exists():
@@ -490,19 +559,19 @@ def collect(args):
         # written from.
         location = source.absolute().as_posix()
         compared = sha256(source) if file_name in written else digest
-        readers = set()
+        found = set()
         for path, entries in judged.items():
             for run, expected in entries:
                 if expected == compared:
-                    readers.add(run)
+                    found.add(run)
                 elif location.endswith("/" + path):
                     failures.append(f"{file_name} differs from {path} as sign-off run {run} read it")
-        rows.append({"file": file_name, "bytes": target.stat().st_size, "sha256": digest, "run": args.run,
-                     "commit": args.commit, "source": shown(source),
-                     "read_by_signoff": " ".join(sorted(readers)) or "-"})
+        rows.append({"file": file_name, "bytes": target.stat().st_size, "sha256": digest,
+                     "run": sdc_runs.get(file_name, level_runs), "commit": args.commit, "source": shown(source),
+                     "read_by_signoff": " ".join(sorted(found)) or "-"})
         origin = f"written from {shown(source)} ({compared[:16]})" if file_name in written else f"from {shown(source)}"
-        print(f"  {file_name:32} {digest[:16]}  {origin}"
-              + (f", read by sign-off run {', '.join(sorted(readers))}" if readers else ""))
+        print(f"  {file_name:37} {digest[:16]}  {origin}"
+              + (f", read by sign-off run {', '.join(sorted(found))}" if found else ""))
 
     # Write the manifest
     with open(out / "MANIFEST.csv", "w", newline="") as handle:
@@ -528,7 +597,7 @@ def session_figures(result):
     figures = {}
     for text in lines[:-1]:
         key, _, value = text.partition(" ")
-        if key in figures or key not in ("level", "mode", "corner", "unannotated", "setup_ns", "hold_ns"):
+        if key in figures or key not in ("level", "mode", "corner", "period_ns", "unannotated", "setup_ns", "hold_ns"):
             raise Missing(f"unparsed line {text!r} in {result}")
         figures[key] = value
     for key in ("setup_ns", "hold_ns"):
@@ -541,71 +610,68 @@ def session_figures(result):
 
 def check(args):
     results = Path(args.results)
-    modules = dict(item.partition("=")[::2] for item in args.module)
     reports = {}
     failures = []
     for item in args.signoff:
-        level, _, path = item.partition("=")
+        session, _, path = item.partition("=")
+        level, _, grade = session.partition(":")
         try:
-            reports[level] = json.loads(Path(path).read_text())["checks"]["slack"]["figures"]
-            print_digest(path, note=f", sign-off report of {level}")
+            reports[level, grade] = json.loads(Path(path).read_text())["checks"]["slack"]["figures"]
+            print_digest(path, note=f", sign-off report of {level} at {grade}")
         except (OSError, ValueError, KeyError) as error:
-            failures.append(f"{level}: sign-off report {path} has no slack figures ({error})")
+            failures.append(f"{level} {grade}: sign-off report {path} has no slack figures ({error})")
 
     tolerance = args.tolerance_ps
     lines = [f"hand-off timing against sign-off, worst slack in ps, within {tolerance:g} ps",
-             f"{'level':14} {'mode':6} {'corner':8} {'setup':>10} {'sign-off':>10} {'apart':>7}  "
+             f"{'level':14} {'grade':5} {'mode':6} {'corner':8} {'setup':>10} {'sign-off':>10} {'apart':>7}  "
              f"{'hold':>8} {'sign-off':>8} {'apart':>7}  result"]
     sessions = 0
-    for level in args.levels:
-        for mode in args.modes:
-            for corner in args.corners:
-                kit = KIT_CORNERS[corner]
-                where = f"{level} {mode} {corner}"
-                base = results / level / mode / corner
-                problems = []
-                figures = {}
-                status = base.with_suffix(".status")
-                try:
-                    code = int(status.read_text().strip())
-                    if code:
-                        log = base.with_suffix(".log")
-                        said = [line.split("FAIL", 1)[1].strip() for line in
-                                (log.read_text(errors="replace").splitlines() if log.is_file() else [])
-                                if line.startswith("handoff timing: FAIL")]
-                        problems.append(f"session failed with status {code}" + (f": {said[0]}" if said else "")
-                                        + f" (log {log})")
-                except (OSError, ValueError):
-                    problems.append("session did not run")
-                if not problems:
-                    try:
-                        figures = session_figures(base.with_suffix(".txt"))
-                        module = modules.get(level, level)
-                        if (figures.get("level"), figures.get("mode"), figures.get("corner")) != (module, mode, corner):
-                            problems.append(f"result names {figures.get('level')} {figures.get('mode')} "
-                                            f"{figures.get('corner')}")
-                    except Missing as error:
-                        problems.append(str(error))
-                cells = []
-                for check_name in ("setup", "hold"):
-                    key = f"{check_name}_slack_{mode}_{kit}_ns"
-                    signoff = reports.get(level, {}).get(key, {}).get("value")
-                    ours = figures.get(f"{check_name}_ns")
-                    if not isinstance(signoff, (int, float)):
-                        problems.append(f"sign-off has no figure {key}")
-                    width = 10 if check_name == "setup" else 8
-                    if ours is None or not isinstance(signoff, (int, float)):
-                        cells.append(f"{'-':>{width}} {'-':>{width}} {'-':>7}")
-                        continue
-                    difference = (ours - signoff) * 1000
-                    if abs(difference) > tolerance:
-                        problems.append(f"{check_name} {ours * 1000:+.3f} ps against sign-off's {signoff * 1000:+.3f} "
-                                        f"ps, {difference:+.3f} ps apart")
-                    cells.append(f"{ours * 1000:>+{width}.3f} {signoff * 1000:>+{width}.3f} {difference:>+7.3f}")
-                sessions += 1
-                lines.append(f"{level:14} {mode:6} {corner:8} {cells[0]}  {cells[1]}  "
-                             + ("ok" if not problems else "FAIL"))
-                failures += [f"{where}: {problem}" for problem in problems]
+    for level, grade, mode, corner in itertools.product(args.levels, args.grades, args.modes, args.corners):
+        kit = KIT_CORNERS[corner]
+        where = f"{level} {grade} {mode} {corner}"
+        base = results / level / grade / mode / corner
+        problems = []
+        figures = {}
+        status = base.with_suffix(".status")
+        try:
+            code = int(status.read_text().strip())
+            if code:
+                log = base.with_suffix(".log")
+                said = [line.split("FAIL", 1)[1].strip() for line in
+                        (log.read_text(errors="replace").splitlines() if log.is_file() else [])
+                        if line.startswith("handoff timing: FAIL")]
+                problems.append(f"session failed with status {code}" + (f": {said[0]}" if said else "")
+                                + f" (log {log})")
+        except (OSError, ValueError):
+            problems.append("session did not run")
+        if not problems:
+            try:
+                figures = session_figures(base.with_suffix(".txt"))
+                if (figures.get("level"), figures.get("mode"), figures.get("corner")) != (level, mode, corner):
+                    problems.append(f"result names {figures.get('level')} {figures.get('mode')} "
+                                    f"{figures.get('corner')}")
+            except Missing as error:
+                problems.append(str(error))
+        cells = []
+        for check_name in ("setup", "hold"):
+            key = f"{check_name}_slack_{mode}_{kit}_ns"
+            signoff = reports.get((level, grade), {}).get(key, {}).get("value")
+            ours = figures.get(f"{check_name}_ns")
+            if not isinstance(signoff, (int, float)):
+                problems.append(f"sign-off has no figure {key}")
+            width = 10 if check_name == "setup" else 8
+            if ours is None or not isinstance(signoff, (int, float)):
+                cells.append(f"{'-':>{width}} {'-':>{width}} {'-':>7}")
+                continue
+            difference = (ours - signoff) * 1000
+            if abs(difference) > tolerance:
+                problems.append(f"{check_name} {ours * 1000:+.3f} ps against sign-off's {signoff * 1000:+.3f} "
+                                f"ps, {difference:+.3f} ps apart")
+            cells.append(f"{ours * 1000:>+{width}.3f} {signoff * 1000:>+{width}.3f} {difference:>+7.3f}")
+        sessions += 1
+        lines.append(f"{level:14} {grade:5} {mode:6} {corner:8} {cells[0]}  {cells[1]}  "
+                     + ("ok" if not problems else "FAIL"))
+        failures += [f"{where}: {problem}" for problem in problems]
     if not sessions:
         failures.append("no session was asked for")
     if failures:
@@ -629,32 +695,37 @@ def main():
     gather.add_argument("--level", required=True, help="module of the level")
     gather.add_argument("--name", help="name of the hand-off folder and its files; the module's name if not given")
     gather.add_argument("--netlist", required=True, help="final netlist of the level")
-    gather.add_argument("--layout", required=True, help="final DEF of the level, which its sign-off run must have read")
+    gather.add_argument("--layout", required=True,
+                        help="final DEF of the level, which its sign-off run at every grade must have read")
     gather.add_argument("--views", required=True, help="folder of the module's GDS, abstract and timing views")
     gather.add_argument("--constraints", required=True, help="folder of the levels' SDC files")
-    gather.add_argument("--parasitics", required=True,
-                        help="sign-off's extraction of the level, one SPEF a corner (SS, TT, FF)")
-    gather.add_argument("--resolved", required=True,
-                        help="folder of the budget references that the resolver sessions recorded, MODE/CORNER.ref")
-    gather.add_argument("--signoff-timing", help="sign-off's timing folder, MODE/CORNER/effective.sdc, to compare")
+    gather.add_argument("--grade", action="append", default=[], metavar="GRADE=PERIOD_PS",
+                        help=f"a grade to hand off ({', '.join(GRADES)}) with clk_core's period in ps at it")
+    gather.add_argument("--run", action="append", default=[], metavar="GRADE=RUN",
+                        help="run that made the views and that sign-off recorded at the grade")
+    gather.add_argument("--signoff", action="append", default=[], metavar="GRADE=FOLDER",
+                        help="the level's whole sign-off run at the grade: its report.json, its extraction "
+                             "parasitics/CORNER.spef (SS, TT, FF) and its timing/MODE/CORNER/effective.sdc")
+    gather.add_argument("--resolved", action="append", default=[], metavar="GRADE=FOLDER",
+                        help="the budget references that the resolver sessions recorded at the grade, MODE/CORNER.ref")
     gather.add_argument("--helper", default=HELPER, help="sign-off's SDC helper, as the level's SDC sources it")
     gather.add_argument("--out", required=True, help="hand-off folder of the level")
-    gather.add_argument("--run", required=True, help="run that made the views")
     gather.add_argument("--commit", required=True, help="commit that the run was made from")
     gather.add_argument("--lef", action="append", default=[],
                         help="technology or cell LEF, for the pins of the spare cells; give each file")
     gather.add_argument("--table", action="append", default=[], help="further file to hand off as it is")
     gather.add_argument("--judged", action="append", default=[], metavar="RUN=REPORT",
-                        help="sign-off run and its report.json; a view that run read must have the same bytes")
+                        help="another sign-off run and its report.json, such as the top's for the partition's views; "
+                             "a view that a run read must have the same bytes")
     gather.set_defaults(handler=collect)
 
     timing = commands.add_parser("check", help="compare the hand-off's timing sessions with sign-off's figures")
-    timing.add_argument("--results", required=True, help="folder of the sessions, LEVEL/MODE/CORNER.txt and .status")
-    timing.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT",
-                        help="sign-off report.json of a level")
-    timing.add_argument("--module", action="append", default=[], metavar="LEVEL=MODULE",
-                        help="module of a level whose hand-off has a name of its own")
+    timing.add_argument("--results", required=True,
+                        help="folder of the sessions, LEVEL/GRADE/MODE/CORNER.txt and .status")
+    timing.add_argument("--signoff", action="append", default=[], metavar="LEVEL:GRADE=REPORT",
+                        help="sign-off report.json of a level at a grade")
     timing.add_argument("--levels", nargs="+", required=True)
+    timing.add_argument("--grades", nargs="+", default=list(GRADES), choices=list(GRADES))
     timing.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     timing.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     timing.add_argument("--tolerance-ps", type=float, default=1.0)

@@ -106,9 +106,10 @@ def drops_of(rows, net, supply):
     return [(name, x, y, abs(volts - rail)) for name, x, y, volts in rows]
 
 
-def worst_table(level, net, run, drops, scale, supply):
+def worst_table(level, net, run, drops, scale, supply, grade):
     ranked = sorted(drops, key=lambda row: -row[3])[:WORST_ROWS]
-    lines = [f"{level} {net}: worst {WORST_ROWS} points of sign-off run {run}, drop at {scale} times the virus power",
+    lines = [f"{level} {net}: worst {WORST_ROWS} points of sign-off run {run}, drop at {scale} times the virus power "
+             f"at {grade}",
              f"  {'rank':>4}  {'instance':44} {'x um':>9} {'y um':>9} {'1x mV':>8} {f'{scale}x mV':>8} {f'{scale}x %':>8}"]
     for rank, (name, x, y, drop) in enumerate(ranked, start=1):
         lines.append(f"  {rank:>4}  {name:44} {x:9.3f} {y:9.3f} {1e3 * drop:8.3f} {1e3 * scale * drop:8.3f} "
@@ -116,7 +117,7 @@ def worst_table(level, net, run, drops, scale, supply):
     return lines, ranked[0]
 
 
-def draw(level, run, maps, scale, supply, size, boxes, path):
+def draw(level, run, maps, scale, supply, size, boxes, path, grade):
     """One panel a rail: the largest drop in each bin, at the scaled power, and each partition copy at its pins' drop."""
     import matplotlib
     matplotlib.use("Agg")
@@ -157,8 +158,8 @@ def draw(level, run, maps, scale, supply, size, boxes, path):
         bar = figure.colorbar(image, ax=axis, shrink=0.8, pad=0.02)
         bar.set_label(f"drop at {scale} x virus power (mV)", fontsize=7)
         bar.ax.tick_params(labelsize=7)
-    figure.suptitle(f"{level}, static drop at {scale} times the virus power of sign-off run {run}, {supply} V supply",
-                    fontsize=9)
+    figure.suptitle(f"{level}, static drop at {scale} times the virus power at {grade} of sign-off run {run}, "
+                    f"{supply} V supply", fontsize=9)
     figure.tight_layout()
     figure.savefig(path, dpi=90)
     plt.close(figure)
@@ -171,6 +172,7 @@ def main():
     parser.add_argument("--run", action="append", required=True, metavar="LEVEL=RUN", help="name of each level's run")
     parser.add_argument("--def", action="append", required=True, dest="defs", metavar="LEVEL=DEF",
                         help="each level's final DEF, for its outline and the partitions' places")
+    parser.add_argument("--grade", required=True, help="the grade of the runs, as in 1.25 GHz")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit", type=float, default=3.0, help="limit of the summed drop in percent at the scale")
@@ -231,7 +233,8 @@ def main():
     for level in LEVELS:
         run = runs[level]
         for net in NETS:
-            lines, worst[level, net] = worst_table(level, net, run, maps[level][net], args.scale, args.supply)
+            lines, worst[level, net] = worst_table(level, net, run, maps[level][net], args.scale, args.supply,
+                                                   args.grade)
             for line in lines:
                 say(line)
             percent = 100 * args.scale * worst[level, net][3] / args.supply
@@ -242,15 +245,15 @@ def main():
         boxes = {} if level == PARTITION else {copy: (x, y, x + partition_size[0], y + partition_size[1])
                                                for copy, (x, y, _) in places.items()}
         picture = pictures / f"ir_{level}.png"
-        draw(level, run, maps[level], args.scale, args.supply, dies[level], boxes, picture)
+        draw(level, run, maps[level], args.scale, args.supply, dies[level], boxes, picture, args.grade)
         say(f"drew {picture} ({picture.stat().st_size // 1024} kB)")
         say()
 
     # Add the partition's worst drop to the top's drop at each copy
     # The partition's worst point moves with the copy's DEF orientation (FS is mirrored about the x axis), and the top's drop there is the drop at the
     # copy's supply pins, which the top's run reports as one point a copy.
-    say(f"drop where the levels add, at {args.scale} times the virus power, runs {runs[PARTITION]} and "
-        f"{runs['rtf_top']}, limit {args.limit}%")
+    say(f"drop where the levels add, at {args.scale} times the virus power at {args.grade}, runs {runs[PARTITION]} "
+        f"and {runs['rtf_top']}, limit {args.limit}%")
     say(f"  {'net':4} {'copy':28} {'partition worst at (x, y) um':>30} {'top mV':>8} {'partition mV':>13} "
         f"{'sum mV':>8} {'sum %':>7}")
     highest = 0.0

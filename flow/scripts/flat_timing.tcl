@@ -4,6 +4,9 @@ set corner $::env(FLAT_CORNER)
 set out_dir $::env(FLAT_OUT)
 set partitions $::env(FLAT_PARTITIONS)
 set skew_limit $::env(FLAT_SKEW_LIMIT)
+set least_slack(setup) $::env(FLAT_SETUP_MARGIN)
+set least_slack(hold) $::env(FLAT_HOLD_MARGIN)
+set grade $::env(FLAT_GRADE)
 file mkdir $out_dir
 set report [open $out_dir/$corner.txt w]
 set failures {}
@@ -44,7 +47,7 @@ proc clock_flops { clock } {
   return $flops
 }
 
-note "flat timing of rtf_top at the $corner corner, one corner in this session"
+note "flat timing of rtf_top at the $corner corner, one corner in this session, grade $grade"
 
 # Check the inputs
 set inputs [list \
@@ -137,11 +140,21 @@ foreach mode $::env(FLAT_MODES) {
     lappend failures "$mode: [llength $loaded] loaded drivers without parasitics and $partial in part"
   }
 
-  # Read the mode's constraints on the built tree
+  # Read the mode's constraints on the built tree, at the grade's period
+  # Make exports the flow's CORE_PERIOD_PS to every recipe, so the period is set here and never taken from there.
   set ::timing_mode $mode
   set ::clock_tree_built 1
+  set ::core_period_ps $::env(FLAT_PERIOD_PS)
   read_sdc $::env(FLAT_SDC)
   set_propagated_clock [all_clocks]
+
+  # Check the period that the constraints gave clk_core
+  set period [get_property [get_clocks clk_core] period]
+  set wanted [expr { $mode eq "shift" ? 10000.0 : double($::core_period_ps) }]
+  note [format "  clk_core period %.1f ps, core_period_ps %s" $period $::core_period_ps]
+  if { abs($period - $wanted) > 0.01 } {
+    lappend failures [format "%s: clk_core period %.1f ps, %.1f ps wanted" $mode $period $wanted]
+  }
 
   # Time setup and hold
   set setup [sta::worst_slack -max]
@@ -156,8 +169,8 @@ foreach mode $::env(FLAT_MODES) {
     set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
     note [format "  worst %-5s %8.1f ps, total %9.1f ps, %s to %s" $check [set $check] [set ${check}_total] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    if { [set $check] < 0 } {
-      lappend failures [format "%s %s %.1f ps" $mode $check [set $check]]
+    if { [set $check] < $least_slack($check) } {
+      lappend failures [format "%s %s %.1f ps, margin %+.0f ps" $mode $check [set $check] $least_slack($check)]
     }
   }
 
@@ -189,8 +202,9 @@ foreach mode $::env(FLAT_MODES) {
     > $out_dir/${corner}_${mode}_hold.txt
   lappend summary [format "%-6s %-6s setup %8.1f ps  hold %8.1f ps" $corner $mode $setup $hold]
 
-  # Measure the spread of clock arrival over every flop of the hierarchy
-  # Each arrival is taken midway between early and late, so that the derates do not count as skew.
+  # Measure the spread of clock arrival over every flop of the hierarchy, spare flops included
+  # Each arrival is taken midway between early and late, so that the derates do not count as skew. The spare flops
+  # are sinks of the tree like any other, so they count in the spread and are shown apart as well.
   foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set flops [clock_flops $clock]
     if { ![llength $flops] } {
@@ -210,11 +224,8 @@ foreach mode $::env(FLAT_MODES) {
         break
       }
       set arrival [expr { ($early + $late) / 2.0 }]
-
-      # Keep the spare flops apart, since they time no path until a change uses one
       if { [string match spare_* [get_name [$pin instance]]] } {
         lappend spares $arrival
-        continue
       }
       set sum [expr { $sum + $arrival }]
       if { $least eq "" || $arrival < $least } {
@@ -230,11 +241,11 @@ foreach mode $::env(FLAT_MODES) {
       dict lappend levels $level $arrival
     }
     set spread [expr { $largest - $least }]
-    set working [expr { [llength $flops] - [llength $spares] }]
+    set count [llength $flops]
     note [format "  %-9s %6d flops, arrival least %6.1f mean %6.1f largest %6.1f, spread %5.1f ps (limit %s)" \
-      $clock $working $least [expr { $sum / $working }] $largest $spread $skew_limit]
+      $clock $count $least [expr { $sum / $count }] $largest $spread $skew_limit]
     if { [llength $spares] } {
-      note [format "            %-27s %5d flops, least %6.1f largest %6.1f ps, not in the spread" "spare flops" \
+      note [format "            %-27s %5d flops, least %6.1f largest %6.1f ps" "spare flops among them" \
         [llength $spares] [tcl::mathfunc::min {*}$spares] [tcl::mathfunc::max {*}$spares]]
     }
     note "            earliest [get_full_name $early_pin]"
@@ -244,7 +255,8 @@ foreach mode $::env(FLAT_MODES) {
       note [format "            %-27s %5d flops, least %6.1f largest %6.1f ps" $level [llength $arrivals] \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     }
-    lappend summary [format "%-6s %-6s %-9s spread %5.1f ps over %d flops" $corner $mode $clock $spread $working]
+    lappend summary [format "%-6s %-6s %-9s spread %5.1f ps over %d flops, %d of them spare" $corner $mode $clock \
+      $spread $count [llength $spares]]
     if { $clock eq "clk_core" } {
       set reached [llength [lsearch -all -glob [dict keys $levels] g_partition*]]
       if { $reached != $partitions } {

@@ -6,8 +6,9 @@ set corner $::env(HANDOFF_CORNER)
 set sdc [file normalize $::env(HANDOFF_SDC)]
 set out $::env(HANDOFF_OUT)
 set helper $::env(HANDOFF_HELPER)
+set period $::env(HANDOFF_PERIOD_PS)
 
-puts "handoff resolve: $level, mode $mode, corner $corner"
+puts "handoff resolve: $level, mode $mode, corner $corner, clk_core at $period ps"
 foreach path [concat $::env(HANDOFF_LIBS) $::env(HANDOFF_LEFS) [list $::env(HANDOFF_NETLIST) $::env(HANDOFF_SPEF) $sdc $helper]] {
   if { ![file readable $path] } {
     puts "handoff resolve: FAIL $path is missing"
@@ -59,9 +60,11 @@ proc ::handoff::wrap { command code result op } {
 }
 trace add execution source leave ::handoff::wrap
 
-# Source the project's SDC with the mode set, after the tree is built, from the project's root
+# Source the project's SDC with the mode and the grade's period set, after the tree is built, from the project's root
+# Make exports the flow's CORE_PERIOD_PS to every recipe, so the period is set here and never taken from there.
 set ::clock_tree_built 1
 set ::timing_mode $mode
+set ::core_period_ps $period
 cd $::env(HANDOFF_ROOT)
 source $sdc
 trace remove execution source leave ::handoff::wrap

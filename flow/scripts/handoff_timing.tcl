@@ -4,8 +4,9 @@ set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_OUT)
+set period $::env(HANDOFF_PERIOD_PS)
 
-puts "handoff timing: $level, mode $mode, corner $corner"
+puts "handoff timing: $level, mode $mode, corner $corner, grade's clk_core at $period ps"
 set inputs [concat $::env(HANDOFF_LIBS) [list $::env(HANDOFF_NETLIST) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC)]]
 foreach path $inputs {
   if { ![file readable $path] } {
@@ -33,13 +34,28 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 
 # Read the mode's constraints and time them as sign-off does
 # Sign-off propagates every clock after the SDC, times on-chip variation and keeps the recovery, removal and clock
-# gating checks among the setup and hold checks.
+# gating checks among the setup and hold checks. The hand-off SDC must set the grade's period itself, so neither the
+# period variable nor the flow's CORE_PERIOD_PS, which make exports, may reach it from this session.
+unset -nocomplain ::core_period_ps ::env(CORE_PERIOD_PS)
 read_sdc $::env(HANDOFF_SDC)
+if { ![info exists ::core_period_ps] || $::core_period_ps != $period } {
+  puts "handoff timing: FAIL [file tail $::env(HANDOFF_SDC)] sets core_period_ps to\
+    [expr { [info exists ::core_period_ps] ? $::core_period_ps : "nothing" }], not the grade's $period ps"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
 set_cmd_units -time ns
+
+# Check the period that the SDC gave clk_core
+set clock_period [get_property [get_clocks clk_core] period]
+set wanted [expr { $mode eq "shift" ? 10.0 : $period / 1000.0 }]
+if { abs($clock_period - $wanted) > 1e-6 } {
+  puts "handoff timing: FAIL clk_core has a period of $clock_period ns, not $wanted ns"
+  exit 1
+}
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
@@ -62,6 +78,7 @@ set file [open $out.part w]
 puts $file "level $level"
 puts $file "mode $mode"
 puts $file "corner $corner"
+puts $file [format "period_ns %.6f" $clock_period]
 puts $file "unannotated $unannotated $partial"
 puts $file [format "setup_ns %.6f" $setup]
 puts $file [format "hold_ns %.6f" $hold]

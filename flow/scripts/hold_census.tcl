@@ -8,6 +8,11 @@
 set corner $::env(CENSUS_CORNER)
 set out $::env(CENSUS_OUT)
 set design $::env(CENSUS_DESIGN)
+if { ![info exists ::env(CENSUS_PERIOD_PS)] } {
+  puts "census: FAIL CENSUS_PERIOD_PS, clk_core's period in ps at the grade under census, is not given"
+  exit 1
+}
+set period $::env(CENSUS_PERIOD_PS)
 
 # Read this corner's libraries alone, since several corners mix clock latencies
 define_corners $corner
@@ -43,8 +48,10 @@ foreach mode $::env(CENSUS_MODES) {
     exit 1
   }
   read_spef $::env(CENSUS_SPEF)
+  # Make exports the flow's CORE_PERIOD_PS to every recipe, so the period is set here and never taken from there.
   set ::timing_mode $mode
   set ::clock_tree_built 1
+  set ::core_period_ps $period
   read_sdc $::env(CENSUS_SDC)
   set_propagated_clock [all_clocks]
   set unpathed 0
