@@ -4,20 +4,10 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_PARTITION_NETLIST ?= $(CHECKS_ROOT)/build/rtf_partition/final.v
-
-# Top under check: eco for release 1.5's metal-only ECO, the default, or 1.4 for run top-30
-# TOP_ECO names the ECO's layout folder and TOP_ECO_SOURCES its patched copy of rtl/ and tb/.
-TOP_RESULT ?= eco
-ifeq ($(filter eco 1.4,$(TOP_RESULT)),)
-$(error TOP_RESULT is '$(TOP_RESULT)', give eco or 1.4)
-endif
-for_top_result = $(if $(filter eco,$(TOP_RESULT)),$(1),$(2))
-TOP_ECO ?= $(CHECKS_ROOT)/build/rtf_top_eco
-TOP_ECO_SOURCES ?= $(CHECKS_ROOT)/build/rtf_top_eco/src
-CHECKS_TOP_NETLIST ?= $(call for_top_result,$(TOP_ECO),$(CHECKS_ROOT)/build/rtf_top)/final.v
-CHECKS_TOP_RTL ?= $(call for_top_result,$(TOP_ECO_SOURCES)/rtl,$(CHECKS_ROOT)/rtl)
-CHECKS_TB ?= $(call for_top_result,$(TOP_ECO_SOURCES)/tb,$(CHECKS_ROOT)/tb)
-CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks$(call for_top_result,/rtf_top_eco)
+CHECKS_TOP_NETLIST ?= $(CHECKS_ROOT)/build/rtf_top/final.v
+CHECKS_TOP_RTL ?= $(CHECKS_ROOT)/rtl
+CHECKS_TB ?= $(CHECKS_ROOT)/tb
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
 CHECKS_SEED ?= 1
 CHECKS_TIMEOUT ?= 600
 
@@ -41,7 +31,7 @@ scan-shift:
 	@$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/checks.mk scan-shift-top
 
 scan-shift-top:
-	@echo "== scan shift through the chains of rtf_top ($(TOP_RESULT): $(CHECKS_TOP_NETLIST))"
+	@echo "== scan shift through the chains of rtf_top ($(CHECKS_TOP_NETLIST))"
 	$(CHECKS_SCAN_SHIFT) --level rtf_top --netlist $(CHECKS_TOP_NETLIST) \
 	  --partition-netlist $(CHECKS_PARTITION_NETLIST) --out $(CHECKS_BUILD)/scan_shift/rtf_top
 
@@ -77,13 +67,13 @@ four-state:
 	@echo "== four-state reset check of rtf_partition"
 	$(CHECKS_FOUR_STATE) --level rtf_partition --partition-netlist $(CHECKS_PARTITION_NETLIST) \
 	  --out $(CHECKS_BUILD)/four_state/rtf_partition
-	@echo "== four-state reset check of the rtf_top RTL ($(TOP_RESULT): $(CHECKS_TOP_RTL)) with the partition netlist"
+	@echo "== four-state reset check of the rtf_top RTL ($(CHECKS_TOP_RTL)) with the partition netlist"
 	$(CHECKS_FOUR_STATE) --level rtf_top --rtl $(CHECKS_TOP_RTL) --partition-netlist $(CHECKS_PARTITION_NETLIST) \
 	  --out $(CHECKS_BUILD)/four_state/rtf_top_rtl
 	@$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/checks.mk four-state-top
 
 four-state-top:
-	@echo "== four-state reset check of the rtf_top netlist ($(TOP_RESULT): $(CHECKS_TOP_NETLIST))"
+	@echo "== four-state reset check of the rtf_top netlist ($(CHECKS_TOP_NETLIST))"
 	$(CHECKS_FOUR_STATE) --level rtf_top --top-netlist $(CHECKS_TOP_NETLIST) \
 	  --partition-netlist $(CHECKS_PARTITION_NETLIST) --out $(CHECKS_BUILD)/four_state/rtf_top
 
