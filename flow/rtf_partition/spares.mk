@@ -9,5 +9,5 @@ export SPARE_BANK_REGISTERS =
 export SPARE_BANK_PITCH_UM = 10
 export SPARE_BANK_MARGIN_UM = 10
 
-# Grid points with no working flop within this distance in um are left out, none in the partition
+# Grid points with no working flop within this distance in um take no spare flops, none in the partition
 export SPARE_FLOP_REACH_UM =

@@ -161,8 +161,9 @@ foreach rectangle [lsort -index 1 -integer [lsort -index 0 -integer $rectangles]
 }
 puts "spares: [llength $targets] clusters over [llength $rectangles] rectangles"
 
-# Leave out the grid points that no working flop lies near, where the level asks for it
-# A cluster serves the logic within its reach, and a cluster in a strip without logic would need a long clock wire.
+# Give spare flops only to the grid points that a working flop lies near, where the level asks for it
+# Every grid point keeps its gates, since repair and the clock tree put buffers in the strips after this step. A spare
+# flop in a strip without registers would draw a branch of the clock tree there and spread the registers' clock.
 set working_flops {}
 foreach inst [$block getInsts] {
   if { [string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
@@ -171,20 +172,21 @@ foreach inst [$block getInsts] {
   }
 }
 set flop_reach [expr { $::env(SPARE_FLOP_REACH_UM) eq "" ? 0 : $::env(SPARE_FLOP_REACH_UM) * $dbu }]
-if { $flop_reach > 0 } {
-  set kept {}
-  foreach target $targets {
-    lassign $target x y
-    foreach working $working_flops {
-      if { abs([lindex $working 1] - $x) + abs([lindex $working 2] - $y) <= $flop_reach } {
-        lappend kept $target
-        break
-      }
+set flop_targets {}
+foreach target $targets {
+  lassign $target x y
+  set near [expr { $flop_reach == 0 }]
+  foreach working $working_flops {
+    if { $near } {
+      break
     }
+    set near [expr { abs([lindex $working 1] - $x) + abs([lindex $working 2] - $y) <= $flop_reach }]
   }
-  puts "spares: [expr { [llength $targets] - [llength $kept] }] grid points have no working flop within\
-    $::env(SPARE_FLOP_REACH_UM) um and are left out"
-  set targets $kept
+  lappend flop_targets $near
+}
+if { $flop_reach > 0 } {
+  puts "spares: [llength [lsearch -all $flop_targets 0]] of [llength $targets] grid points have no working flop within\
+    $::env(SPARE_FLOP_REACH_UM) um and take a cluster without flops"
 }
 
 # Mark the sites of fixed cells, so that no cluster overlaps a tap or another cluster
@@ -244,7 +246,7 @@ set cells_placed 0
 set area 0.0
 set spare_flops {}
 set search [expr { int($reach / $site_width) }]
-foreach target $targets {
+foreach target $targets with_flops $flop_targets {
   lassign $target x_centre y_centre rectangle
   lassign $rectangle x_low y_low x_high y_high
 
@@ -300,6 +302,9 @@ foreach target $targets {
     set cell_x $x
     foreach cell $cells {
       lassign $cell role cell_name level
+      if { !$with_flops && [string match flop_* $role] } {
+        continue
+      }
       set master [$db findMaster $cell_name]
       set inst [odb::dbInst_create $block $master ${prefix}_$role]
       $inst setOrient [$row getOrient]
@@ -402,5 +407,5 @@ foreach inst [$block getInsts] {
   }
   set own [expr { $own + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
 }
-puts [format "spares: %d clusters, %d cells, %.1f um2, %.2f%% of the level's own %.1f um2" \
-  $cluster $cells_placed $area [expr { 100.0 * $area / $own }] $own]
+puts [format "spares: %d clusters, %d cells, %d flops, %.1f um2, %.2f%% of the level's own %.1f um2" \
+  $cluster $cells_placed [llength $spare_flops] $area [expr { 100.0 * $area / $own }] $own]
