@@ -123,6 +123,12 @@ include $(PROJECT_ROOT)/flow/rtf_top/spares.mk
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_wire_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
+# Setup margin in ps that timing repair keeps after the tree and at global route
+# With none, the routed top read +2.8 to +26.0 ps at SS on the flow's extraction in runs top-31 to top-37, and
+# sign-off within a few ps of it, against the 10 ps that the 1.25 GHz grade asks. The margin keeps those 10 ps and
+# the spread of the routing.
+export SETUP_SLACK_MARGIN = 25
+
 # Low-threshold clock gates behind the north inputs, swapped before the tree is built
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_start.tcl
 export CLOCK_GATE_FAST_CELL = ICGx1_ASAP7_75t_SL
@@ -133,12 +139,24 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(SDC_FILE)
 
-# Registers whose clock takes one more buffer after the tree, and that buffer
-export USEFUL_SKEW_REGISTERS = u_probe_ingress.beats_waiting* u_probe_ingress.s_probe_tready*
+# Registers and clock gates whose clock takes a chain of buffers after the tree, as pairs of pattern and chain length,
+# and the buffer
+# A register takes the first pattern that names it. With one buffer the carry's last bit kept +7.5 ps of setup and
+# +44.5 ps of hold at FF, and the count's low bits and the ready flag +15.5 and +16.9 ps of hold from s_probe_tvalid
+# (run top-34). A second buffer on all of them took that hold and the ECO padded the port (run top-35).
+# The ingress clock gates take a chain too, and their registers' tree moves with them: their enables from
+# s_probe_tvalid read -50.0 and -31.1 ps at global route, the gates clocked some 280 ps before the registers' mean
+# (run top-39), and the north inputs' hold into the gated registers is padded by the ECO.
+export USEFUL_SKEW_REGISTERS = u_probe_ingress.beats_waiting?5?* 3 u_probe_ingress.beats_waiting* 1 \
+  u_probe_ingress.s_probe_tready* 1 u_probe_ingress.u_skid_gate.u_icg 2 u_probe_ingress.u_main_gate.u_icg 2
 export USEFUL_SKEW_BUFFER = BUFx4_ASAP7_75t_L
 
 # Delay buffer of the clk_cfg port, chained until that tree meets the clk_core latency less a lead in ps
-export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+# The chain is sized at SS, so its cell must slow down from FF to SS at least as much as the clk_core tree (295 to
+# 510 ps). The low-threshold BUFx2 slows less (10.4 to 16.7 ps), so the clk_cfg registers came 12 ps after the
+# clk_core registers at FF where the chain put them 30 ps before at SS, and rst_core_n's paths into clk_cfg registers
+# kept +0.6 ps of hold in sign-off with 27 ps of setup (run top-33). The regular-threshold buffer slows more.
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_LEAD_PS = 30
 
 # Delay cell that stands as port buffer of a north input short of hold, where setup leaves this much in ps
@@ -221,8 +239,10 @@ export ECO_PAD_CELLS = 3
 # Input ports padded behind their port buffer, one cell for all the endpoints that they reach, while every path from
 # the port keeps the floor in ps of setup. The north inputs' loads stand beside their port buffers, and scan_en is
 # timed only in shift. rst_core_n stays out: it runs across the top, and in a trial a delay cell behind its port
-# buffer drove that long net and left its path 19 ps of setup.
-export ECO_PORT_GROUPS = s_build_* s_probe_* scan_en
+# buffer drove that long net and left its path 19 ps of setup. The valid inputs stay out too: they enable the ingress
+# clock gates, whose paths the port's setup check does not see, and s_probe_tvalid's pad took its count and ready
+# flag to +6.5 ps of setup at 800 ps (run top-36).
+export ECO_PORT_GROUPS = s_build_tdata* s_build_tlast s_probe_tdata* s_probe_tuser* scan_en
 export ECO_PORT_SETUP_FLOOR_PS = 60
 
 # Partition clock pins brought within the tolerance in ps of the latest one at SS, with up to this many clock buffers

@@ -106,22 +106,38 @@ puts "clock: $swapped north inputs held in a [$delay_master getName] port buffer
 # Move the capture of s_probe_tvalid's count and ready registers later
 # They hang on the ungated tree some 80 ps before the registers' mean arrival that the north budget counts from, so
 # the count's adder from s_probe_tvalid had the least setup of the top at 800 ps (run top-31: +6.2 ps in sign-off).
-# A clock buffer before their clock pins, one on each leaf net, gives part of that back. Their own paths run among
-# themselves, to the ready port and to the ingress clock gates, all with more room.
-set skew_pins [get_pins -of_objects [get_cells $::env(USEFUL_SKEW_REGISTERS)] -filter "lib_pin_name == CLK"]
-set skew_before [mean_arrival $skew_pins clk_core]
-set leaf_loads [dict create]
-foreach pin $skew_pins {
-  dict lappend leaf_loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+# A chain of clock buffers before their clock pins, one chain for each leaf net and length, gives part of that back.
+# The carry's last bit takes the longest chain: its hold comes from the sent flag, not from s_probe_tvalid. Their own
+# paths run among themselves, to the ready port and to the ingress clock gates, all with more room.
+set skew_stages [dict create]
+foreach {pattern stages} $::env(USEFUL_SKEW_REGISTERS) {
+  foreach pin [get_pins -of_objects [get_cells $pattern] -filter "lib_pin_name == CLK"] {
+    set name [get_full_name $pin]
+    if { ![dict exists $skew_stages $name] } {
+      dict set skew_stages $name $stages
+    }
+  }
 }
-dict for {net loads} $leaf_loads {
-  set buffer [insert_buffer -buffer_cell $::env(USEFUL_SKEW_BUFFER) -load_pins $loads -buffer_name skew_buffer \
-    -net_name skew_net]
-  set_dont_touch $buffer
+set skew_pins [get_pins [dict keys $skew_stages]]
+set skew_before [mean_arrival $skew_pins clk_core]
+set chains [dict create]
+dict for {name stages} $skew_stages {
+  dict lappend chains [list [get_full_name [get_nets -of_objects [get_pins $name]]] $stages] $name
+}
+dict for {chain loads} $chains {
+  for { set stage 0 } { $stage < [lindex $chain 1] } { incr stage } {
+    set buffer [insert_buffer -buffer_cell $::env(USEFUL_SKEW_BUFFER) -load_pins $loads -buffer_name skew_buffer \
+      -net_name skew_net]
+    set_dont_touch $buffer
+  }
 }
 estimate_parasitics -placement
-puts [format "clock: %d registers on %d leaf nets moved from %.1f to %.1f ps at the slow corner, the registers' mean %.1f ps" \
-  [llength $skew_pins] [dict size $leaf_loads] $skew_before [mean_arrival $skew_pins clk_core] $core_mean]
+dict for {name stages} $skew_stages {
+  puts [format "clock: %s after %d buffers at %.1f ps at the slow corner" $name $stages \
+    [mean_arrival [get_pins $name] clk_core]]
+}
+puts [format "clock: %d registers on %d chains moved from %.1f to %.1f ps at the slow corner, the registers' mean %.1f ps" \
+  [llength $skew_pins] [dict size $chains] $skew_before [mean_arrival $skew_pins clk_core] $core_mean]
 
 # Repair setup on the built tree, and hold too unless the hold ECO on the routed layout repairs it alone
 # Hold repaired here pads for the estimated tree, whose arrivals differ from the routed tree's by tens of ps.
