@@ -476,7 +476,8 @@ TIEHIx1_ASAP7_75t_R   1      holds the NAND, AND and AOI inputs
 
 The gates are of the regular threshold voltage, whose leakage at rest is the lowest that the flow
 uses. Every input is tied and every output is left open. The tie level is of no consequence for
-the function, and the split keeps each tie cell to 12 or 20 loads. A fix cuts the tie wire from
+the function, and the split keeps each tie cell to 12 or 20 loads (14 on the low tie of a cluster
+without flops). A fix cuts the tie wire from
 the input that it takes and routes the new net there. There are no delay cells among the spares,
 so they never count as hold cells, and hold on a changed path is met with the spare buffers or
 the route.
@@ -492,7 +493,8 @@ The clusters lie on a grid over each rectangle of standard-cell rows: the partit
 above the banks and its three channels between them, and the top's north strip, spine and two
 halves of the west margin. Never over a bank or a partition copy. Each rectangle of width w and
 height h takes the fewest clusters nx x ny for which w / 2nx + h / 2ny is at most the level's
-reach, so that every point of it, and every flop, lies within the reach of a cluster centre:
+reach, so that every point of it, and every cell placed there, lies within the reach of a cluster
+centre:
 
 =========  ======  ========  =====  ========  ======================  ==========  ===========
 level      reach   clusters  cells  area      share of own cell area  worst flop  run
@@ -502,11 +504,13 @@ top        28 um   38        684    80.3 um2  1.86% of 4,311.6 um2    27.1 um   
 =========  ======  ========  =====  ========  ======================  ==========  ===========
 
 The partition's reach is set by its share: at 28 um it would take 17 clusters, under 1% of its own
-cells, so 24 um gives 20. At the top the reach binds, and the nine grid points with no working
-flop within 20 um, the clusters' spacing along the strips, are left out (the east ends of the
-north strip and the spine, and the south half of the west margin), since a cluster there would
-serve little and its flops would draw the clock tree into strips without logic (section Spare
-flops below). A level's own cell area is its standard-cell area without
+cells, so 24 um gives 20. At the top the reach binds. Every grid point takes a cluster, because
+the strips without registers (the east ends of the north strip and the spine, and the south half
+of the west margin) still hold port buffers, repeaters and the buffers that repair places after
+the spares. Run top-30 left out the nine grid points with no working flop within 20 um, and 604
+cells of its final layout lay beyond the reach, the farthest 157 um from a cluster. The clusters
+at such points now carry no flops (section Spare flops below). A level's own cell area is its
+standard-cell area without
 taps, fill, decap, banks, partition copies and spares, and the worst flop is the farthest flop's
 Manhattan distance to the centre of its nearest cluster. The share and the worst flop in the
 table are the targets check's figures, read from each final layout.
@@ -542,8 +546,10 @@ spare gates and the tie nets are dont_touch. With flops in the logic-free strips
 drew branches into them, and its registers spread 49.9 ps at SS against 42.5 ps in release 1.3
 (run top-23). Taken off the tree builder and hung on the nearest ungated leaf after it, the
 flops needed clock wires up to 156 um long, and the top took 3,127 hold cells (runs top-24 and
-top-25). With the grid points of those strips left out and the flops as sinks, the registers
-spread 39.5 ps (run top-29).
+top-25). With no spare flops in those strips and the flops as sinks, the registers spread 39.5 ps
+(run top-29, which left the strips' grid points out). A grid point with no working flop within
+20 um, the clusters' spacing along the strips, therefore takes a cluster without its two flops,
+17 cells and 1.385 um2, and no branch of the tree goes into a strip without registers.
 
 Each spare flop adds one clock pin of 0.48 fF to the tree: 19.0 fF in the partition and 36.2 fF
 at the top. At the typical corner, where sign-off reads power, the spares take 54.5 uW in a
@@ -564,9 +570,10 @@ Release 1.5 is the plan's first use. STATUS bit 8 and the hold of ten north inpu
 the top's 684 spares in 10 clusters (run eco-6): the sticky flop and its gates in cluster 15 of
 the west margin beside overflow, buffers and an inverter pair as repeaters and delay, and the
 read term in cluster 3 beside the read data register of bit 8. The reach held for every load of
-the change but two links from the west margin to the spine (89.0 and 42.3 um), where the grid
-points without flops had been left out; a later grid should keep repeater sites along the
-AXI4-Lite block's links between the west margin and the spine.
+the change but two links from the west margin to the spine (89.0 and 42.3 um). The grid now
+keeps the west margin's point between cluster 15 and the spine, which splits the longer link.
+Neighbouring clusters still stand up to 46 um apart along the spine and the west margin, since the
+reach bounds the distance from a cell to a cluster and not a link between two clusters.
 
 Sizes and margins
 =================
@@ -683,25 +690,176 @@ route is checked first.
 Timing budgets
 --------------
 
-A cycle of ``clk_core`` is 888.9 ps, which leaves 863.9 ps after the setup uncertainty.
+A cycle of ``clk_core`` is 800 ps at the 1.25 GHz grade, which leaves 775 ps after the setup
+uncertainty. The 1.125 GHz grade gives every path within a cycle 88.9 ps more, and the budgets
+below are therefore set at 800 ps. The 5% derates are paid twice. The cell delays at SS carry
+the late derate, and the clock pays it as skew, because the launch clock is derated late and the
+capture clock early and only their common branch is given back. On the partition's tree of
+about 170 ps this costs about 25 ps between two registers. On the top's tree of about 470 ps it
+costs 10 to 60 ps between two registers, depending on where their branches part, and about
+60 ps on a port path, because a port budget counts from the registers' mean arrival and shares
+no branch with the capturing register (run grade-0: 504.8 ps against 444.5 ps at SS).
 
-* North ports have 320 ps of input and output delay, and 888.9 - 320 - 25 = 543.9 ps remain for
-  the logic and wire between each pin and its register. For an output this includes the clock
-  latency to the register.
+* North ports have 320 ps of input and output delay at both grades, and 800 - 320 - 25 = 455 ps
+  remain for the logic and wire between each pin and its register. For an output this includes
+  the clock latency to the register. For an input, the derate on the clock takes about 60 ps of
+  the 455 ps. A clock gate's enable from a north input has about 130 ps, because the gate's
+  clock arrives about 250 ps before the registers' mean.
 * A path across the partition boundary starts and ends at a flop, because each partition output
   comes from a flop and each input is registered next to the pin. Up to 100 ps of skew leaves
-  763.9 ps. The partition's constraints give the outside 40% of the period (355.6 ps of input
-  and output delay on its spine-edge ports), because the top's spine register stands in the
-  channel at the pin edge, and leave 60% inside. The test ports get 60% outside, because they
-  run from the west pins with no register on the way. For hold the same skew plus 8 ps must be covered by path
-  delay at the fast corner. Hold buffers are expected on these paths.
-* AXI4-Lite ports have 890 ps of delay in a 1,777.8 ps cycle, which leaves 862.8 ps.
+  675 ps. The partition's constraints give the outside 40% of the period (320 ps of input and
+  output delay on its spine-edge ports, 355.6 ps at 888.9 ps), because the top's spine register
+  stands in the channel at the pin edge, and leave 60% inside. The test ports get 60% outside,
+  because they run from the west pins with no register on the way. For hold the same skew plus
+  8 ps must be covered by path delay at the fast corner. Hold buffers are expected on these
+  paths.
+* AXI4-Lite ports have 890 ps of delay at both grades, in a 1,600 ps cycle, which leaves 685 ps
+  (862.8 ps at 888.9 ps).
 * Between the two clocks the nearest edges are one core period apart. With the 80 ps phase
-  window added to the uncertainty, 888.9 - 25 - 80 = 783.9 ps remain for setup, and 88 ps must
-  be covered for hold.
-* A bank read gives data 218 ps after the bank clock, which leaves 645.9 ps for the wire to the
-  stage, the 64-bit compare and the setup of its register. A bank request must reach the bank
-  pins 50 ps before its clock, which leaves 813.9 ps for the clock-to-output of the stage
-  register, the arbiter, the address multiplexer and the wire. These two figures are estimates,
-  because the bank Liberty is typical only. The same holds for each slow and fast corner
-  figure through a bank.
+  window added to the uncertainty, 800 - 25 - 80 = 695 ps remain for setup, and 88 ps must be
+  covered for hold. The ``clk_cfg`` registers reach their clock about 80 ps before the
+  ``clk_core`` registers' mean at SS with the derates, so ``rst_core_n``, which keeps its 320 ps
+  into the register block, leaves 295 ps for its buffer, logic, wire and setup.
+* A bank read gives data 218 ps after the bank clock (240 ps at SS with the bank's 10% derate),
+  which leaves 557 ps for the wire to the stage, the 64-bit compare and the setup of its
+  register. A bank request must reach the bank pins 50 ps before its clock, which leaves 725 ps
+  for the clock-to-output of the stage register, the arbiter, the address multiplexer and the
+  wire. These two figures are estimates, because the bank Liberty is typical only. The same
+  holds for each slow and fast corner figure through a bank.
+
+Each class of path has this budget at SS, in ps, with the 25 ps uncertainty (105 ps between the
+clocks) and the derate's skew in the clock column. The last columns give the worst path of the
+class in run grade-0, which timed partition-8 and eco-6 at 800 ps, as its logic (port buffer
+included) and its slack. For an output the port column holds the 320 ps output delay and the
+register's clock-to-Q. Sign-off read these layouts at +67.6 ps (partition-8) and +45.0 ps
+(eco-6) at 888.9 ps.
+
+========================================  =====  ==========  =====  ====  =====  =======  =======
+class                                     clock  clock to Q  setup  wire  logic  logic    slack
+                                                 or port                         grade-0  grade-0
+========================================  =====  ==========  =====  ====  =====  =======  =======
+partition, register to register           50     100         35     20    595
+merge streams                                                                    623.8    -18.5
+fence compare                                                                    626.4    -14.7
+stall into the probe FIFO's enables                                              658.6    -17.5
+partition, bank data out                  50     240         35     20    455    483.2    -21.3
+partition, arbiters into bank addresses   35     100         50     20    595    637.9    -4.5
+top, register to register                 65     100         35     40    560
+mask collector                                                                   595.4    -10.7
+event counters                                                                   673.9    -41.8
+top, spine broadcast                      85     100         50     120   445    399.7    +49.0
+north inputs into a register              85     320         35     20    340    382.3    -26.0
+north outputs                             25     420         0      40    315    223.8    +74.4
+crossings, register into ``clk_cfg``      195    100         35     40    430    457.0    -14.3
+crossings, ``rst_core_n``                 185    320         25     30    240    286.3    -43.9
+========================================  =====  ==========  =====  ====  =====  =======  =======
+
+A north input into a clock gate's enable has 800 - 320 - 25 - 257 - 66 = 132 ps for its buffer,
+logic and wire, against 150.3 ps in run grade-0 (-18.3 ps). The AXI4-Lite paths read +277.1 ps
+in run grade-0 and need no lever. The top also reads the partition's own worst path through its
+view, as the minimum period of the partition clock pins (827.05 ps in release 1.5's views), and
+meets 800 ps there only when the partition does.
+
+A path that misses its budget takes the cheapest lever that closes it, in this order:
+
+1. SLVT cells on the paths that need them. Release 1.5 has 2.6% of partition-8's cells and 2.2%
+   of eco-6's own cells on SLVT.
+2. Sizing and buffering, and taking back hold cells that sit on a setup path where the hold
+   margin allows it.
+3. Placement of macros and registers along the data flow.
+4. Useful skew, where the tree allows it.
+5. RTL restructuring that keeps every port cycle and every cycle of the latency table.
+6. At the top only, the one spare cycle of probe latency (21 cycles against the limit of 22).
+
+========================================  ===========================================================
+class                                     levers, cheapest first
+========================================  ===========================================================
+merge streams, fence compare              SLVT: no gate of their worst paths is SLVT (17 each in run
+                                          grade-0), then sizing
+stall into the probe FIFO's enables       sizing of the pop's fanout (one BUFx6f drives 47 loads),
+                                          the 33.7 ps hold cell at the D pin (+19.8 ps of hold at
+                                          FF), SLVT (6 of 18 gates), then a FIFO whose pop moves a
+                                          read pointer instead of loading every entry
+bank data out                             placement of the compare beside its pair's pin channel,
+                                          useful skew between the bank clocks and the stage
+                                          registers, then a word select that holds only the banks
+                                          of the stage's level (section Search layout); SLVT is
+                                          already on 13 of 18 gates
+arbiters into bank addresses              sizing of the gate that drives the bank pin (107 ps slew,
+                                          90.2 ps), SLVT (4 of 18 gates)
+mask collector                            placement (39.3 ps of wire), then the spare latency cycle
+event counters                            a lookahead carry in the RTL, because 9 of 17 gates are
+                                          SLVT already
+north inputs                              SLVT (6 of 12 gates), the 28.9 ps hold cell, then a
+                                          waiting count whose next value is formed from registers
+                                          and selected last by ``s_probe_tvalid``
+north inputs into clock gates             useful skew: a gate placed lower in the tree gets its
+                                          clock later
+crossings                                 sizing of the hold cells (a 76.8 ps HB3 on
+                                          ``rst_core_n`` with +39.4 ps of hold at FF), then useful
+                                          skew on the ``clk_cfg`` tree
+========================================  ===========================================================
+
+The bank's two sides share one shortfall. The bank clocks arrive 36.9 ps after the stage
+registers at SS (run grade-0), which helps the request (-4.5 ps) and costs the read data
+(-21.3 ps), so useful skew can only share the shortfall between them. Stage L reads level L
+alone, so its word select needs two banks for levels 1 to 3, four for level 4 and six for
+level 5, against the eight that the RTL selects. In run grade-0, six of the nine failing read
+data endpoints have their worst path from a bank that holds no word of the stage's level. The
+worst path from a bank of the level reads -19.9 ps (bank 3 into the stage of level 4).
+
+Useful skew on ``clk_cfg`` moves its registers toward the ``clk_core`` mean, which the crossings
+from ``clk_core`` and ``rst_core_n`` need. It costs the crossings into ``clk_core`` (+139.6 ps in
+run grade-0), the AXI4-Lite paths (+277.1 ps) and, ps for ps, the hold of the crossings into
+``clk_cfg`` (+25.9 ps at FF), so it goes together with the sizing of their hold cells.
+The register block keeps taking ``rst_core_n`` from the pin, so that path has no RTL lever.
+
+The spare latency cycle may go only after the credit return, in the mask collector or the
+output register. The credit loop has 8 cycles with 8 credits, and one more register on it would
+drop the rate to 8 / 9 = 0.889. A register in the collector makes the latency 22 cycles, at the
+limit, and frees a tag slot 24 cycles after its beat, which 32 slots still cover at full rate.
+
+SLVT has two costs. Its leakage counts against the drop budget, because the drop check runs at
+the virus power, leakage included. In the kit's typical Liberty an SLVT cell leaks about 10
+times an LVT cell and 100 times an RVT cell (INVx1: 1.09 nW, 0.108 nW and 0.011 nW), and the 611
+SLVT cells of partition-8 give about half of its standard cells' leakage (4 of 8 uW by that
+Liberty), against 1.04 mW of leakage in all, most of it the banks'. Each further 1% of the
+partition's cells on SLVT adds about 1.5 uW. SLVT also speeds the short paths through the same
+cells, against a hold margin that the period does not move: +9.0 ps at FF in partition-8 and
++4.9 ps in eco-6 at both grades. A hold cell added for it may land on a setup path again, as
+on four of the classes' worst paths in run grade-0.
+
+The layouts of release 2.0 took these levers (``runs/top_31.rst``). The partition met 800 ps
+with a netlist synthesized against 800 ps and 3.8% SLVT (run partition-10, +47.2 ps of setup at
+SS in sign-off). At the top, the two probe ingress clock gates take the SLVT cell, the count of
+beats waiting and the ready flag take one clock buffer after the tree (three on the count's last
+bit), and each of the two gates two, which moves its registers with it. The ``clk_cfg`` delay
+chain is built of regular-threshold buffers, which slow from FF to SS as the ``clk_core`` tree
+does, so that the crossings from ``rst_core_n`` keep their hold at FF. Run top-41 reads +30.6 ps
+of setup and +4.6 ps of hold at 800 ps in sign-off, with 7.5% SLVT. No RTL was changed and the
+spare latency cycle is not used.
+
+The flow's own margins at 800 ps:
+
+=====================================  =======  ==============================================
+margin                                 value    reason
+=====================================  =======  ==============================================
+setup margin of the partition's        30 ps    the merge stream's rank flag ended at +22.3 ps
+repair                                                without it (run partition-6)
+setup margin of the top's repair       25 ps    the grade's 10 ps, and the +2.8 to +26.0 ps
+                                                spread of the routed top without it (runs top-31
+                                                to top-37)
+detailed-route entry                   -16 ps   2% of 800 ps, judged at global route
+hold margin of the ECO, general        12 ps    partition 10 ps; sign-off reads hold up to
+                                                7.5 ps below the flow at the top
+hold margin behind the north inputs    15 ps    sign-off read ``s_probe_tdata[23]`` 8.3 ps below
+                                                the flow at FF (run top-30)
+hold margin at scan inputs             16 ps    a scan link between two clock gates read 8.5 ps
+                                                below the flow (run top-19)
+hold margin at ``clk_cfg`` samples     26 ps    the reset flag's sample read 17.7 ps below the
+                                                flow at FF (run top-29)
+setup floor of the top's hold ECO      35 ps    the grade's 10 ps, the 17 ps by which sign-off
+                                                read the ``rst_core_n`` crossings' setup below
+                                                the flow (runs top-32 to top-34), and 8 ps in
+                                                hand
+=====================================  =======  ==============================================
