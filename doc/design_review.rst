@@ -8,8 +8,9 @@ from a reading of the change after the RTL freeze that samples each command togg
 domain. It worked 331 reset and command cases through the register block, the reset pipeline,
 the core control and the old and new receivers side by side, and found the new receiver equal
 to the old one a core cycle later. R21 to R25, R26 to R30 and R31 to R36 come from readings of
-the plans of releases 1.1, 1.2 and 1.3, R37 to R42 from the plan of release 1.4 and R43 to R47
-from the plan of release 1.5, each before its work was started.
+the plans of releases 1.1, 1.2 and 1.3, R37 to R42 from the plan of release 1.4, R43 to R47
+from the plan of release 1.5 and R48 to R52 from the plan of release 2.0, each before its work
+was started.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +392,44 @@ from the plan of release 1.5, each before its work was started.
      - A pin-level list of any spare cell, each row checked by kind and pin, one driver a net,
        every segment within reach or listed as a long link with its length.
      - ``make eco-reconnect-fault`` (FLW-1106, FLW-1103, FLW-1121 and FLW-1124)
+   * - R48
+     - A drop split of 0.45% and 1.95% leaves the top 3.7% of growth in virus power over
+       release 1.5's figure scaled to 1.25 GHz (1.881%) and the partition 25.7%, so a closure
+       that adds 4% of power fails the top's limit while the sum meets 2.4%.
+     - serious
+     - The 1.25 GHz limits split 2.4% as 0.4% and 2.0% (11.7% and 6.3% of growth), and the
+       drop runs at both grades.
+     - the drop checks of the four sign-off runs and ``make ir-map``
+   * - R49
+     - The ECO method's fault runs take release 1.5's list, whose names are top-30's, and its
+       timing fault edits a period line that the period variable removes, so ``make signoff``
+       fails on a new layout.
+     - serious
+     - Each level's one-spare trial list is written from its final layout by
+       ``eco/trial_list.py``, the faults run on it, and the timing fault sets
+       ``CORE_PERIOD_PS`` to 700.
+     - ``make eco-reconnect-fault eco-timing-fault``
+   * - R50
+     - A spare latency cycle at the north inputs or the spine makes the 8-credit loop 9 cycles.
+       The bench passes at 8/9, and the virus phase idles every partition one cycle in nine, so
+       about 2 mW a copy goes unmeasured.
+     - serious
+     - No latency cycle was added. A watch on every partition's probe input counts the idle
+       cycles in the virus window, and the targets check reads it. The check's fault run needed
+       two added cycles, not one, to idle the partitions, so the loop as built is one cycle
+       shorter than the plan's count.
+     - ``make virus-phase virus-phase-fault`` and the targets check
+   * - R51
+     - The top's power check takes the partition copies' power from a partition run, and the
+       1.125 GHz run would do, so the top's drop at 1.25 GHz would read about 1.70% where it is
+       about 1.88%.
+     - moderate
+     - Each top configuration names its own grade's partition report, and the targets check
+       fails when the partition power that a top run counted differs from that grade's run.
+     - the targets check and its grade mix-up fault run
+   * - R52
+     - A layout from the sources lacks release 1.5's ten spare delays, so the flow's 12 ps hold
+       margin gives the north inputs about +3.5 ps at FF in sign-off again.
+     - moderate
+     - The hold ECO keeps 15 ps behind the north inputs.
+     - the hold at FF of runs top-41's sign-off and flat timing on sign-off's extraction
