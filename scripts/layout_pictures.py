@@ -16,15 +16,14 @@ from matplotlib.lines import Line2D
 from matplotlib.patches import Rectangle
 from PIL import Image
 
-from handoff import SPARE_CLUSTER, Missing, def_statements, read_masters, read_spares, sha256
+from handoff import SPARE_CLUSTER, TIE_MASTERS, Missing, def_statements, read_masters, read_spares, sha256
 
 # Flow pictures to shrink, each with its place under the build folder and its width in pixels
 SHRUNK = {"rtf_partition": ("rtf_partition/reports/6_final.png", 480),
           "rtf_top": ("rtf_top/reports/6_final.png", 900)}
 # Spare pictures drawn from a final DEF, each with its layout, its width and the option that names its run
 SPARES = {"spares_rtf_partition": ("rtf_partition/final.def", 480, "partition_run"),
-          "spares_rtf_top": ("rtf_top/final.def", 900, "top_run"),
-          "spares_rtf_top_eco": ("rtf_top_eco/final.def", 900, "eco_run")}
+          "spares_rtf_top": ("rtf_top/final.def", 900, "top_run")}
 KIT_LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
             "asap7sc7p5t_28_SRAM_1x_220121a.lef", "fakeram_256x64.lef")
 PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -151,8 +150,10 @@ def draw_spares(layout, masters, target, width, name, run):
 
     # Name the run and the counts above the layout, with the legend beneath them
     used_count = sum(len(cells) for cells in used.values())
+    ties = sum(1 for row in spares if row[1].startswith(TIE_MASTERS))
     figure.text(0.01, 1 - 13 / (plot_height + TITLE_PX),
-                f"{name}, run {run}: {len(centres)} spare clusters of {len(spares)} cells, used spares: {used_count}",
+                f"{name}, run {run}: {len(centres)} spare clusters of {len(spares) - ties} spare cells and {ties} tie "
+                f"cells, used spares: {used_count}",
                 color=COLOURS["text"], fontsize=8.5, va="center")
     handles = [Line2D([], [], marker="o", linestyle="none", markersize=RING_PX * 0.72, markerfacecolor="none",
                       markeredgecolor=COLOURS["cluster"], markeredgewidth=1.6, label="cluster"),
@@ -176,10 +177,8 @@ def main():
     parser.add_argument("--out", default="doc/images", help="folder for NAME.png")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7"), help="the kit's platform folder")
-    parser.add_argument("--partition-run", default="partition-8", help="run of build/rtf_partition")
-    parser.add_argument("--top-run", default="top-30", help="run of build/rtf_top")
-    parser.add_argument("--eco-run", default="eco-6", help="run of build/rtf_top_eco")
-    parser.add_argument("--eco-def", help="the ECO's layout, in place of build/rtf_top_eco/final.def")
+    parser.add_argument("--partition-run", default="partition-10", help="run of build/rtf_partition")
+    parser.add_argument("--top-run", default="top-41", help="run of build/rtf_top")
     args = parser.parse_args()
 
     pictures = args.pictures or list(SHRUNK) + list(SPARES)
@@ -202,7 +201,7 @@ def main():
 
         # Draw a spare picture from the layout
         source, width, run_option = SPARES[name]
-        layout = Path(args.eco_def) if name == "spares_rtf_top_eco" and args.eco_def else build / source
+        layout = build / source
         try:
             if not layout.is_file():
                 raise Missing(f"{layout} is missing")
