@@ -1,11 +1,11 @@
 =====================================
-Layouts at 800 ps: runs top-31 to top-41
+Layouts at 800 ps: runs top-31 to top-43
 =====================================
 
 Release 2.0 lays both levels out again from the sources at 800 ps, the period of the 1.25 GHz
 grade, and signs the same layouts off at 888.9 ps as well. Run grade-0 (``grade_0.rst``) gave the
 classes that release 1.5's layouts miss at 800 ps. This record follows the new layouts from the
-first at 800 ps to the one that is signed off, partition-10 and top-41. Setup and hold below are
+first at 800 ps to the one that is signed off, partition-10 and top-43. Setup and hold below are
 sign-off's timing check of the 1.25 GHz configuration (``--only slack,electrical``) unless a
 line says flow, which is the flow's own extraction after the hold ECO.
 
@@ -45,6 +45,10 @@ top-39      spare grid that keeps every grid point            stopped   stopped 
 top-40      the ingress gates placed beside s_probe_tvalid    stopped   stopped    -26.1 at
                                                                                    global route
 top-41      two clock buffers before each ingress gate        +30.6     +4.6       +28.5
+top-42      one buffer on each count register, the gates      stopped   stopped    -43.9 at
+            placed beside their enables' logic                                     global route
+top-43      one buffer on each count register and each        +31.3    +4.9     +35.0
+            ingress gate
 ==========  ================================================  ========  =========  ==========
 
 The count of beats waiting is an adder from s_probe_tvalid, and its registers and the ready flag
@@ -77,11 +81,20 @@ gate and its registers later together: top-41 reads +30.6 ps of setup, the skid 
 longer among the worst paths, and the north inputs' hold into the gated registers is padded by the
 ECO (+5.2 ps at FF on skid_keys[42]).
 
+Top-41's whole sign-off run failed ``clocks`` on the port skew: sign-off holds every port
+register within 5% of the period of the port registers' mean arrival, and the count's last bit
+read 62.9 ps after it and 332 of 1,504 port registers, those behind the two gates, were over
+44.4 ps at 888.9 ps. Placing the gates beside the gate that drives their enable before the tree
+(top-42) did not hold, because the tree builder places a clock gate itself, and its enable read
+-43.9 ps at global route. Top-43 gives every count register and each of the two gates one clock
+buffer. A trial in a scratch copy with release 1.5's spare grid and the same buffers read
++37.9 ps in the flow, against top-43's +35.0 ps, so the new grid costs about 3 ps there.
+
 Not done
 ========
 
 * Runs top-35 to top-37 were judged on the flow's reports alone.
 * The flow's extraction reads hold on rst_core_n's crossings some 17 ps below sign-off's; the
   chain change moved the window so that both read positive, but the gap itself is not explained.
-* The worst hold of top-41 in sign-off is +4.6 ps on a spine register, within 0.6 ps of the
-  target.
+* Runs top-39 to top-42 show that the skid gate's enable depends on where the tree builder puts
+  the gate; top-43's margin there is what its sign-off reads, not a bound.

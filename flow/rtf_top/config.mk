@@ -139,16 +139,18 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(SDC_FILE)
 
-# Registers and clock gates whose clock takes a chain of buffers after the tree, as pairs of pattern and chain length,
-# and the buffer
+# Registers whose clock takes a chain of buffers after the tree, as pairs of pattern and chain length, and the buffer
 # A register takes the first pattern that names it. With one buffer the carry's last bit kept +7.5 ps of setup and
 # +44.5 ps of hold at FF, and the count's low bits and the ready flag +15.5 and +16.9 ps of hold from s_probe_tvalid
-# (run top-34). A second buffer on all of them took that hold and the ECO padded the port (run top-35).
-# The ingress clock gates take a chain too, and their registers' tree moves with them: their enables from
-# s_probe_tvalid read -50.0 and -31.1 ps at global route, the gates clocked some 280 ps before the registers' mean
-# (run top-39), and the north inputs' hold into the gated registers is padded by the ECO.
-export USEFUL_SKEW_REGISTERS = u_probe_ingress.beats_waiting?5?* 3 u_probe_ingress.beats_waiting* 1 \
-  u_probe_ingress.s_probe_tready* 1 u_probe_ingress.u_skid_gate.u_icg 2 u_probe_ingress.u_main_gate.u_icg 2
+# (run top-34). Each of them is a port register, which sign-off holds within 5% of the period of the port registers'
+# mean arrival: with three buffers on the last bit and two before each ingress clock gate it read the bit 62.9 ps
+# after the mean and 332 of 1,504 port registers over the 44.4 ps at 888.9 ps (run top-41), so each takes one.
+# The ingress clock gates take one buffer too, for their enables from s_probe_tvalid: the tree builder places them
+# near the middle of their registers, some 280 ps early in the tree, and on release 2.0's spare grid the skid gate's
+# enable read -50.0 ps at global route (run top-39) and -43.9 ps with the gate first placed beside its enable's logic
+# (run top-42).
+export USEFUL_SKEW_REGISTERS = u_probe_ingress.beats_waiting* 1 u_probe_ingress.s_probe_tready* 1 \
+  u_probe_ingress.u_skid_gate.u_icg 1 u_probe_ingress.u_main_gate.u_icg 1
 export USEFUL_SKEW_BUFFER = BUFx4_ASAP7_75t_L
 
 # Delay buffer of the clk_cfg port, chained until that tree meets the clk_core latency less a lead in ps
