@@ -25,8 +25,8 @@ signoff_folder = $(TARGETS_SIGNOFF)/$(1)$(call grade_suffix,$(2))
 # The four sign-off runs are recorded with --record; until then these names stand for them in the reports.
 SIGNOFF_RUN_rtf_partition ?= partition-10
 SIGNOFF_RUN_rtf_partition_1250 ?= partition-10
-SIGNOFF_RUN_rtf_top ?= top-41
-SIGNOFF_RUN_rtf_top_1250 ?= top-41
+SIGNOFF_RUN_rtf_top ?= top-43
+SIGNOFF_RUN_rtf_top_1250 ?= top-43
 signoff_run = $(SIGNOFF_RUN_$(1)$(call grade_suffix,$(2)))
 
 # Inputs of both levels
