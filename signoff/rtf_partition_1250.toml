@@ -52,6 +52,6 @@ reason = "scan chains are stitched after the first global placement, and the RTL
 
 # Power from the top's workload, over its virus phase
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=0.8"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"

@@ -60,7 +60,7 @@ reason = "scan chains are stitched after the first global placement, and the RTL
 
 # Power over the workload's virus phase, fed from the bumps
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=0.8"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
