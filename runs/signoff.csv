@@ -28,6 +28,7 @@ rtf_partition_1250,excepted_endpoints,0
 rtf_partition_1250,exceptions,6
 rtf_partition_1250,hold_slack_ns,0.007938
 rtf_partition_1250,period_ns,0.8
+rtf_partition_1250,power_mw,46.6882
 rtf_partition_1250,setup_slack_ns,0.047173
 rtf_partition_1250,synth_cells,20938
 rtf_partition_1250,timed_endpoints,30396
@@ -49,6 +50,23 @@ rtf_top,setup_slack_ns,0.120167
 rtf_top,synth_cells,17480
 rtf_top,timed_endpoints,47855
 rtf_top,wire_length_um,746670
+rtf_top_1250,bench_build_cycles,8534
+rtf_top_1250,bench_probe_latency_cycles,21
+rtf_top_1250,bench_probe_rate,1
+rtf_top_1250,bench_virus_end_ns,9154
+rtf_top_1250,bench_virus_start_ns,8691.6
+rtf_top_1250,cell_area_um2,4450.78
+rtf_top_1250,core_area_um2,179721
+rtf_top_1250,die_area_um2,181672
+rtf_top_1250,excepted_endpoints,592
+rtf_top_1250,exceptions,8
+rtf_top_1250,hold_slack_ns,0.004852
+rtf_top_1250,period_ns,0.8
+rtf_top_1250,power_mw,393.671
+rtf_top_1250,setup_slack_ns,0.031267
+rtf_top_1250,synth_cells,17480
+rtf_top_1250,timed_endpoints,47855
+rtf_top_1250,wire_length_um,746670
 rtf_top_eco,bench_build_cycles,8534
 rtf_top_eco,bench_probe_latency_cycles,21
 rtf_top_eco,bench_probe_rate,1
