@@ -218,7 +218,8 @@ cycle.
 * ``s_build_tready`` rises only after ``s_build_tvalid`` has been seen high, and
   ``s_build_tready`` and ``s_probe_tready`` are never high in the same cycle.
 * Each accepted probe beat of eight keys and a row tag gets one mask beat, in acceptance order
-  and with the same tag. The probe port refuses beats while 32 beats wait for their masks.
+  and with the same tag. The probe port refuses beats while 32 beats are waiting for their
+  masks, a beat counting as waiting until the cycle after its mask transfer.
 * Each build gives one bounds beat, {max, min} over all its keys, which stays offered until you
   take it. Holding ``m_mask_tready`` or ``m_bounds_tready`` low loses nothing.
 * The next build's ``s_build_tvalid`` may rise only after you have taken the bounds of the
@@ -230,7 +231,8 @@ Control
 =======
 
 AXI4-Lite runs on ``clk_cfg``. The registers are listed in *Barmouth-RTF ports and registers*,
-section Registers. Accesses to core-side registers answer SLVERR while the core is in reset.
+section Registers. Writes to CONTROL and reads of STATUS to PROBE_STALLS answer SLVERR while
+the core is in reset.
 Release 1.3 changes one register: BIST_RESULT reads 0 until the memory test that a start began is
 done, where release 1.2 could return the previous result for a few cycles after the start. A
 driver that polls BIST_RESULT alone therefore reads a finished test's word only. The read data
@@ -239,7 +241,8 @@ registers of BIST_RESULT's bits now take a gate from the core's done flag, a ``c
 
 STATUS bit 8, ``overflow_seen``, is overflow OR a sticky bit that overflow sets and that
 COUNTER_CLEAR and a core reset clear. A driver that runs a batch of builds can read STATUS once
-at the end, and bit 8 tells it whether any build since its last COUNTER_CLEAR overflowed. Bit 2
+at the end, and bit 8 tells it whether the set that was current at its last COUNTER_CLEAR or
+core reset, or any build since, has overflowed. Bit 2
 still shows the current set alone, and clears 9 ``clk_core`` cycles after the next build's first
 beat. Write COUNTER_CLEAR only once overflow reads 0 if you want bit 8 to read 0 after it. Its
 path from the core's control to the read data register is timed like the other core-side reads.

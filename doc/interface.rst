@@ -116,7 +116,8 @@ with one mask beat, in acceptance order and with the same tag. Bit k of the mask
 k is in the current set. With an empty set (after a core reset or a memory test) all bits are
 0, and after a build with overflow all bits are 1. The port can take one beat a cycle. Besides
 the cases under Where requests meet, it refuses beats while 32 beats are waiting for their
-masks and while a partition has no room.
+masks, a beat counting as waiting until the cycle after its mask transfer, and while a partition
+has no room.
 
 **Bounds.** Each build gives one bounds beat, {max, min} over all keys of the build, dropped
 keys included. It is offered after the last beat of the build has been sorted and stays offered
@@ -160,7 +161,9 @@ address  name          access  side  contents
 Writing 1 to BIST_START requests a memory test, and writing 1 to COUNTER_CLEAR clears the four
 event counters. Both bits may be written together, and ``s_axil_wstrb`` does not gate them. The
 event counters are 32 bits wide, count on ``clk_core`` and wrap. Each event is registered before
-it is counted, so an event in the cycle in which a clear acts is counted after the clear.
+it is counted, so an event in the cycle in which a clear acts is counted after the clear. A clear
+acts at the edge 2 ``clk_core`` cycles after the write edge. Events transferred before that edge
+are cleared, and events from that edge on are counted.
 
 =======  ==============  ================================================================
 bits     STATUS field    meaning
@@ -176,46 +179,55 @@ bits     STATUS field    meaning
 [26:16]  key_count       distinct keys in the set of partition 0, 0 to 1,024
 =======  ==============  ================================================================
 
-Other STATUS bits read 0. The state is building from the first accepted build beat until the
-set is searchable, and searchable while probes are answered from a built set. A memory test
-leaves the state empty when it ends. bist_rejected is set when a start is dropped and cleared
-when a start is accepted. Overflow rises during a build, after the beat that carries key 1,025.
+Other STATUS bits read 0. The state is building from the edge at which ``s_build_tready`` rises
+for a build until the set is searchable, and searchable while probes are answered from a built
+set. A memory test leaves the state empty when it ends. bist_rejected is set when a start is
+dropped and cleared when a start is accepted. Overflow rises during a build, after the beat
+that carries key 1,025.
 The first beat of the next build and the start of a memory test clear overflow and key_count,
 and key_count takes the count of a new set 2 ``clk_core`` cycles before the state becomes
 searchable.
 
 overflow_seen is overflow ORed with a sticky bit, which is set while overflow is 1 and cleared
 by COUNTER_CLEAR and by a core reset. The next build and a memory test leave it, so bit 8 tells
-you whether any build since the last COUNTER_CLEAR or core reset has overflowed. Release 1.4
-reads bit 8 as 0, release 1.5 added it as a metal-only change of the top, and from release 2.0
-it is part of the RTL.
+you whether the set that was current at the last COUNTER_CLEAR or core reset, or any build since,
+has overflowed. Release 1.4 reads bit 8 as 0, release 1.5 added it as a metal-only change of
+the top, and from release 2.0 it is part of the RTL.
 
 The core changes STATUS and the counters a fixed number of ``clk_core`` cycles after each event,
 counted from the edge of the event to the edge at which the value changes. The edge of a CONTROL
 write is the edge at which it takes effect, and the edge of a build beat is the edge at which it
 is transferred. A read sees a change when its address transfer comes at a later edge. The last
 column gives the first such transfer, in ``clk_cfg`` cycles after a write edge and in
-``clk_core`` cycles after a beat, whose edge need not be a ``clk_cfg`` edge. The figures were
-measured in simulation of the RTL, and the testbench's rebuild run reads STATUS at each of these
-points.
+``clk_core`` cycles after a beat, whose edge need not be a ``clk_cfg`` edge. The testbench's
+rebuild run reads STATUS at the points of the COUNTER_CLEAR row, the first two rows of an
+accepted BIST_START and the two build rows.
 
-===========================================  ===============================  ========  ================
+===========================================  ===============================  ========  ===========================
 event                                        change                           clk_core  first read
-===========================================  ===============================  ========  ================
+===========================================  ===============================  ========  ===========================
 CONTROL write with COUNTER_CLEAR             counters and sticky bit cleared  2         2 ``clk_cfg``
 CONTROL write with an accepted BIST_START    state, bist_busy, bist_done,     2         2 ``clk_cfg``
                                              bist_fail and bist_rejected
 CONTROL write with an accepted BIST_START    overflow and key_count cleared   8         5 ``clk_cfg``
+CONTROL write with an accepted BIST_START    state, bist_busy, bist_done,     5,133     2,567 ``clk_cfg``
+                                             bist_fail and BIST_RESULT at
+                                             the end of the test
+CONTROL write with a dropped BIST_START      bist_rejected set                2         2 ``clk_cfg``
 first beat of a build                        overflow and key_count cleared   9         10 ``clk_core``
 beat that carries key 1,025                  overflow and overflow_seen set   9         10 ``clk_core``
-===========================================  ===============================  ========  ================
+bounds offered or taken                      bounds_pending                   0         follows ``m_bounds_tvalid``
+===========================================  ===============================  ========  ===========================
+
+The state becomes searchable at the edge at which ``s_probe_tready`` rises.
 
 A read therefore sees overflow_seen set exactly when it sees overflow set. When overflow is 0,
 COUNTER_CLEAR clears bit 8 at the same edge as the counters, so the first read that sees the
 counters cleared reads bit 8 as 0. A COUNTER_CLEAR while overflow is 1 leaves bit 8 at 1, and
 the sticky bit is set again in the next cycle, so bit 8 stays 1 after the next build clears
-overflow. A core reset clears bit 8 with the rest of STATUS. Reads in the core reset window
-answer SLVERR with data 0, and the first read after the window reads 0.
+overflow. A clear that acts at the edge at which overflow falls leaves bit 8 at 0. A core reset
+clears bit 8 with the rest of STATUS. Reads in the core reset window answer SLVERR with data 0,
+and the first read after the window reads 0.
 
 bist_done, bist_fail and BIST_RESULT are set when the test ends. bist_done and bist_fail are
 cleared when a start is accepted, and BIST_RESULT reads 0 whenever bist_done reads 0. A read of
@@ -252,6 +264,8 @@ first edge that samples the pin high again. During the window:
 In the first cycle after the window ``s_probe_tready`` rises. If ``s_build_tvalid`` is high,
 ``s_build_tready`` rises instead, within 2 cycles. A transfer in the first cycle that a ready is
 high is handled normally. The set is then empty and the top holds 8 credits a partition.
+PROBE_STALLS counts the last cycle of the core window if ``s_probe_tvalid`` is high in it, and no
+other cycle of the window.
 
 The cfg reset window starts in the cycle after the first ``clk_cfg`` edge that samples
 ``rst_cfg_n`` low and ends at most 4 ``clk_cfg`` cycles after the first edge that samples it
@@ -270,9 +284,9 @@ register      after a core reset          after a cfg reset           during the
 ============  ==========================  ==========================  =======================
 ID            5254_4601                   5254_4601                   OKAY
 CONTROL       reads 0                     reads 0                     write SLVERR, read OKAY
-STATUS        0                           unchanged                   SLVERR
-BIST_RESULT   0                           unchanged                   SLVERR
-counters      0                           unchanged, still counting   SLVERR
+STATUS        0                           unchanged                   read SLVERR, write OKAY
+BIST_RESULT   0                           unchanged                   read SLVERR, write OKAY
+counters      0                           unchanged, still counting   read SLVERR, write OKAY
 SCRATCH       unchanged                   0                           OKAY
 CONFIG        8                           8                           OKAY
 ============  ==========================  ==========================  =======================
@@ -299,18 +313,21 @@ Where requests meet
        presented meanwhile wait and are answered from the new set. The master rule above
        keeps such probes out.
    * - A memory test start reaches the core.
-     - It is accepted only if, in that ``clk_core`` cycle, no build beat or probe beat is
-       transferred, no build is in progress, no probe beat waits for its mask, all partitions
-       are idle and no test runs. A build presented on ``s_build_tvalid`` counts as a build in
-       progress. Otherwise it is dropped and bist_rejected is set. A probe beat that waits
-       without a transfer does not prevent acceptance. From the cycle after
-       acceptance both slave readies are low until the test is done, and the set is then empty.
+     - It reaches the core in the ``clk_core`` cycle that ends 2 edges after the write edge.
+       It is accepted only if, in that cycle, no build beat or probe beat is transferred, no
+       build is in progress, every earlier probe beat has its results back from the partitions
+       (its mask may still wait on ``m_mask_tready``), all partitions are idle and no test runs.
+       A build presented on ``s_build_tvalid`` counts as a build in progress. Otherwise it is
+       dropped and bist_rejected is set. A probe beat that waits without a transfer does not
+       prevent acceptance. From the cycle after acceptance both slave readies are low until the
+       test is done, and the set is then empty.
    * - A write and a read of one register have their transfers in the same ``clk_cfg`` cycle.
      - The read returns the value from before the write.
    * - A counter clear acts in the cycle of a counted event.
      - The counter is cleared, and the event is counted after the clear, so it reads 1.
-   * - An AXI4-Lite transfer happens in the ``clk_cfg`` cycle in which the core window starts
-       or ends.
+   * - An AXI4-Lite transfer to a core-side register at an edge from the first edge that
+       samples ``rst_core_n`` low to 2 ``clk_core`` cycles after it, or within 1 ``clk_core``
+       cycle of the edge that ends the window (the edge at which ``s_probe_tready`` rises).
      - Either response may be given. A SLVERR has no effect.
    * - ``m_mask_tready`` or ``m_bounds_tready`` is held low.
      - No mask or bound is lost, and the order is kept. The probe port refuses beats once 32

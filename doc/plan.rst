@@ -92,9 +92,10 @@ cycles after the build beat that sets or clears them and 8 cycles after a memory
 while the state changes 2 cycles after the start. Status bit 8 (overflow_seen) is the overflow
 flag ORed with a sticky bit in the core's control. The sticky bit is set while overflow is 1 and
 is cleared with the event counters, by COUNTER_CLEAR and by the core reset, the clear taking
-precedence. The next build and a memory test leave it, so bit 8 tells you whether any build
-since the last clear has overflowed. Bit 8 came in release 1.5 as a metal-only change of the
-top, and from release 2.0 it is part of the RTL.
+precedence. The next build and a memory test leave it, so bit 8 tells you whether the set that
+was current at the last COUNTER_CLEAR or core reset, or any build since, has overflowed. Bit 8
+came in release 1.5 as a metal-only change of the top, and from release 2.0 it is part of the
+RTL.
 The read timing of every field is given in *Barmouth-RTF ports and registers*, section
 Registers.
 
@@ -209,8 +210,9 @@ before those probes were answered, and a build waiting for untaken bounds would 
 
 A memory test start is accepted only if the core is idle in the cycle that the command reaches
 it. Idle means that no build is in progress, no build or probe beat is transferred in that
-cycle, no probe beat waits for its mask, all partitions are idle and no test runs. Otherwise the
-start is dropped and the rejected flag is set. From acceptance until the test is done both
+cycle, every earlier probe beat has its results back from the partitions (its mask may still
+wait on ``m_mask_tready``), all partitions are idle and no test runs. Otherwise the start is
+dropped and the rejected flag is set. From acceptance until the test is done both
 slave streams refuse beats, and the test leaves the set empty.
 
 The modes are set at the test ports and are held by case analysis in the constraints:
@@ -237,8 +239,9 @@ the status of the core. It is registered at the west edge and piped to each part
 is registered again. The pipeline holds the core in reset for at least 8 cycles after the pin is
 sampled low, and a one-cycle pulse resets all partitions in step. The stream valids and readies
 drop in the cycle after the pin is sampled low, and the stream ports refuse transfers until
-all partitions have been released. While the core is in reset, AXI4-Lite accesses to core-side
-registers complete with SLVERR and have no effect, and the memory test busy flag is cleared.
+all partitions have been released. While the core is in reset, writes to CONTROL and reads of
+STATUS to PROBE_STALLS complete with SLVERR and have no effect, and the memory test busy flag is
+cleared.
 
 ``rst_cfg_n`` resets the AXI4-Lite block alone. The block refuses transfers while it is in
 reset, and the core keeps working, including a running memory test.
