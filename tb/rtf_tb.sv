@@ -1962,6 +1962,28 @@ module rtf_tb;
     check_counters("resets after register port reset");
     check_status("resets after register port reset");
 
+    // Reset the register port while a CONTROL write waits for its ready
+    // The master drops its valids as the reset comes, as AXI asks of a master in reset, so the write is never
+    // transferred and must not act.
+    wait_cfg_phase();
+    s_axil_awaddr = ADDRESS_CONTROL;
+    s_axil_wdata = CONTROL_BIST_START | CONTROL_COUNTER_CLEAR;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    @(posedge clk_cfg);
+    @(negedge clk_core);
+    drop_register_requests();
+    rst_cfg_n = 1'b0;
+    $display("resets: register port reset at cycle %0d with a CONTROL write presented and not taken", cycle);
+    repeat (2) @(posedge clk_cfg);
+    @(negedge clk_core);
+    rst_cfg_n = 1'b1;
+    wait_cycles(40);
+    check_status("resets after a withdrawn CONTROL write");
+    check_counters("resets after a withdrawn CONTROL write");
+    probe_and_check(sample_of(keys, 16), "resets after a withdrawn CONTROL write");
+
     // Reset the core with probes running and register accesses pending
     expect_write("resets", ADDRESS_SCRATCH, 32'h5A5A_0002);
     queue_probes(half_members(8 * 200));
