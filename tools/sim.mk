@@ -166,3 +166,31 @@ bench-overflow-fault:
 		"$$(grep -cE 'BENCH FAIL rebuild at .*bits 00000100 differ\)$$' $(SIM_OVERFLOW_LOG))"
 	@echo "the rebuild run failed on release 1.4's RTL, first at the read after the overflow's rise and each time on bit 8" \
 		"alone, as it must"
+
+# Show that the resets run fails on release 2.0's RTL, where a CONTROL write acts at its ready pulse without its valids
+# That RTL is rtl/ with eco/write_transfer/rtl.patch taken back, in a copy. The run's first failure must be the STATUS
+# read after the withdrawn CONTROL write, showing the memory test that the write started, so a failure of any other
+# kind fails here.
+SIM_WITHDRAWN = $(SIM_BUILD)/withdrawn
+SIM_WITHDRAWN_RTL = $(addprefix $(SIM_WITHDRAWN)/rtl/,$(notdir $(SIM_RTL)))
+SIM_WITHDRAWN_RUN = $(shell python3 -c 'import json, sys; [print(entry) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"] if entry.split()[0] == "+test=resets"]' $(SIM_DESIGN))
+SIM_WITHDRAWN_LOG = $(SIM_WITHDRAWN)/run.log
+SIM_WITHDRAWN_FIRST = BENCH FAIL resets at cycle [0-9]+ .*resets after a withdrawn CONTROL write, STATUS: register 08 reads 0000000b, expected 01000002
+
+.PHONY: bench-withdrawn-write-fault
+
+bench-withdrawn-write-fault:
+	@echo "== resets run on release 2.0's RTL, which must fail"
+	test -n "$(SIM_WITHDRAWN_RUN)"
+	rm -rf $(SIM_WITHDRAWN) && mkdir -p $(SIM_WITHDRAWN)
+	cp -r $(SIM_ROOT)/rtl $(SIM_WITHDRAWN)/rtl
+	patch -R -p1 --force --no-backup-if-mismatch -d $(SIM_WITHDRAWN) < $(SIM_ROOT)/eco/write_transfer/rtl.patch
+	! diff -q $(SIM_ROOT)/rtl $(SIM_WITHDRAWN)/rtl > /dev/null
+	cd $(SIM_ROOT) && poppy sim $(POPPY_FLAGS) --seed $(SEED) $(SIM_WITHDRAWN_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_CELLS) \
+		$(SIM_WITHDRAWN_RUN) +period_ns=$(PERIOD_NS) > $(SIM_WITHDRAWN_LOG) 2>&1; test $$? -eq 1
+	grep -E 'withdrawn|BENCH FAIL' $(SIM_WITHDRAWN_LOG) | head -20
+	grep -qE '^BENCH FAIL resets: [0-9]+ errors' $(SIM_WITHDRAWN_LOG)
+	@echo "first failure: $$(grep -m1 -oE 'BENCH FAIL resets at .*' $(SIM_WITHDRAWN_LOG))"
+	grep -m1 'BENCH FAIL resets at' $(SIM_WITHDRAWN_LOG) | grep -qE '$(SIM_WITHDRAWN_FIRST)'
+	@echo "the resets run failed on release 2.0's RTL first at the STATUS read after the withdrawn CONTROL write, as it" \
+		"must"
