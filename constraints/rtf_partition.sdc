@@ -57,10 +57,9 @@ switch $::timing_mode {
         set_case_analysis 0 [get_ports scan_en]
     }
     shift {
-        # Keep the test logic on
-        set_case_analysis 1 [get_ports test_mode]
-        # Shift the scan chains
-        set_case_analysis 1 [get_ports scan_en]
+        # Leave test_mode and scan_en free, so that shift times their paths into every scan flop's SE pin, every
+        # clock gate's test enable and the bank-source select, besides the chains and the functional paths, at
+        # the tester's 100 MHz and with the test ports' budget below.
     }
 }
 
@@ -100,8 +99,9 @@ set_output_delay {*}$core_edge -max $test_budget $test_outputs
 set_output_delay {*}$core_edge -min 0 $test_outputs
 
 # Relax the free test controls in the flow
-# Give paths from test_mode and scan_en eleven core cycles while the flow leaves them free. Both change only between
-# test sessions or between shift and capture, and sign-off holds them constant in every mode.
+# Give paths from test_mode and scan_en eleven core cycles while the flow leaves them free. The flow times one mode,
+# at speed, and this gives it a repair target for these paths; sign-off times them in shift, in one 100 MHz cycle, and
+# holds them constant in func and bist.
 if {$::timing_mode eq "flow"} {
     set test_controls [get_ports {test_mode scan_en}]
     set_multicycle_path -setup 11 -from $test_controls

@@ -79,10 +79,9 @@ switch $::timing_mode {
         set_case_analysis 0 [get_ports scan_en]
     }
     shift {
-        # Keep the test logic on
-        set_case_analysis 1 [get_ports test_mode]
-        # Shift the scan chains
-        set_case_analysis 1 [get_ports scan_en]
+        # Leave test_mode and scan_en free, so that shift times their paths into every scan flop's SE pin, every
+        # clock gate's test enable and the bank-source select, besides the chains and the functional paths, at
+        # the tester's 100 MHz and with their 3.0 ns budget.
     }
 }
 
@@ -156,9 +155,10 @@ set_input_delay {*}$core_edge -max 3000 $test_controls
 set_input_delay {*}$core_edge -min 0 $test_controls
 
 # Relax the free test controls in the flow
-# Give paths from test_mode and scan_en eleven core cycles while the flow leaves them free. Both change only between
-# test sessions or between shift and capture, and sign-off holds them constant in every mode. Both count
-# cycles of the capturing clock, so that hold into clk_cfg registers stays on the launching edge.
+# Give paths from test_mode and scan_en eleven core cycles while the flow leaves them free. The flow times one mode,
+# at speed, and this gives it a repair target for these paths; sign-off times them in shift, in one 100 MHz cycle, and
+# holds them constant in func and bist. Both count cycles of the capturing clock, so that hold into clk_cfg
+# registers stays on the launching edge.
 if {$::timing_mode eq "flow"} {
     set_multicycle_path -setup -end 11 -from $test_controls
     set_multicycle_path -hold -end 10 -from $test_controls
