@@ -101,9 +101,13 @@ class Findings(Failures):
     def __init__(self):
         super().__init__()
         self.lines = []
+        self.counts = {}
 
-    def check(self, ok, what, detail):
+    def check(self, ok, what, detail, count=None):
+        """Judge an item; count is its figure where fewer is better, which a pending row may give as its miss."""
         self.lines.append(f"{'pass' if ok else 'FAIL':4}  {what}: {detail}")
+        if count is not None:
+            self.counts[what] = count
         super().check(ok, what, detail)
 
     def note(self, text):
@@ -261,6 +265,16 @@ def count_cells(layout, sizes):
 
 def spare_count(counts):
     return f"{counts['spares']} spare cells and {counts['ties']} tie cells"
+
+
+# A pending row's reason starts with the figure of its miss, such as "3,233 hold cells ..."
+PENDING_FIGURE = re.compile(r"^(\d{1,3}(?:,\d{3})+|\d+)\b")
+
+
+def pending_figure(reason):
+    """The figure that a pending row's reason starts with, or None."""
+    match = PENDING_FIGURE.match(reason)
+    return int(match.group(1).replace(",", "")) if match else None
 
 
 def read_pending(path):
@@ -442,7 +456,8 @@ def check_cells(findings, args, sizes, figures):
         # Check the hold cells, spare cells left out
         limit = HOLD_CELLS_MAX[level]
         findings.check(counts["hold"] <= limit, f"{level} hold cells",
-                       f"{counts['hold']}, at most {limit} wanted ({RELEASE}: {before['hold_cells']:.0f}, run {run})")
+                       f"{counts['hold']}, at most {limit} wanted ({RELEASE}: {before['hold_cells']:.0f}, run {run})",
+                       count=counts["hold"])
 
     # Report the repair buffers, with release 1.1's bar at the top
     before = release["rtf_partition"]
@@ -452,7 +467,7 @@ def check_cells(findings, args, sizes, figures):
     before = release["rtf_top"]
     findings.check(repair < TOP_REPAIR_BUFFERS_BELOW, "rtf_top repair buffers",
                    f"{repair}, fewer than {TOP_REPAIR_BUFFERS_BELOW} wanted by release 1.1 ({RELEASE}: "
-                   f"{before['repair_buffers']:.0f}, run {args.release_runs['rtf_top']})")
+                   f"{before['repair_buffers']:.0f}, run {args.release_runs['rtf_top']})", count=repair)
 
 
 @functools.lru_cache(maxsize=8)
@@ -1224,13 +1239,30 @@ def main():
     else:
         findings.check(False, "whole design", "not counted: a level could not be read")
 
-    # Leave open the failing items that the pending list names as targets:ITEM, with the item's spaces as '-'
+    # Leave open the failing items that the pending list names as targets:ITEM, with the item's spaces as '-', each
+    # only while its count is no worse than the figure that starts its row, so that a row records one miss
     open_items = []
     failing = []
     rows = read_pending(args.pending)
     for item in findings.items:
         key = "targets:" + item.replace(" ", "-")
-        (open_items if key in rows else failing).append(item)
+        if key not in rows:
+            failing.append(item)
+            continue
+        listed = pending_figure(rows[key])
+        count = findings.counts.get(item)
+        if listed is None:
+            failing.append(f"{item}, whose pending row gives no figure")
+            findings.lines.append(f"FAIL  pending row {key}: its reason does not start with the figure of its miss")
+        elif count is None:
+            failing.append(f"{item}, which gives no count to hold to its pending row")
+            findings.lines.append(f"FAIL  pending row {key}: the item gives no count to compare with its {listed:,}")
+        elif count > listed:
+            failing.append(f"{item}, {count:,} against its pending row's {listed:,}")
+            findings.lines.append(f"FAIL  pending row {key}: {count:,} is worse than the row's {listed:,}")
+            print(f"  FAIL  pending row {key}: {count:,} is worse than the row's {listed:,}")
+        else:
+            open_items.append(item)
     stale = sorted(set(rows) - {"targets:" + item.replace(" ", "-") for item in findings.items})
     for key in stale:
         failing.append(f"pending row {key} with nothing failing under it")

@@ -178,7 +178,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7"), help="the kit's platform folder")
     parser.add_argument("--partition-run", default="partition-10", help="run of build/rtf_partition")
-    parser.add_argument("--top-run", default="top-43", help="run of build/rtf_top")
+    parser.add_argument("--top-run", default="top-44", help="run of build/rtf_top")
     args = parser.parse_args()
 
     pictures = args.pictures or list(SHRUNK) + list(SPARES)
