@@ -25,8 +25,8 @@ signoff_folder = $(TARGETS_SIGNOFF)/$(1)$(call grade_suffix,$(2))
 # The four sign-off runs are recorded with --record; until then these names stand for them in the reports.
 SIGNOFF_RUN_rtf_partition ?= partition-10
 SIGNOFF_RUN_rtf_partition_1250 ?= partition-10
-SIGNOFF_RUN_rtf_top ?= top-43
-SIGNOFF_RUN_rtf_top_1250 ?= top-43
+SIGNOFF_RUN_rtf_top ?= top-44
+SIGNOFF_RUN_rtf_top_1250 ?= top-44
 signoff_run = $(SIGNOFF_RUN_$(1)$(call grade_suffix,$(2)))
 
 # Inputs of both levels
@@ -219,8 +219,8 @@ targets:
 # Show that the targets check fails on a partition chain that runs on through the next one's flops, on delay cells
 # and a raised drop at the top, on an idle partition in sign-off's activity, on a moved pin, on a partition layout
 # without its spare cells and with a cell beyond the spares' reach, on the spare power summary without its total line,
-# on the other grade's reports and flat timing in place of the 1.25 GHz ones, and on the virus phase of the longer
-# credit loop
+# on the other grade's reports and flat timing in place of the 1.25 GHz ones, on the virus phase of the longer
+# credit loop, and on a pending row whose figure is one better than the layout's
 # The copy without spare cells keeps the nets that name them, because the check reads only the components.
 targets-fault:
 	@test -f $(VIRUS_OUT)_fault/run/report.txt || \
@@ -315,6 +315,14 @@ targets-fault:
 	grep -qE "^  FAIL  rtf_top at 1.25 GHz virus phase: .*VIRUS PHASE FAIL: rtf_top at 1.25 GHz: g_partition\[0\] idle in [1-9]" \
 	  $(TARGETS_OUT)_fault/grade_check.log
 	@echo "targets check failed on the other grade's runs, the partition power and the idle partitions, as it must"
+	@echo "== layout targets with the first pending row's figure one below the layout's, which must fail"
+	awk '!done && $$1 ~ /^targets:/ && $$2 ~ /^[0-9][0-9,]*$$/ { figure = $$2; gsub(",", "", figure); \
+	    $$2 = figure - 1; done = 1; print $$1 > "/dev/stderr" } { print } END { exit !done }' \
+	  $(TARGETS_ROOT)/signoff/pending > $(TARGETS_OUT)_fault/pending 2> $(TARGETS_OUT)_fault/pending_row.txt
+	$(call targets_fault_run,row,--pending $(TARGETS_OUT)_fault/pending)
+	grep -qE "^  FAIL  pending row $$(cat $(TARGETS_OUT)_fault/pending_row.txt): [0-9,]+ is worse than the row's [0-9,]+$$" \
+	  $(TARGETS_OUT)_fault/row_check.log
+	@echo "targets check failed on the item that is worse than its pending row, as it must"
 
 # Outlines, pins and pin order of both levels, against the footprints of release 1.3's final layouts
 FOOTPRINT_OUT ?= $(TARGETS_CHECKS)/footprint
