@@ -24,7 +24,7 @@ CHECK_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p
   early-partition early-top floorplan-check floorplan-check-fault floorplan-check-spare-fault lock
 
 # Run the integration tests
-test: model-test lock function bench-stale-fault bench-overflow-fault partition-global-place partition-equivalence early partition-place floorplan-check floorplan-check-fault \
+test: model-test lock function bench-stale-fault bench-overflow-fault bench-withdrawn-write-fault partition-global-place partition-equivalence early partition-place floorplan-check floorplan-check-fault \
   floorplan-check-spare-fault
 	@echo "make test: every step passed"
 
@@ -231,9 +231,9 @@ HANDOFF_FAULT ?= $(HANDOFF)_fault
 HANDOFF_FAULT_SOURCES = $(call handoff_sources,rtf_partition,$(HANDOFF_FAULT)/build/rtf_partition/final.v, \
   build/rtf_partition/final.def,$(HANDOFF_FAULT)/build/rtf_partition/views)
 HANDOFF_FAULT_TIMING = $(HANDOFF_FAULT)/timing/rtf_partition
-# The partition's earliest clk_core register at SS in run partition-8, 5.2 ps before the reference register that
+# The partition's earliest clk_core register at SS in run partition-10, 6.9 ps before the reference register that
 # sign-off chose
-HANDOFF_FAULT_PIN ?= u_fence_index.compare_above\\[22\\]$$_DFFE_PP_/CLK
+HANDOFF_FAULT_PIN ?= u_fence_index.g_fence\\[22\\].key\\[19\\]$$_DFF_P_/CLK
 handoff-fault: handoff-spare-fault
 	@test -f $(HANDOFF_WORK)/rtf_partition/1125/func/slow.ref -a -f $(HANDOFF)/rtf_partition/MANIFEST.csv || \
 	  { echo "handoff-fault: run make handoff first, for its references and its hand-off"; exit 1; }
