@@ -33,7 +33,7 @@ ECO_FAULT_KIND ?= 2s/^\([^,]*\),[^,]*,/\1,AO333,/
 # runs again. Each step must also end on its own last log line, so that a session that stops early without an error
 # status does not pass.
 define eco_level
-$(1)_ECO = $(ECO_ROOT)/$(2)
+$(1)_SPARE_ECO = $(ECO_ROOT)/$(2)
 $(1)_ECO_STAMPS = $(ECO_ROOT)/$(2)/stamps
 $(1)_ECO_LAYOUT = $(ECO_ROOT)/$(2)/layout
 $(1)_ECO_REACH := $$(shell sed -n 's/^export SPARE_REACH_UM *= *//p' $(FLOW_ROOT)/flow/$(2)/spares.mk)
@@ -41,10 +41,10 @@ $(1)_ECO_START = $(addprefix $(BUILD_ROOT)/$(2)/,final.def final.v final.gds syn
   reports/6_final.summary.txt spare_cells.csv) $(5)
 
 # The generated one-spare trial is the ECO's change unless a list of a change is given
-ECO_LIST_$(2) ?= $$($(1)_ECO)/trial/list.csv
-ECO_LONG_LINKS_$(2) ?= $$($(1)_ECO)/trial/long_links.csv
-ECO_ENDPOINTS_$(2) ?= $$($(1)_ECO)/trial/endpoints.txt
-$(1)_eco_orfs = $$(call eco_orfs,$(2),$(3),$$($(1)_ECO)/layout) $(4) ECO_DIR=$$($(1)_ECO) \
+ECO_LIST_$(2) ?= $$($(1)_SPARE_ECO)/trial/list.csv
+ECO_LONG_LINKS_$(2) ?= $$($(1)_SPARE_ECO)/trial/long_links.csv
+ECO_ENDPOINTS_$(2) ?= $$($(1)_SPARE_ECO)/trial/endpoints.txt
+$(1)_eco_orfs = $$(call eco_orfs,$(2),$(3),$$($(1)_SPARE_ECO)/layout) $(4) ECO_DIR=$$($(1)_SPARE_ECO) \
   CORE_PERIOD_PS=$$(ECO_PERIOD_PS)
 $(1)_eco_timing = $$($(1)_eco_orfs) run RUN_SCRIPT=$(ECO_SCRIPTS)/timing.tcl \
   ECO_ENDPOINTS="$$$$(cat $$(ECO_ENDPOINTS_$(2)))"
@@ -65,17 +65,17 @@ $$($(1)_ECO_STAMPS)/start.done: $$($(1)_ECO_STAMPS)/start.stamp
 	@echo "eco: start of $(2) from its final layout"
 	@test -f $(BUILD_ROOT)/$(2)/stamps/eco.done || { echo "eco: FAIL $(2) has no final layout yet"; exit 1; }
 	mkdir -p $$($(1)_ECO_LAYOUT)/results $$($(1)_ECO_LAYOUT)/logs
-	cp $(BUILD_ROOT)/$(2)/final.def $$($(1)_ECO)/start.def
-	cp $(BUILD_ROOT)/$(2)/final.v $$($(1)_ECO)/start.v
-	cp $(BUILD_ROOT)/$(2)/final.gds $$($(1)_ECO)/start.gds
-	cp $(BUILD_ROOT)/$(2)/synth.v $$($(1)_ECO)/start_synth.v
-	cp $(BUILD_ROOT)/$(2)/results/6_final.sdc $$($(1)_ECO)/start.sdc
-	cp $(BUILD_ROOT)/$(2)/reports/6_final.summary.txt $$($(1)_ECO)/start.summary.txt
-	cp $(BUILD_ROOT)/$(2)/spare_cells.csv $$($(1)_ECO)/spare_cells.csv
+	cp $(BUILD_ROOT)/$(2)/final.def $$($(1)_SPARE_ECO)/start.def
+	cp $(BUILD_ROOT)/$(2)/final.v $$($(1)_SPARE_ECO)/start.v
+	cp $(BUILD_ROOT)/$(2)/final.gds $$($(1)_SPARE_ECO)/start.gds
+	cp $(BUILD_ROOT)/$(2)/synth.v $$($(1)_SPARE_ECO)/start_synth.v
+	cp $(BUILD_ROOT)/$(2)/results/6_final.sdc $$($(1)_SPARE_ECO)/start.sdc
+	cp $(BUILD_ROOT)/$(2)/reports/6_final.summary.txt $$($(1)_SPARE_ECO)/start.summary.txt
+	cp $(BUILD_ROOT)/$(2)/spare_cells.csv $$($(1)_SPARE_ECO)/spare_cells.csv
 	$(6)
-	cmp $$($(1)_ECO)/start.def $(BUILD_ROOT)/$(2)/results/6_final.def
-	cmp $$($(1)_ECO)/start.v $(BUILD_ROOT)/$(2)/results/6_final.v
-	cd $$($(1)_ECO) && sha256sum start.def start.v start.gds start.sdc start_synth.v spare_cells.csv
+	cmp $$($(1)_SPARE_ECO)/start.def $(BUILD_ROOT)/$(2)/results/6_final.def
+	cmp $$($(1)_SPARE_ECO)/start.v $(BUILD_ROOT)/$(2)/results/6_final.v
+	cd $$($(1)_SPARE_ECO) && sha256sum start.def start.v start.gds start.sdc start_synth.v spare_cells.csv
 	@touch $$@
 
 # Pick the one-spare trial from the start layout: the spare buffer nearest a named register whose D net has several
@@ -85,12 +85,12 @@ $$($(1)_ECO_STAMPS)/list.stamp: $$($(1)_ECO_STAMPS)/start.done flow-force
 
 $$($(1)_ECO_STAMPS)/list.done: $$($(1)_ECO_STAMPS)/list.stamp
 	@echo "eco: one-spare trial list of $(2)"
-	rm -rf $$($(1)_ECO)/trial
-	python3 $(ECO_TRIAL_GENERATOR) --def $$($(1)_ECO)/start.def --spares $$($(1)_ECO)/spare_cells.csv \
+	rm -rf $$($(1)_SPARE_ECO)/trial
+	python3 $(ECO_TRIAL_GENERATOR) --def $$($(1)_SPARE_ECO)/start.def --spares $$($(1)_SPARE_ECO)/spare_cells.csv \
 	  $$(addprefix --lef ,$(ECO_LEFS)) $(foreach pattern,$(7),--register '$(pattern)') \
-	  --reach '$$($(1)_ECO_REACH)' --out $$($(1)_ECO)/trial 2>&1 | tee $$($(1)_ECO)/trial.log; \
+	  --reach '$$($(1)_ECO_REACH)' --out $$($(1)_SPARE_ECO)/trial 2>&1 | tee $$($(1)_SPARE_ECO)/trial.log; \
 	  test $$$${PIPESTATUS[0]} -eq 0
-	cat $$($(1)_ECO)/trial/list.csv
+	cat $$($(1)_SPARE_ECO)/trial/list.csv
 	@touch $$@
 
 # Join the listed spare pins to their nets and take off the touched nets' wires
@@ -113,9 +113,9 @@ $$($(1)_ECO_STAMPS)/route.done: $$($(1)_ECO_STAMPS)/route.stamp
 	@date +%s > $$@.start
 	$$($(1)_eco_orfs) run RUN_SCRIPT=$(ECO_SCRIPTS)/route_nets.tcl RUN_LOG_NAME_STEM=2_route
 	tail -n 1 $$($(1)_ECO_LAYOUT)/logs/2_route.log | grep -q '^eco: finished routing'
-	python3 $(FLOW_ROOT)/eco/splice_routes.py --start $$($(1)_ECO)/start.def --placed $$($(1)_ECO)/placed.def \
-	  --routed $$($(1)_ECO)/scratch_routed.def --touched $$($(1)_ECO)/touched_nets.txt \
-	  --out $$($(1)_ECO)/routed.def 2>&1 | tee $$($(1)_ECO_LAYOUT)/logs/2_splice.log; test $$$${PIPESTATUS[0]} -eq 0
+	python3 $(FLOW_ROOT)/eco/splice_routes.py --start $$($(1)_SPARE_ECO)/start.def --placed $$($(1)_SPARE_ECO)/placed.def \
+	  --routed $$($(1)_SPARE_ECO)/scratch_routed.def --touched $$($(1)_SPARE_ECO)/touched_nets.txt \
+	  --out $$($(1)_SPARE_ECO)/routed.def 2>&1 | tee $$($(1)_ECO_LAYOUT)/logs/2_splice.log; test $$$${PIPESTATUS[0]} -eq 0
 	grep -q '^splice: cells added 0 (), removed 0 (), changed in place 0$$$$' $$($(1)_ECO_LAYOUT)/logs/2_splice.log
 	tail -n 1 $$($(1)_ECO_LAYOUT)/logs/2_splice.log | grep -q '^splice: wrote'
 	@echo "eco: routing of $(2) took $$$$(( $$$$(date +%s) - $$$$(cat $$@.start) )) s"
@@ -128,11 +128,11 @@ $$($(1)_ECO_STAMPS)/final.stamp: $$($(1)_ECO_STAMPS)/route.done flow-force
 $$($(1)_ECO_STAMPS)/final.done: $$($(1)_ECO_STAMPS)/final.stamp
 	@echo "eco: extraction, timing and GDS of $(2) with clk_core at $$(ECO_PERIOD_PS) ps"
 	@date +%s > $$@.start
-	$$($(1)_eco_timing) RUN_LOG_NAME_STEM=3_timing_start ECO_TIMING_DEF=$$($(1)_ECO)/start.def ECO_TIMING_NAME=start \
+	$$($(1)_eco_timing) RUN_LOG_NAME_STEM=3_timing_start ECO_TIMING_DEF=$$($(1)_SPARE_ECO)/start.def ECO_TIMING_NAME=start \
 	  ECO_TIMING_WRITE=0
 	tail -n 1 $$($(1)_ECO_LAYOUT)/logs/3_timing_start.log | grep -q '^eco timing: finished with the start layout'
 	rm -f $$(addprefix $$($(1)_ECO_LAYOUT)/results/6_final.,def spef sdc v odb gds)
-	$$($(1)_eco_timing) RUN_LOG_NAME_STEM=3_timing_eco ECO_TIMING_DEF=$$($(1)_ECO)/routed.def ECO_TIMING_NAME=eco \
+	$$($(1)_eco_timing) RUN_LOG_NAME_STEM=3_timing_eco ECO_TIMING_DEF=$$($(1)_SPARE_ECO)/routed.def ECO_TIMING_NAME=eco \
 	  ECO_TIMING_WRITE=1
 	tail -n 1 $$($(1)_ECO_LAYOUT)/logs/3_timing_eco.log | grep -q '^eco timing: finished with the eco layout'
 	$$($(1)_eco_orfs) do-gds
@@ -140,7 +140,7 @@ $$($(1)_ECO_STAMPS)/final.done: $$($(1)_ECO_STAMPS)/final.stamp
 	$$($(1)_eco_orfs) stage-reports REPORT_STAGE=6_final REPORT_SDC=6_final.sdc REPORT_TIMING=1 REPORT_CLOCKS=1 \
 	  REPORT_PARASITICS=spef REPORT_LAYOUT=0 REPORT_FRESH_SDC=$(3)
 	grep -q '^reports: 6_final' $$($(1)_ECO_LAYOUT)/logs/6_final.reports.log
-	for kind in def v gds spef; do cp $$($(1)_ECO_LAYOUT)/results/6_final.$$$$kind $$($(1)_ECO)/final.$$$$kind; done
+	for kind in def v gds spef; do cp $$($(1)_ECO_LAYOUT)/results/6_final.$$$$kind $$($(1)_SPARE_ECO)/final.$$$$kind; done
 	@echo "eco: final layout of $(2) took $$$$(( $$$$(date +%s) - $$$$(cat $$@.start) )) s"
 	@touch $$@
 
@@ -159,9 +159,9 @@ $$($(1)_ECO_STAMPS)/views.done: $$($(1)_ECO_STAMPS)/views.stamp
 	$$($(1)_eco_orfs) abstract-view
 	tail -n 1 $$($(1)_ECO_LAYOUT)/logs/7_view_abstract.log | grep -q '^views: wrote .*/$(2).lef'
 	$$($(1)_eco_orfs) spare-power
-	rm -rf $$($(1)_ECO)/views && mkdir -p $$($(1)_ECO)/views
-	cp $$(addprefix $$($(1)_ECO_LAYOUT)/results/$(2),.lef _slow.lib _typical.lib _fast.lib) $$($(1)_ECO)/views/
-	cp $$($(1)_ECO_LAYOUT)/results/6_final.gds $$($(1)_ECO)/views/$(2).gds
+	rm -rf $$($(1)_SPARE_ECO)/views && mkdir -p $$($(1)_SPARE_ECO)/views
+	cp $$(addprefix $$($(1)_ECO_LAYOUT)/results/$(2),.lef _slow.lib _typical.lib _fast.lib) $$($(1)_SPARE_ECO)/views/
+	cp $$($(1)_ECO_LAYOUT)/results/6_final.gds $$($(1)_SPARE_ECO)/views/$(2).gds
 	@echo "eco: views of $(2) took $$$$(( $$$$(date +%s) - $$$$(cat $$@.start) )) s"
 	@touch $$@
 
@@ -172,27 +172,27 @@ $$($(1)_ECO_STAMPS)/views.done: $$($(1)_ECO_STAMPS)/views.stamp
 .PHONY: eco-$(1)-reconnect-fault
 eco-$(1)-reconnect-fault: $$($(1)_ECO_STAMPS)/list.done
 	@echo "== reconnection of $(2) on four spoilt lists, each of which must fail"
-	rm -rf $$($(1)_ECO)/fault && mkdir -p $$(addprefix $$($(1)_ECO)/fault/,pin kind reach long far)
-	sed -e '$$(ECO_FAULT_PIN)' $$($(1)_ECO)/trial/list.csv > $$($(1)_ECO)/fault/pin/list.csv
-	sed -e '$$(ECO_FAULT_KIND)' $$($(1)_ECO)/trial/list.csv > $$($(1)_ECO)/fault/kind/list.csv
-	cp $$($(1)_ECO)/trial/long_links.csv $$($(1)_ECO)/fault/pin/long_links.csv
-	cp $$($(1)_ECO)/trial/long_links.csv $$($(1)_ECO)/fault/kind/long_links.csv
-	cp $$($(1)_ECO)/trial/far_list.csv $$($(1)_ECO)/fault/reach/list.csv
-	head -n 1 $$($(1)_ECO)/trial/far_long_links.csv > $$($(1)_ECO)/fault/reach/long_links.csv
-	cp $$($(1)_ECO)/trial/far_list.csv $$($(1)_ECO)/fault/long/list.csv
-	awk -F, -v OFS=, 'FNR == 2 { $$$$3 = sprintf("%.1f", $$$$3 - 10) } { print }' $$($(1)_ECO)/trial/far_long_links.csv \
-	  > $$($(1)_ECO)/fault/long/long_links.csv
-	cp $$($(1)_ECO)/trial/far_list.csv $$($(1)_ECO)/trial/far_long_links.csv $$($(1)_ECO)/fault/far/
-	mv $$($(1)_ECO)/fault/far/far_list.csv $$($(1)_ECO)/fault/far/list.csv
-	mv $$($(1)_ECO)/fault/far/far_long_links.csv $$($(1)_ECO)/fault/far/long_links.csv
-	! cmp -s $$($(1)_ECO)/trial/list.csv $$($(1)_ECO)/fault/pin/list.csv
-	! cmp -s $$($(1)_ECO)/trial/list.csv $$($(1)_ECO)/fault/kind/list.csv
-	test "$$$$(wc -l < $$($(1)_ECO)/fault/far/long_links.csv)" -ge 2
-	! cmp -s $$($(1)_ECO)/fault/far/long_links.csv $$($(1)_ECO)/fault/long/long_links.csv
+	rm -rf $$($(1)_SPARE_ECO)/fault && mkdir -p $$(addprefix $$($(1)_SPARE_ECO)/fault/,pin kind reach long far)
+	sed -e '$$(ECO_FAULT_PIN)' $$($(1)_SPARE_ECO)/trial/list.csv > $$($(1)_SPARE_ECO)/fault/pin/list.csv
+	sed -e '$$(ECO_FAULT_KIND)' $$($(1)_SPARE_ECO)/trial/list.csv > $$($(1)_SPARE_ECO)/fault/kind/list.csv
+	cp $$($(1)_SPARE_ECO)/trial/long_links.csv $$($(1)_SPARE_ECO)/fault/pin/long_links.csv
+	cp $$($(1)_SPARE_ECO)/trial/long_links.csv $$($(1)_SPARE_ECO)/fault/kind/long_links.csv
+	cp $$($(1)_SPARE_ECO)/trial/far_list.csv $$($(1)_SPARE_ECO)/fault/reach/list.csv
+	head -n 1 $$($(1)_SPARE_ECO)/trial/far_long_links.csv > $$($(1)_SPARE_ECO)/fault/reach/long_links.csv
+	cp $$($(1)_SPARE_ECO)/trial/far_list.csv $$($(1)_SPARE_ECO)/fault/long/list.csv
+	awk -F, -v OFS=, 'FNR == 2 { $$$$3 = sprintf("%.1f", $$$$3 - 10) } { print }' $$($(1)_SPARE_ECO)/trial/far_long_links.csv \
+	  > $$($(1)_SPARE_ECO)/fault/long/long_links.csv
+	cp $$($(1)_SPARE_ECO)/trial/far_list.csv $$($(1)_SPARE_ECO)/trial/far_long_links.csv $$($(1)_SPARE_ECO)/fault/far/
+	mv $$($(1)_SPARE_ECO)/fault/far/far_list.csv $$($(1)_SPARE_ECO)/fault/far/list.csv
+	mv $$($(1)_SPARE_ECO)/fault/far/far_long_links.csv $$($(1)_SPARE_ECO)/fault/far/long_links.csv
+	! cmp -s $$($(1)_SPARE_ECO)/trial/list.csv $$($(1)_SPARE_ECO)/fault/pin/list.csv
+	! cmp -s $$($(1)_SPARE_ECO)/trial/list.csv $$($(1)_SPARE_ECO)/fault/kind/list.csv
+	test "$$$$(wc -l < $$($(1)_SPARE_ECO)/fault/far/long_links.csv)" -ge 2
+	! cmp -s $$($(1)_SPARE_ECO)/fault/far/long_links.csv $$($(1)_SPARE_ECO)/fault/long/long_links.csv
 	for fault in pin:1106 kind:1103 reach:1121 long:1124 far:0; do \
-	  spoilt=$$$${fault%:*}; number=$$$${fault#*:}; folder=$$($(1)_ECO)/fault/$$$$spoilt; \
-	  ln -s $$($(1)_ECO)/start.def $$($(1)_ECO)/spare_cells.csv $$$$folder/; \
-	  diff $$($(1)_ECO)/trial/list.csv $$$$folder/list.csv; \
+	  spoilt=$$$${fault%:*}; number=$$$${fault#*:}; folder=$$($(1)_SPARE_ECO)/fault/$$$$spoilt; \
+	  ln -s $$($(1)_SPARE_ECO)/start.def $$($(1)_SPARE_ECO)/spare_cells.csv $$$$folder/; \
+	  diff $$($(1)_SPARE_ECO)/trial/list.csv $$$$folder/list.csv; \
 	  cat $$$$folder/long_links.csv; \
 	  if [ $$$$number = 0 ]; then \
 	    echo "reconnection of $(2) on the far copy with its long links, which must pass"; \
@@ -220,14 +220,14 @@ eco-$(1)-reconnect-fault: $$($(1)_ECO_STAMPS)/list.done
 .PHONY: eco-$(1)-timing-fault
 eco-$(1)-timing-fault: $$($(1)_ECO_STAMPS)/final.done
 	@echo "== timing of the start of $(2) on three spoilt settings, each of which must fail"
-	rm -rf $$($(1)_ECO)/timing_fault && mkdir -p $$(addprefix $$($(1)_ECO)/timing_fault/,missing untimed period)
+	rm -rf $$($(1)_SPARE_ECO)/timing_fault && mkdir -p $$(addprefix $$($(1)_SPARE_ECO)/timing_fault/,missing untimed period)
 	for fault in missing:1132:no_such_cell/D:$$(ECO_PERIOD_PS) untimed:1131:spare_c00_inv_0/A:$$(ECO_PERIOD_PS) \
 	  period:1133::$$(ECO_FAULT_PERIOD_PS); do \
-	  IFS=: read spoilt number endpoint period <<< "$$$$fault"; folder=$$($(1)_ECO)/timing_fault/$$$$spoilt; \
+	  IFS=: read spoilt number endpoint period <<< "$$$$fault"; folder=$$($(1)_SPARE_ECO)/timing_fault/$$$$spoilt; \
 	  echo "timing of $(2) with the $$$$spoilt fault, clk_core at $$$$period ps, which must stop with FLW-$$$$number"; \
-	  ln -s $$($(1)_ECO)/start.sdc $$($(1)_ECO)/touched_nets.txt $$$$folder/; \
+	  ln -s $$($(1)_SPARE_ECO)/start.sdc $$($(1)_SPARE_ECO)/touched_nets.txt $$$$folder/; \
 	  $$(call eco_orfs,$(2),$(3),$$$$folder) $(4) CORE_PERIOD_PS=$$$$period run RUN_SCRIPT=$(ECO_SCRIPTS)/timing.tcl \
-	    RUN_LOG_NAME_STEM=3_timing_start ECO_DIR=$$$$folder ECO_TIMING_DEF=$$($(1)_ECO)/start.def \
+	    RUN_LOG_NAME_STEM=3_timing_start ECO_DIR=$$$$folder ECO_TIMING_DEF=$$($(1)_SPARE_ECO)/start.def \
 	    ECO_TIMING_NAME=start ECO_TIMING_WRITE=0 ECO_ENDPOINTS=$$$$endpoint > $$$$folder/run.log 2>&1; \
 	    test $$$$? -ne 0 || exit 1; \
 	  grep "^eco timing: clk_core at $$$$period ps" $$$$folder/logs/3_timing_start.log || exit 1; \
