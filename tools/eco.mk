@@ -243,8 +243,9 @@ ECO_PARTITION_REGISTERS ?= u_fence_index.g_fence[*].key[*]
 $(eval $(call eco_level,partition,rtf_partition,$(PARTITION_SDC),,,,$(ECO_PARTITION_REGISTERS)))
 
 # Top: the partition's views are copied with the start, because the partition may be laid out again meanwhile
-# The trial splits a data bit of the build ingress's registers.
-ECO_TOP_REGISTERS ?= u_build_ingress.run_data[*]
+# The trial splits the D net of a build ingress or spine register, whichever has a free spare buffer nearest. Run
+# top-44 has none in reach of a build ingress register's D net, and picks the spine's column_valid[1].
+ECO_TOP_REGISTERS ?= u_build_ingress.run_data[*] u_spine.*
 eco_top_copy = rm -rf $(ECO_ROOT)/rtf_top/partition_views && cp -r $(TOP_PARTITION_VIEWS) $(ECO_ROOT)/rtf_top/partition_views && \
   sha256sum $(ECO_ROOT)/rtf_top/partition_views/*
 $(eval $(call eco_level,top,rtf_top,$(TOP_SDC),PARTITION_VIEWS=$(ECO_ROOT)/rtf_top/partition_views,$(addprefix $(TOP_PARTITION_VIEWS)/rtf_partition,.lef .gds _slow.lib _typical.lib _fast.lib),$(eco_top_copy),$(ECO_TOP_REGISTERS)))
