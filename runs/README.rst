@@ -60,6 +60,8 @@ top-30          rtf_top          GDS, sign-off pass  +40.8       0         +11.8
 metal-trial-1   rtf_partition    metal ECO, part     +61.8       0         +10.0       scratch route        0      3,756
 metal-trial-2   rtf_top          metal ECO, part     +40.8       0         +11.8       scratch route        0      4,501
 eco-6           rtf_top          ECO, sign-off pass  +39.5       0         +11.8       scratch route        0      4,501
+partition-10    rtf_partition    GDS, sign-off pass  +42.7       0         +10.1       0 edges short        0      3,769
+top-44          rtf_top          GDS, sign-off pass  +30.3       0         +9.0        0 edges short        0      4,604
 ==============  ===============  ==================  ==========  ========  ==========  ===================  =====  ===========
 
 Bench runs
@@ -93,6 +95,11 @@ tried on copies of partition-8's and top-30's final layouts, judged by sign-off'
 ``equiv`` checks, and are not released.
 Run eco-6 is release 1.5's metal-only ECO on top-30's routed layout, from spare cells alone,
 routed in the same way; its figures are the flow's extraction of the ECO's layout (``eco_6.rst``).
+Runs partition-9, partition-10 and top-31 to top-43 are release 2.0's layouts at 800 ps, described
+with their figures in ``top_31.rst``; partition-10 is the partition of releases 2.0 and 2.1, and its
+figures above are those of its rebuild for release 2.1, bit for bit the same layout. Run grade-0
+timed release 1.5's layouts at 800 ps (``grade_0.rst``). Top-44 is release 2.1's top
+(``top_44.rst``).
 Runs eco-1 to eco-5 are release 1.3's functional ECO on top-21's routed layout, each routed in a
 scratch session that holds every other wire. Eco-4's whole sign-off run failed ``electrical``
 (slew at the far end of the keep wire) and eco-5's passed; the others were judged on the flow's
@@ -137,5 +144,9 @@ Records
 * ``metal_trial_1.rst``: the metal-only ECO tried on each level with one spare buffer.
 * ``eco_6.rst``: release 1.5's metal-only ECO, STATUS bit 8 and the hold of ten north inputs from
   the top's spare cells, written at gate level before its scripts, and run eco-6.
+* ``grade_0.rst``: release 1.5's layouts timed at 800 ps, the misses by class.
+* ``top_31.rst``: release 2.0's layouts at 800 ps, runs partition-9, partition-10 and top-31 to
+  top-43.
+* ``top_44.rst``: release 2.1's top with the write transfer gate, laid out from the sources.
 * ``signoff.csv``: the figures of each passing whole sign-off run, written by the sign-off
   command's ``--record``.
