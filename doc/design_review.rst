@@ -10,7 +10,8 @@ the core control and the old and new receivers side by side, and found the new r
 to the old one a core cycle later. R21 to R25, R26 to R30 and R31 to R36 come from readings of
 the plans of releases 1.1, 1.2 and 1.3, R37 to R42 from the plan of release 1.4, R43 to R47
 from the plan of release 1.5 and R48 to R52 from the plan of release 2.0, each before its work
-was started.
+was started. R53 to R55 come from a reading of release 2.0's RTL, constraints and own checks
+after its layouts were built.
 
 .. list-table::
    :header-rows: 1
@@ -433,3 +434,29 @@ was started.
      - moderate
      - The hold ECO keeps 15 ps behind the north inputs.
      - the hold at FF of runs top-41's sign-off and flat timing on sign-off's extraction
+   * - R53
+     - A master that shares ``rst_cfg_n`` drops AWVALID and WVALID as the pin falls, one cycle
+       after it presented a CONTROL write with BIST_START. The block raises its readies at that
+       edge, so nothing is transferred, but the command toggles and SCRATCH act on the ready
+       pulse alone and change one edge before the registered reset clears them. The memory test
+       runs and empties the set.
+     - serious
+     - The toggles and SCRATCH act on the ready pulse with both valids high. The write response
+       is cleared by the pin at that edge and needs no change.
+     - bench run ``+test=resets`` and ``make bench-withdrawn-write-fault``
+   * - R54
+     - Both levels' constraints hold ``test_mode`` and ``scan_en`` by case analysis in every
+       sign-off mode, so the scan enable tree into every SE pin, the clock gates' test enables
+       and the bank-source select are timed only by the flow, on estimated wiring, and the
+       hand-off constraints carry nothing for them.
+     - moderate
+     - ``shift`` leaves both pins free at 100 MHz with their input budget, and the integration
+       notes give the tester's rule for changing them.
+     - shift timing of the four sign-off runs, flat timing in shift
+   * - R55
+     - The targets check leaves open any failing item that a pending row names, whatever its
+       figure, so the top's hold cells grew from the row's 3,071 to 3,233 with nothing failing.
+     - moderate
+     - A pending row starts with the figure of its miss, and the check fails an item whose
+       count is worse than that figure.
+     - the targets check and its pending row fault run

@@ -8,8 +8,9 @@ of the hardened partition ``rtf_partition``. This guide gives what you must prov
 block and what it expects of its neighbours. The ports and registers are specified in
 *Barmouth-RTF ports and registers*, and the design in *Barmouth-RTF specification*.
 
-The figures below come from run partition-8 (the partition) and run top-30 (the top) of release
-1.4, each named where it is used. Both runs passed their whole sign-off runs. The power and drop
+The figures below come from run partition-10 (the partition) and run top-44 (the top), each
+named where it is used. One layout of each level serves both grades, and both passed their
+whole sign-off runs at 1.25 GHz and at 1.125 GHz. The power and drop
 figures, and every slow and fast corner figure through a bank, rest on the bank Liberty of the
 kit, which is typical only. They are estimates.
 
@@ -87,19 +88,16 @@ registers, is the same in every mode:
 ==========  ==========  ==========  ==========
 clock       SS          TT          FF
 ==========  ==========  ==========  ==========
-clk_core    471.8 ps    359.0 ps    295.0 ps
-clk_cfg     457.2 ps    334.4 ps    262.3 ps
+clk_core    496.1 ps    378.2 ps    310.8 ps
+clk_cfg     482.2 ps    338.0 ps    254.8 ps
 ==========  ==========  ==========  ==========
 
-These figures are the sign-off figures ``clock_arrival_*`` of run top-30. The port budgets below
-count from this arrival, so your tree must reach the registers on the other side of each port at
-the same latency. Release 1.4's trees are new, since the spare cells changed both levels'
-placement: against release 1.3 (run top-21, 463.4, 351.5 and 287.9 ps for ``clk_core``, 466.4,
-341.7 and 268.9 ps for ``clk_cfg``), ``clk_core`` comes 7.1 to 8.4 ps later and ``clk_cfg`` 6.6
-to 9.2 ps earlier, and the ``clk_cfg`` registers now lead the ``clk_core`` registers by 14.6 ps at
-SS and 32.7 ps at FF. The partition's own tree reaches its registers at 170.8, 123.1 and 96.9 ps
-(run partition-8, against 172.6, 124.0 and 97.2 ps at release 1.3). A tree that you matched to an
-earlier release must be matched to these.
+These figures are the sign-off figures ``clock_arrival_*`` of run top-44, which are the same at
+both grades. The port budgets below count from this arrival, so your tree must reach the
+registers on the other side of each port at the same latency. The ``clk_cfg`` registers lead the
+``clk_core`` registers by 13.9 ps at SS, 40.2 ps at TT and 56.0 ps at FF. The partition's own
+tree reaches its registers at 184.3, 136.1 and 108.9 ps (run partition-10). A tree that you
+matched to an earlier release must be matched to these.
 
 In ``shift`` the tester drives both clock ports at 100 MHz (10 ns) with the divider bypassed.
 Each scan chain holds flops of one clock only.
@@ -144,7 +142,7 @@ ports                                          mode        clock     input delay
 ``s_axil_*``, ``rst_cfg_n``                    func, bist  clk_cfg   890 ps       890 ps
 ``scan_in``, ``scan_out`` 0 to 146             func, bist  clk_core  320 ps       320 ps
 ``scan_in``, ``scan_out`` 147                  func, bist  clk_cfg   320 ps       320 ps
-``test_mode``, ``scan_en``                     every mode  clk_core  3.0 ns
+``test_mode``, ``scan_en``                     shift       clk_core  3.0 ns
 all data ports                                 shift       own       3.0 ns       3.0 ns
 =============================================  ==========  ========  ===========  ============
 
@@ -252,7 +250,7 @@ release 2.0 it is part of the RTL.
 Test
 ====
 
-Drive ``test_mode`` and ``scan_en`` as follows. The constraints hold them by case analysis.
+Drive ``test_mode`` and ``scan_en`` as follows.
 
 ==========  ===========  =========  ==============================================
 mode        test_mode    scan_en    clocks and use
@@ -262,15 +260,23 @@ shift       1            1          both clock ports at 100 MHz, divider bypasse
 bist        1            0          at speed, banks held on the memory test engines
 ==========  ===========  =========  ==============================================
 
+The constraints hold both pins constant in ``func`` and ``bist``. In ``shift`` they leave both
+free, so sign-off times every path from them (into each scan flop's scan enable, each clock
+gate's test enable and the bank-source select) with the 3.0 ns input budget, in one 100 MHz
+cycle. Change ``test_mode`` and ``scan_en`` only while both clock ports run at 100 MHz, at most
+3.0 ns after a rising edge. The next rising edge is the first that may use the new value, so
+leave one full 100 MHz cycle between the fall of ``scan_en`` and the first at-speed edge of a
+capture. The hand-off constraints of ``shift`` carry this timing.
+
 The design has full scan, with 148 chains between ``scan_in`` and ``scan_out`` on the west edge.
 
 ==========  ========  =============================  ==========  ==================
 chains      clock     flops                          each        run
 ==========  ========  =============================  ==========  ==================
-0 to 127    clk_core  chain j of partition i is      295 or 296  partition-8
+0 to 127    clk_core  chain j of partition i is      295 or 296  partition-10
                       chain 16i + j
-128 to 146  clk_core  the top                        334 or 335  top-30
-147         clk_cfg   the top's AXI4-Lite block      128         top-30
+128 to 146  clk_core  the top                        334 or 335  top-44
+147         clk_cfg   the top's AXI4-Lite block      128         top-44
 ==========  ========  =============================  ==========  ==================
 
 The scan flops of the kit have an inverted output only, so a chain may invert its data. Trace
@@ -323,13 +329,13 @@ the drop figures below rest on it.
    :alt: 72 bumps in a checkerboard over the eight partitions, the north strip and the spine
 
 The picture is drawn by ``scripts/bump_picture.py`` from the plan, the pin order and the top
-floorplan, which is the same in runs top-5 to top-21.
+floorplan.
 
 Grid
 ----
 
 ================  ==============================  ==============================
-layer             top (runs top-21 and top-30)    partition (runs partition-5, -8)
+layer             top (run top-44)                partition (run partition-10)
 ================  ==============================  ==============================
 M9, M8            straps 2.0 um, pairs at 6.25    none
                   um, laid on the routed layout
@@ -358,27 +364,27 @@ top        1.9%        2.375%       2.0%        2.5%
 partition  0.5%        0.625%       0.4%        0.5%
 =========  ==========  ===========  ==========  ===========
 
-================================  ==================  ==================  ===========
-figure                            VDD                 VSS                 run
-================================  ==================  ==================  ===========
-virus power, one partition        41.7 mW                                 partition-8
-virus power, whole block          352.0 mW                                top-30
-partition drop, virus power       0.322% (2.25 mV)    0.262% (1.84 mV)    partition-8
-top drop, virus power             1.693% (11.85 mV)   1.648% (11.53 mV)   top-30
-partition drop, 1.25 times        0.402%              0.328%              partition-8
-top drop, 1.25 times              2.116%              2.060%              top-30
-sum at a partition, 1.25 times    2.518% (copy 6)     2.387% (copy 5)     both
-================================  ==================  ==================  ===========
+================================  ==================  ==================  ==================  ==================
+figure                            1.25 GHz, VDD       1.25 GHz, VSS       1.125 GHz, VDD      1.125 GHz, VSS
+================================  ==================  ==================  ==================  ==================
+virus power, one partition        46.7 mW                                 42.1 mW
+virus power, whole block          393.6 mW                                355.0 mW
+partition drop, virus power       0.348% (2.44 mV)    0.294% (2.06 mV)    0.313% (2.19 mV)    0.265% (1.86 mV)
+top drop, virus power             1.895% (13.26 mV)   1.844% (12.91 mV)   1.709% (11.97 mV)   1.663% (11.64 mV)
+partition drop, 1.25 times        0.435%              0.368%              0.392%              0.331%
+top drop, 1.25 times              2.368%              2.304%              2.137%              2.079%
+sum at a partition, 1.25 times    2.804% (copy 6)     2.673% (copy 5)     2.528% (copy 6)     2.410% (copy 5)
+================================  ==================  ==================  ==================  ==================
 
-These figures are at 1.125 GHz, and both levels meet their shares there. Their estimates at
-1.25 GHz are in *Barmouth-RTF specification*, section Power grid and bumps. The top's worst
+The partition's figures are those of run partition-10 and the top's those of run top-44, and
+both levels meet their shares at both grades. The top's worst
 points lie at the partitions' supply pins, whose current crosses the top's M7 to M9 grid to the bumps. Read the top's figure there as the
 check's figure: the top's drop check feeds each partition copy at the centres of its M6 supply
 pins, 2.5 and 7.5 um from the nearest M7 straps of each net, so the top's figure at a copy also
 counts that stretch of the partition's own M6, about 6.1 mV of the 11.8 mV at copy 6 (VDD) and of
 the 11.5 mV at copy 5 (VSS), as measured on release 1.2's layout (run top-21). The partition's run, fed at the crossings of the top's M7 over its M6,
 counts the same metal, so the sum at a copy counts it twice. Without it the top's share at the
-worst copy is 5.7 mV (0.82%) on VDD and 5.4 mV (0.77%) on VSS. The breakdown by level is in
+worst copy of that layout was 5.7 mV (0.82%) on VDD and 5.4 mV (0.77%) on VSS. The breakdown by level is in
 ``runs/hotspot_partition_feeds.rst``. The hot spot that run top-5 had
 along the north strip was cleared by denser M5 straps there. Each hot-spot fix has a record with
 its drop per rail, maps and cost: the partition's grid in ``runs/hotspot_partition_grid.rst``,
@@ -387,12 +393,12 @@ the north strip in ``runs/hotspot_north_strip.rst`` and the partitions' feeds in
 supply pins of each copy, and stays under the 3% limit. The figures at 1.25 times scale the
 sign-off runs' own voltages, because static drop is linear in current. They are drawn by
 ``scripts/ir_maps.py`` (``make ir-map``), which also lists the ten worst points of each rail.
-The maps below are those of runs top-30 and partition-8, drawn in the release run.
+The maps below are those of runs top-44 and partition-10 at 1.25 GHz.
 
-.. image:: images/ir_rtf_top_30.png
+.. image:: images/ir_rtf_top_44.png
    :width: 600
    :alt: drop of rtf_top at 1.25 times the virus power, highest at the partitions' supply pins
 
-.. image:: images/ir_rtf_partition_8.png
+.. image:: images/ir_rtf_partition_10.png
    :width: 600
    :alt: drop of rtf_partition at 1.25 times the virus power, highest at the bank clock buffers

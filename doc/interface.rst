@@ -71,7 +71,7 @@ s_axil_rvalid     out   1      clk_cfg    read data valid
 s_axil_rready     in    1      clk_cfg    read data ready
 s_axil_rdata      out   32     clk_cfg    read data, 0 with SLVERR
 s_axil_rresp      out   2      clk_cfg    OKAY (00) or SLVERR (10)
-test_mode         in    1                 mode select, held by case analysis
+test_mode         in    1                 mode select, set by the tester
 scan_en           in    1                 scan shift enable, test enable of the clock gates
 scan_in           in    148    per chain  chain 16i + j is chain j of partition i, 128 + j is top chain j
 scan_out          out   148    per chain  as ``scan_in``, tied to 0 in the RTL and stitched by the flow
@@ -367,7 +367,7 @@ status_bist_done       out   1      clk_core  the last memory test has finished
 status_bist_fail       out   1      clk_core  with done, a mismatch was seen
 status_bist_fail_bank  out   3      clk_core  first failing bank
 status_bist_fail_addr  out   8      clk_core  first failing address
-test_mode              in    1                mode select, held by case analysis
+test_mode              in    1                mode select, set by the tester
 scan_en                in    1      clk_core  scan shift enable
 scan_in                in    16     clk_core  chain inputs
 scan_out               out   16     clk_core  chain outputs

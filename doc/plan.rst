@@ -215,7 +215,8 @@ wait on ``m_mask_tready``), all partitions are idle and no test runs. Otherwise 
 dropped and the rejected flag is set. From acceptance until the test is done both
 slave streams refuse beats, and the test leaves the set empty.
 
-The modes are set at the test ports and are held by case analysis in the constraints:
+The modes are set at the test ports. The constraints hold the pins by case analysis in ``func``
+and ``bist``, and leave them free in ``shift``, which times their paths at 100 MHz:
 
 =====  =============  ===========  =============================================
 mode   ``test_mode``  ``scan_en``  use
