@@ -420,9 +420,18 @@ whole block    352.0 mW   390.1 mW    eco-6
 =============  =========  ==========  =============
 
 The 1.125 GHz figures are sign-off's on release 1.5's layouts. The 1.25 GHz figures scale all
-but the leakage (1.04 mW in a partition, 0.02 mW in the top's own cells) by 1.25 / 1.125, and
-they are estimates until the sign-off runs at 1.25 GHz measure them. The drop grows with the
-current. Release 1.5's worst drop (VDD) at virus power, scaled whole by 1.25 / 1.125, which
+but the leakage (1.04 mW in a partition, 0.02 mW in the top's own cells) by 1.25 / 1.125. The
+layouts of release 2.1 measure them at both grades:
+
+=============  =========  ==========  =============
+virus power    1.125 GHz  1.25 GHz    run
+=============  =========  ==========  =============
+partition      42.1 mW    46.7 mW     partition-10
+top's own      18.1 mW    20.1 mW     top-44
+whole block    355.0 mW   393.6 mW    top-44
+=============  =========  ==========  =============
+
+The drop grows with the current. Release 1.5's worst drop (VDD) at virus power, scaled whole by 1.25 / 1.125, which
 slightly overstates it, leaves this growth before each level reaches its share:
 
 =========  =========  ======  =========  ======  ===========
@@ -434,7 +443,9 @@ top        1.693%     12.3%   1.881%     6.3%    eco-6
 
 Under the standard grade's 1.9%, the top's figure at 1.25 GHz would leave only 1.0% of growth.
 Both levels added at a copy, at 1.25 times the virus power, read 2.518% at 1.125 GHz (copy 6,
-runs partition-8 and eco-6) and about 2.80% at 1.25 GHz, against 3%.
+runs partition-8 and eco-6) and about 2.80% at 1.25 GHz, against 3%. Runs partition-10 and
+top-44 measure 0.348% and 1.895% at 1.25 GHz (0.313% and 1.709% at 1.125 GHz), and the sum at
+copy 6 reads 2.804% at 1.25 GHz and 2.528% at 1.125 GHz.
 
 Test
 ====
